@@ -1,0 +1,815 @@
+=================
+wbh specification
+=================
+
+The row-aware writeback harvester (``wbh``) sits beside one DDR5-4800 channel
+controller of a server processor. It keeps a copy of the valid, dirty and tag
+bits of the four LRU-end ways of every LLC set that maps to its channel. When
+the DRAM scheduler opens a row, the block reads the set-state words that the row
+maps to, finds the row's dirty lines, probes the LLC for them one per cycle and
+hands the returned lines to the channel's write queue, so that they join the
+write burst to the open row. A snoop that takes a line away while its harvest
+is in flight squashes that harvest.
+
+The block is one flat level in ASAP7 at 1.2 GHz. At the planned 32 scan lanes
+it holds about 82,000 standard-cell instances and 38 SRAM macros. The
+parameter ``LANES`` accepts 16 or 32, and a row takes 32/``LANES`` cycles to
+scan. The base revision is signed off with spare cells in place and is then
+changed twice by metal only (ECO A and ECO B).
+
+Ports, encodings, transfer rules, resets and registers are specified in *wbh
+interfaces and registers*. The protocol that the block shares with the LLC
+and the write queue was model-checked before the tracker and buffer RTL was
+written, and its models and findings are described in the protocol document
+(``doc/protocol.rst``).
+
+Function and data flow
+======================
+
+The block has two halves that meet at the candidate table.
+
+The scan side takes open-row notifications on ``orn``, maps each row to one
+word address, broadcasts the word and the row's upper bits to the lanes, and
+reads that word from each of the 32 set-state banks. A lane compares the four
+tags of its word with the row and reports a hit for every way that is valid,
+dirty and of this row. The hits of a row are collected in the candidate table,
+which offers one hit per cycle to the probe arbiter. The LLC slices keep the
+set-state vector current through the four ``upd`` ports, one whole word per
+slice and cycle.
+
+The harvest side issues a probe for each picked hit, allocating a tracker
+entry whose index is the probe ``id`` and the line's buffer slot. The LLC
+answers every probe once on ``llc_rsp``. A dirty line either passes straight to
+the write queue, when a credit is free, or waits in the harvest buffer until
+one is. Every line is checked and corrected by its SEC-DED code on the way out,
+and the check bytes are recomputed from the corrected data. A snoop that hits a
+live entry squashes the harvest, and every probe ends in exactly one
+``prb_done`` report that tells the LLC whether its line reached the write
+queue intact.
+
+Row-to-set mapping
+==================
+
+The LLC indexes its sets with a hash of the line address, and the block must
+compute the same hash. A line address is the 20-bit row id followed by the
+7-bit column of the 64-byte line in the 8 KB row. The row id is opaque to the
+block (rank, bank group, bank and row[13:0] in the controller's order).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - field
+     - bits
+     - value
+   * - bank
+     - 5
+     - column[6:2]
+   * - slice
+     - 2
+     - bank[1:0]
+   * - fold
+     - 8
+     - row[15:8] ^ {4'b0000, row[19:16]}
+   * - word
+     - 8
+     - row[7:0] ^ fold
+   * - tag
+     - 14
+     - {row[19:8], column[1:0]}
+
+Because the fold depends only on row[19:8], which the tag holds, the pair of
+word and tag determines the row and column[1:0], and the mapping is a
+bijection between line addresses and (bank, word, tag). A row maps to the same
+word in every bank, and its 128 lines fall four to a set, one set per bank.
+The fold spreads rows that differ only in their upper bits over different
+words.
+
+Example: row 0xA5C37 and column 0x2B give fold 0x56, word 0x61, bank 10,
+slice 2 and tag 0x2973. The line address is 0x52E1BAB.
+
+Slice ``s`` of the LLC owns the eight banks whose bank[1:0] equals ``s``, so
+the four update ports never write the same bank in one cycle, and each update
+index carries only bank[4:2]. The set-state word layout and the update
+encoding are given in *wbh interfaces and registers*, section Set-state
+updates.
+
+Units
+=====
+
+Every module is named ``wbh_*`` and stands in its own file. SRAMs, clock gates
+and synchronisers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``wbh_bank`` (32)
+     - Wrapper of one ``fakeram_256x64`` set-state macro and its write port. An
+       update write takes the cycle, and a scan read is retried in the next
+       free cycle.
+   * - ``wbh_update_in``
+     - Registers the four slice ports and carries each word to its bank through
+       one repeater stage.
+   * - ``wbh_scan_sched``
+     - 16-entry open-row queue, the row-to-set mapping, scan issue and the
+       broadcast of word and row bits to the lanes. It also runs the 256-cycle
+       clearing walk after a core reset.
+   * - ``wbh_scan_lane`` (``LANES``)
+     - Holds a two-entry queue of broadcast rows, reads its bank (two banks in
+       turn at 16 lanes), compares the four tags and registers four hit bits
+       and four column[1:0] fields, marked with the row's queue slot. A lane
+       that loses a cycle to an update catches up on its own. Each lane has its
+       own clock gate.
+   * - ``wbh_candidate``
+     - Keeps the hit vectors of every queued row (16 rows of 128 hits with their
+       column bits), written by row slot as the lanes report, and offers one
+       pick per cycle. A row with no probe issued yet wins the next pick, and
+       other rows are served round-robin.
+   * - ``wbh_probe_arb``
+     - Issues at most one probe per cycle and allocates its tracker entry.
+   * - ``wbh_race_tracker``
+     - 64 entries of line address and state, each compared with every snoop in
+       the cycle after the ``snp`` port register.
+   * - ``wbh_harvest_buf``
+     - The line path: pass-through, 128 buffer slots in four ``fakeram7_64x256``
+       data macros (two pairs, one line per pair word), one
+       ``fakeram7_128x64`` of check bits and one of address and state, the
+       merge, SEC-DED check and correction, re-encoding, the ``wq`` port
+       register, the credit count and the ``prb_done`` reports.
+   * - ``wbh_secded_enc``, ``wbh_secded_dec``
+     - (72,64) Hsiao encoder and decoder, eight of each on the line path.
+   * - ``wbh_core_regs``
+     - Configuration and event counters on ``core_clk``.
+   * - ``wbh_ahb_regs``
+     - AHB-Lite subordinate on ``fab_clk``.
+   * - ``wbh_cdc_regbus``
+     - Register crossing by request and acknowledge with two-flop
+       synchronisers.
+   * - ``wbh_sync``, ``wbh_reset_sync``, ``wbh_clock_gate``
+     - Synchroniser, reset synchroniser and ICG wrappers.
+
+A tracker entry lives from probe issue until its line has been handed to the
+write queue or dropped and its ``prb_done`` report has been sent, because a
+line that waits in the buffer can still be overtaken by a newer write-back of
+the same line. At most 64 harvests are therefore in flight. The slot of a line
+is fixed by its entry, so a slot is free whenever its entry is free and no
+second free list is kept.
+
+Pipelines
+=========
+
+Notification path
+-----------------
+
+From a notification handshake to the row's first probe the path crosses nine
+clock edges at 32 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - register loaded
+     - work before the edge
+   * - 1
+     - ``orn`` port register
+     - handshake (``orn_valid`` and ``orn_ready`` high)
+   * - 2
+     - mapping register
+     - fold and word, queue slot
+   * - 3
+     - broadcast repeater
+     - wire to the lane channels
+   * - 4
+     - lane address register
+     - bank read request, update conflict check
+   * - 5
+     - set-state macro
+     - the macro samples its address
+   * - 6
+     - lane hit register
+     - four tag compares beside the macro
+   * - 7
+     - candidate table
+     - hit return from the lanes to the spine
+   * - 8
+     - candidate pick register
+     - selection of one hit
+   * - 9
+     - ``prb`` port register
+     - arbitration, credit and entry check
+
+The handshake cycle is cycle 0 and ``prb_valid`` is high in cycle 9, which is
+the figure ``notify_to_probe_cycles`` reports. The bound is 10 cycles. It
+holds when no update writes a set-state bank in the row's read cycles,
+``prb_ready`` is high, ``CTRL.ENABLE`` is 1, and a tracker entry and enough
+credits are free. Other rows in harvest do not delay a new row's first probe,
+since a row that has issued no probe wins the next pick.
+
+At 16 lanes each lane reads its second bank one cycle later, which makes the
+count 10, and a repeater that placement needs on the broadcast or the hit
+return adds one more. When the count reaches 10 the mapping is folded into the
+``orn`` port stage (the fold and word are two levels of XOR), which takes one
+edge out. The latency run of the testbench (``+test=latency``) measures the
+figure with other rows mid-harvest.
+
+Snoop path
+----------
+
+The snoop path is the ``snp`` port register, a type decode to one
+squash-enable bit, the 64 address comparators and the squash flags. The
+decode is one small cone ahead of the comparator fan-out, because ECO B
+changes it, and its single output bit feeds every squash compare in the block.
+The comparators work from the ``snp`` port register, and a hit sets the
+entry's squash flag at the next edge, one cycle after the port register has
+loaded.
+
+Line path
+---------
+
+A line return is registered at the ``llc_rsp`` port. Its ``id`` selects the
+tracker entry, and a return with no live entry is dropped. When a credit is
+free the line passes straight on. Otherwise it is written to its slot, with its
+check bytes in the check-bit macro and its address and state, under their own
+check code, in the address-and-state macro. The buffer is read only in a cycle
+with a free credit and no pass-through, so each macro has at most one access
+per cycle. The two paths merge ahead of the eight SEC-DED decoders, which
+therefore also cover the buffer storage, and eight encoders recompute the
+check bytes from the corrected data. The address on ``wq`` is taken from the
+tracker entry. A mismatch with the stored address or an uncorrectable state
+word poisons the line.
+
+The line carries its ``id`` to the ``wq`` port register. Both the entry's
+squash flag and a compare of the ``snp`` register with the line's entry address
+in the same cycle block the load there, because a squash flag set by a snoop
+in the last cycles before the load would otherwise be too late to stop a line
+already in the read and SEC-DED stages. A line blocked at that register gives
+its credit back. The last snoop cycle that still squashes is stated in *wbh
+interfaces and registers*, section Snoops and squash.
+
+Update path
+-----------
+
+``wbh_update_in`` registers the four slice ports and carries each word through
+one repeater stage to its bank. A write takes the bank for its cycle, and a
+lane whose read meets a write retries in the next cycle, which only that lane
+loses.
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - figure
+     - target
+     - source of the rate
+   * - row scan
+     - 32/``LANES`` free bank cycles per row
+     - one bank read per lane and cycle; each lane queues two rows
+   * - harvest
+     - one line per cycle on ``wq``
+     - one probe per cycle, pass-through without a buffer access
+   * - notification to first probe
+     - 10 cycles or fewer
+     - nine edges at 32 lanes
+
+With 64 entries and one probe per cycle the harvest rate holds for an LLC
+round trip of up to 64 cycles from ``prb_valid`` to the line's hand-off. With
+each slice writing in a quarter of the cycles, a lane loses about one read in
+four to updates and catches up from its row queue, so the row rate is measured
+in free bank cycles. The workload run (``+test=workload``) prints the figures
+``row_scan_cycles``, ``scan_lanes`` and ``harvest_cycles_per_line``, and the
+updates run (``+test=updates``) checks the free-bank-cycle rate by assertion.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized so that standard cells and macros fill 62% of it, with every
+flop counted at its scan flop's area and the spares added, at an aspect of 1.8
+with the long side south:
+
+.. math::
+
+   A = \frac{A_\mathrm{cells} + A_\mathrm{spares} + A_\mathrm{macros}}{0.62},
+   \qquad W = \sqrt{1.8\,A}, \qquad H = A / W
+
+The macros are fixed in size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 15 15
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - set-state banks
+     - ``fakeram_256x64``
+     - 32
+     - 16.72 x 42.0
+     - 22,472
+   * - harvest data
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - 6,224
+   * - check bits, address and state
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - 722
+
+The macros total 29,418 um2. The plan's estimate for the standard cells, with
+the scan flops (``SDFHx1``, 0.0729 um2 larger than ``DFFHQNx1``) and the spares
+included, is 12,000 um2. That gives A = 66,774 um2, W = 346.7 um and H = 192.6
+um, which are rounded to 347 x 193 um. These figures are estimates. The
+standard-cell area measured at the first synthesis, with the scan and spare
+additions applied, replaces the 12,000 um2, and the outline computed from it
+is frozen at RTL freeze. Each 100 um2 of cells adds 161 um2 of core and 0.4 um
+of width.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - region
+     - x (um), estimate
+     - content
+   * - west wing
+     - 0 to 106.9
+     - set-state banks 0 to 15
+   * - spine
+     - 106.9 to 240.1
+     - harvest macros, candidate table, scheduler, AHB subordinate, crossing
+   * - east wing
+     - 240.1 to 347
+     - set-state banks 16 to 31
+   * - port band
+     - full width, y 0 to about 25
+     - every south port register, race tracker, probe arbiter
+
+Each wing holds 16 set-state banks in four columns of four macros (168 um
+tall), standing on the port band and reaching the north edge. The columns
+stand in facing pairs, ``MY`` then ``R0``, around a lane channel of about 20
+um that holds the eight lanes and bank ports of its pair. Every macro pin is
+on the macro's left edge in M4, so ``MY`` puts the pins on the east side and
+``R0`` on the west side, and both columns of a pair face their channel. The
+two pairs of a wing stand back to back. The outer column of each wing is flush
+with the core edge and its pins face inward. A wing is 4 x 16.72 + 2 x 20 =
+106.9 um wide, which leaves 132.9 um for the spine.
+
+The four harvest data macros stand in the spine in two columns of two, ``MY``
+west and ``R0`` east, facing one harvest channel of about 20 um, just north of
+the port band. The two ``fakeram7_128x64`` macros stand at the north end of the
+two columns, facing the same channel. The group is 2 x 33.25 + 20 = 86.5 um
+wide and 115.2 um tall, with about 23 um of logic on each side. The candidate
+table, the scheduler and the AHB subordinate sit in the spine north of the
+harvest macros, at equal distance from both wings. Placement blockages keep
+standard cells out of the mouths of the harvest channel.
+
+The port band is the core height less the wing height, 192.6 - 168 = 24.6 um
+(estimate). It must be at least 20 um, so a frozen core shorter than 188 um
+re-derives the floorplan before the outline is frozen.
+
+Signals route on M1 to M7 and may cross the macros on M5 to M7, which block
+M1 to M4 only. The 128 hit bits and the row broadcast cross the wings there.
+Macros are placed ``R0`` or ``MY`` only, never rotated.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins, in order west to east (south) or south to north (west), bit 0
+       first
+   * - south
+     - ``llc_rsp_valid``, ``llc_rsp_id``, ``llc_rsp_dirty``, ``llc_rsp_data``,
+       ``llc_rsp_ecc``, then ``prb_valid``, ``prb_addr``, ``prb_way``,
+       ``prb_id``, ``prb_ready``, ``prb_done_valid``, ``prb_done_id``,
+       ``prb_done_written``, then ``snp_valid``, ``snp_type``, ``snp_addr``,
+       then ``upd_valid``, ``upd_index``, ``upd_word``, then ``wq_valid``,
+       ``wq_addr``, ``wq_data``, ``wq_ecc``, ``wq_poison``, then
+       ``wq_credit_return``
+   * - west
+     - ``orn_valid``, ``orn_row``, ``orn_ready``, beside the port band
+   * - north
+     - ``ahb_*``, ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``, over the spine
+
+The south edge carries 1,569 pins: 584 of the line return, 45 of the probe
+and its done report, 30 of the snoop, 304 of the updates, 605 of the
+write-queue hand-off and one credit return. They are placed on the vertical
+layers M5 (48 nm track pitch) and M7 (64 nm), alternately. With a pin on every
+k-th track of both layers the pins take
+
+.. math::
+
+   L = \frac{1569\,k}{1/0.048 + 1/0.064} = 43.0\,k\ \mathrm{um}
+
+At k = 4, which leaves three free tracks between the pins of a layer, L is
+172 um. That fits the 207 um of south edge from the west edge of the west
+wing's inner lane channel (x = 70.2 um) to the east edge of the east wing's
+(x = 276.8 um), against an edge of 347 um. The 576-bit return enters at the
+south-west of the spine and the 605-bit write-queue bus leaves at its
+south-east. The race tracker and probe arbiter sit at the ``prb`` and ``snp``
+pins.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 833.3 ps
+     - everything except the fabric side of the register crossing
+   * - ``fab_clk``
+     - 2.5 ns
+     - ``wbh_ahb_regs`` and the fabric side of ``wbh_cdc_regbus``
+
+The clocks are asynchronous to each other, and only ``wbh_cdc_regbus`` and
+the reset synchronisers cross between them. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps, with 5% OCV, at SS (0.63 V, 100 C) for setup and at SS
+and FF for hold.
+
+Trees
+-----
+
+The ``core_clk`` pin and the root of its tree are at the north edge of the
+spine. A trunk runs down the spine and branches into the four lane channels,
+the harvest channel and the spine's logic. Each lane's clock gate
+(``wbh_clock_gate``) sits at the head of its lane's branch in the lane
+channel. ``fab_clk`` has its own small tree in the north of the spine, where
+the AHB subordinate and the fabric side of the crossing are placed.
+
+SRAM clock offset
+-----------------
+
+The SRAM clock pins are tapped from a point of the tree ahead of the register
+leaves, so that the macros' hold is met by skew rather than by delay buffers
+on 3,570 macro input pins, and the read paths gain the same time. The offset
+is a difference of buffer delays and shrinks at the fast corner. It is set to
+at least 40 ps at FF, which is about 80 ps at SS. Hold buffers cover any pin
+that the offset leaves short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - hold at a macro input (FF)
+     - value
+     - basis
+   * - macro hold, typical view, derated 10%
+     - 50 x 1.1 = 55 ps
+     - estimate
+   * - hold uncertainty
+     - 8 ps
+     -
+   * - required
+     - 63 ps
+     - estimate
+   * - clock offset at FF
+     - 40 ps or more
+     -
+   * - register clock-to-output at FF
+     - 25 to 30 ps
+     -
+   * - available with no wire or logic delay
+     - 65 ps or more
+     - margin 2 ps or more
+
+The read data of a macro leaves 218 ps after its clock, 240 ps with the 10%
+derating (estimate), and every macro output is registered or compared beside
+the macro. At SS the read path then has 833.3 - 240 - 25 + 80 = 648 ps to the
+capturing register, less its setup, and a path into a macro gives up the same
+80 ps. The macro figures rest on typical-only views and are estimates until
+the first clock-tree run reports the offset at SS and FF and the hold slack on
+every macro input pin at FF.
+
+Port registers and budgets
+--------------------------
+
+Every port has a register at the port. The port registers of one clock are
+balanced within 5% of the period of their mean arrival (41.7 ps for
+``core_clk``, 125 ps for ``fab_clk``). The external side of each port's budget
+is its input or output delay, and the block's side is the period less that
+delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 15 20
+
+   * - ports
+     - clock
+     - period
+     - external delay
+     - block's side
+   * - ``llc_rsp_*``, ``prb_*``, ``snp_*``, ``upd_*``
+     - ``core_clk``
+     - 833.3 ps
+     - 330 ps
+     - 478 ps
+   * - ``wq_*``
+     - ``core_clk``
+     - 833.3 ps
+     - 375 ps
+     - 433 ps
+   * - ``orn_*``
+     - ``core_clk``
+     - 833.3 ps
+     - 415 ps
+     - 393 ps
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 2.5 ns
+     - 1.25 ns
+     - 1.225 ns
+   * - every port in ``shift``
+     - both
+     - 10 ns
+     - 4 ns
+     - 5.975 ns
+
+The block's side holds the port register's clock insertion delay, the wire
+from the pin and the register's setup (inputs), or the insertion delay, the
+clock-to-output time and the wire to the pin (outputs). Every input is driven
+by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The minimum input
+delay is zero, so hold at an input port register is met against the full
+insertion delay of its clock. Hold buffers on the roughly 1,000 inputs are
+expected and are counted in the utilisation margin (estimate).
+
+Resets
+------
+
+Each domain has a ``wbh_reset_sync`` of three flops in series. The first two
+synchronise the asynchronous pin and the third is the main stage. The early
+stage is asserted with the second flop, one cycle before the main stage, and
+is released with the main stage. Every register of the domain takes
+its synchronous reset from the main stage, because ASAP7 scan flops have no
+asynchronous reset. The ready and valid outputs (``orn_ready``, ``prb_valid``,
+``prb_done_valid``, ``wq_valid``) are cleared by the early stage, so that no
+transfer is accepted or presented at the edge that clears the logic behind
+it. The minimum lengths and what each reset does to the other domain are
+specified in *wbh interfaces and registers*, section Resets.
+
+Power
+=====
+
+Standard-cell rails are on M1 and M2. The mesh is M8 horizontal and M9
+vertical and is fed where the chip's grid meets the block's M9 straps. Each
+macro's M4 supply pins are joined to the mesh by via stacks through M5, M6 and
+M7. Decap fills the spine's part of the port band first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - power budget
+     - value
+     - basis
+   * - 38 macros at 3 mW
+     - 114 mW
+     - limit
+   * - flops and logic, at least
+     - 16 mW
+     - estimate
+   * - total
+     - 130 mW
+     - estimate
+   * - over 66,774 um2
+     - 1.95 W/mm2
+     - estimate
+   * - static drop limit per rail, 3% of 0.63 V
+     - 18.9 mV
+     - limit
+
+A macro's Liberty gives about 3.3 mW at 1.2 GHz when its clock runs every
+cycle (typical view, estimate). The workload gates many macro clocks, so the
+setting ``power.macro_mw`` adds whatever the gating removes to bring each
+macro to 3 mW or more in the IR analysis, and the power plan shows the sum.
+
+A mesh of this kind at 1.6 W/mm2, fed at points 50 um apart, showed 2.7% plus
+0.2% of the block's own drop. Scaled to 2.0 W/mm2 that is about 3.6%, over
+the limit. The drop between point feeds in a mesh grows with the square of the
+feed pitch, so feed points no more than 40 um apart on each rail give about
+3.6% x (40/50)^2 = 2.3%, which leaves about 0.7% for the via stacks and the
+rails. Each feed then serves 1,600 um2, about 3.1 mW or 5 mA per rail, and a
+rail has about 42 feeds. Where the chip's grid cannot place feeds that close,
+each feed is spread over its pad's strap area instead. The power plan derives
+the M8 and M9 pitch and widths for 2 W/mm2 before the grid is built, and the
+IR analysis of the first placed design replaces these estimates. The 3% is
+the block's own share, from its feed points to the cells, and the chip's drop
+to the feed points is outside it.
+
+Spare cells
+===========
+
+A square grid of groups at 35 um leaves a worst point 24.75 um from a group,
+only 0.25 um inside the 25 um bound, and a group pushed off a macro breaks it.
+Spare groups are therefore placed by query along both macro-facing edges of
+every lane channel and of the harvest channel, at a pitch of 35 um or less,
+along the back edges of the harvest macro columns, and on a square grid of 30
+um or less in the spine logic and in the port band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - farthest point
+     - distance
+     - derivation
+   * - seam of a back-to-back pair, or the outer core edge of a wing
+     - 24.2 um
+     - sqrt(16.72^2 + 17.5^2)
+   * - centre of a harvest data macro
+     - 24.1 um
+     - sqrt(16.63^2 + 17.5^2)
+   * - centre of a set-state macro
+     - 19.4 um
+     - sqrt(8.36^2 + 17.5^2)
+   * - inside a channel
+     - 20.2 um
+     - sqrt(10^2 + 17.5^2)
+   * - spine and port band grid
+     - 21.2 um
+     - 30 / sqrt(2)
+
+The centre line of a back-to-back pair of macro columns is 16.72 um from the
+groups on either side, and a group 35 um along the edge is at most 17.5 um
+away in the other direction. Every core point is then within 24.2 um of a
+group, with 0.8 um of margin. The CI floorplan check measures the distance map
+on the placed design and must fail on a layout with one group removed.
+
+Each group holds the cells below, with inputs tied through one tie cell.
+ASAP7 has no multiplexer cell, so AO22 and AOI22 stand in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - cell
+     - count
+     - area (um2)
+     - subtotal (um2)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - 0.0875
+     - 0.350
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - 0.0875
+     - 0.350
+   * - ``AOI22xp5_ASAP7_75t_R``
+     - 4
+     - 0.0875
+     - 0.350
+   * - ``OAI22xp5_ASAP7_75t_R``
+     - 4
+     - 0.0875
+     - 0.350
+   * - ``AO22x1_ASAP7_75t_R``
+     - 4
+     - 0.1312
+     - 0.525
+   * - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 0.0583
+     - 0.233
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 0.0729
+     - 0.146
+   * - ``SDFHx1_ASAP7_75t_R`` on the nearest clock leaf
+     - 2
+     - 0.3645
+     - 0.729
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.0437
+     - 0.044
+   * - group
+     - 29
+     -
+     - 3.08
+
+With 5 groups on each of the eight lane-channel edges, 16 along the harvest
+macros, about 14 in the spine grid and 12 in the port band, the block holds
+about 82 groups, 252 um2 or 2.1% of the standard-cell area (estimate). The
+requirement is at least 2%, measured by the CI floorplan check on the placed
+design, and every group gets more gates where the measured share falls
+short. A group holds 26 gates, so either change of the respin fits
+in the groups nearest its cone. The spare flops are not stitched into the
+scan chains, so using one leaves the chains unchanged.
+
+Scan and modes
+==============
+
+The design is full scan with 16 chains: chains 0 to 14 on ``core_clk`` and
+chain 15 on ``fab_clk``. Flops are swapped to scan flops after the floorplan
+and stitched by location after a first global placement, with the 15
+``core_clk`` chains balanced to within one flop. The flops of the two reset
+synchronisers are not scanned, so that the reset pins keep control of each
+domain's reset in test. Each lane clock gate takes ``scan_en`` on its test
+enable. ``scan_out`` is tied to 0 in the RTL and driven by the chains after
+stitching. A scan shift simulation drives every chain end to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - mode
+     - clocks
+     - conditions
+   * - ``func``
+     - ``core_clk`` 833.3 ps, ``fab_clk`` 2.5 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1, scan ports budgeted 4 ns of 10
+
+Metal-only respin
+=================
+
+Both changes lie in one small cone each, written so in the RTL to keep them
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - change
+     - function
+     - base
+     - respin
+   * - ECO A
+     - probe issue threshold in ``wbh_probe_arb``
+     - free credits of 4 or more
+     - free credits of 12 or more
+   * - ECO B
+     - squash-enable decode in ``wbh_race_tracker``
+     - ``snp_type`` = 2 (invalidate)
+     - ``snp_type`` = 1 or 2 (read-for-ownership or invalidate)
+
+ECO A reserves credits of the next stepping's write queue for patrol-scrub
+writes. ECO B makes a read-for-ownership that hits a live entry squash the
+harvest, and it waits for the fabric's approval, so it is applied after ECO A
+on the database that ECO A leaves.
+
+Each change must keep to these limits:
+
+* at most 30 gates, all taken from the spare groups,
+* no instance added, removed, moved or resized,
+* every layer below M1 XOR-clean against the base GDS.
+
+Each change is a script on the base routed database. It disconnects the
+cone's output, wires the chosen spares in place of the tie connections,
+removes the wires of the touched nets and routes them again incrementally. The
+RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, and
+the base RTL and scripts stay as they are, so that make can rebuild the base
+database. Each revision is proved equal to its patched RTL, its GDS is
+compared by XOR with the base GDS on every layer below M1, the spare use is
+reported by change, and the revision is signed off again with the same
+limits, a ``[frozen]`` table and targets of its own.
+
+Estimates
+=========
+
+The following figures are estimates and are replaced by measured ones as the
+runs in the last column report them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - replaced by
+   * - 12,000 um2 of standard cells, outline 347 x 193 um, port band 24.6 um
+     - the first synthesis, with scan and spare additions
+   * - macro hold 55 ps, read delay 240 ps, SRAM hold margin (typical-only
+       views)
+     - the first clock-tree run, at SS and FF
+   * - 1.95 W/mm2, 2.3% static drop, 3.3 mW per macro (typical-only views)
+     - the IR run on the first placed design
+   * - 82 spare groups, 2.1% of cell area
+     - the CI floorplan check on the placed design
+   * - hold buffers on the inputs
+     - the first clock-tree run
