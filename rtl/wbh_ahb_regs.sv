@@ -21,4 +21,74 @@ module wbh_ahb_regs #(
     input  logic [31:0] bus_rdata
 );
 
+    localparam logic [31:0] ID_VALUE = {16'h5748, 8'h01, 8'(LANES)};
+    localparam logic [3:0] LAST_CORE_WORD = 4'd10;
+
+    logic        accept;
+    logic        low_page;
+    logic        id_word;
+    logic        core_word;
+    logic        core_waiting;
+    logic        core_started;
+    logic        pending_write;
+    logic [3:0]  pending_addr;
+    logic        ready;
+    logic [31:0] rdata;
+
+    // address phase
+    assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
+    assign low_page = ahb_haddr[11:6] == 6'd0;
+    assign id_word = low_page & (ahb_haddr[5:2] == 4'd0);
+    assign core_word = low_page & (ahb_haddr[5:2] != 4'd0) & (ahb_haddr[5:2] <= LAST_CORE_WORD);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            core_waiting <= 1'b0;
+            core_started <= 1'b0;
+        end else if (accept & core_word) begin
+            core_waiting <= 1'b1;
+        end else if (bus_done) begin
+            core_waiting <= 1'b0;
+            core_started <= 1'b0;
+        end else if (bus_start) begin
+            core_started <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept & core_word) begin
+            pending_write <= ahb_hwrite;
+            pending_addr <= ahb_haddr[5:2];
+        end
+    end
+
+    // data phase
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ready <= 1'b1;
+        end else if (accept & core_word) begin
+            ready <= 1'b0;
+        end else if (bus_done) begin
+            ready <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept & ~core_word) begin
+            rdata <= (id_word & ~ahb_hwrite) ? ID_VALUE : 32'd0;
+        end else if (bus_done) begin
+            rdata <= bus_rdata;
+        end
+    end
+
+    // write data is valid in the data phase, so the crossing starts there
+    assign bus_start = core_waiting & ~core_started & bus_ready;
+    assign bus_write = pending_write;
+    assign bus_addr = pending_addr;
+    assign bus_wdata = ahb_hwdata;
+
+    assign ahb_hrdata = rdata;
+    assign ahb_hreadyout = ready;
+    assign ahb_hresp = 1'b0;
+
 endmodule

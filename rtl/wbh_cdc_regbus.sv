@@ -17,4 +17,71 @@ module wbh_cdc_regbus (
     input  logic [31:0] core_rdata
 );
 
+    logic        request;
+    logic        request_at_core;
+    logic        acknowledge;
+    logic        acknowledge_at_fab;
+    logic        held_write;
+    logic [3:0]  held_addr;
+    logic [31:0] held_wdata;
+
+    // fabric side
+    always_ff @(posedge fab_clk) begin
+        if (fab_rst) begin
+            request <= 1'b0;
+        end else if (fab_start) begin
+            request <= 1'b1;
+        end else if (acknowledge_at_fab) begin
+            request <= 1'b0;
+        end
+    end
+
+    // The request fields have no reset, so a fabric reset in mid-transfer
+    // leaves the core side sampling the same values it was given.
+    always_ff @(posedge fab_clk) begin
+        if (fab_start) begin
+            held_write <= fab_write;
+            held_addr <= fab_addr;
+            held_wdata <= fab_wdata;
+        end
+    end
+
+    wbh_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_acknowledge_sync (
+        .clk (fab_clk),
+        .rst (fab_rst),
+        .d   (acknowledge),
+        .q   (acknowledge_at_fab)
+    );
+
+    assign fab_ready = ~request & ~acknowledge_at_fab;
+    assign fab_done = request & acknowledge_at_fab;
+    assign fab_rdata = core_rdata;
+
+    // core side
+    wbh_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_request_sync (
+        .clk (core_clk),
+        .rst (core_rst),
+        .d   (request),
+        .q   (request_at_core)
+    );
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            acknowledge <= 1'b0;
+        end else begin
+            acknowledge <= request_at_core;
+        end
+    end
+
+    assign core_valid = request_at_core & ~acknowledge;
+    assign core_write = held_write;
+    assign core_addr = held_addr;
+    assign core_wdata = held_wdata;
+
 endmodule
