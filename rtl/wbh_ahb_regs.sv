@@ -7,7 +7,7 @@ module wbh_ahb_regs #(
     input  logic [11:2] ahb_haddr,
     input  logic [1:1]  ahb_htrans,
     input  logic        ahb_hwrite,
-    input  logic [31:0] ahb_hwdata,
+    input  logic [0:0]  ahb_hwdata,
     input  logic        ahb_hready,
     output logic [31:0] ahb_hrdata,
     output logic        ahb_hreadyout,
@@ -16,7 +16,7 @@ module wbh_ahb_regs #(
     output logic        bus_start,
     output logic        bus_write,
     output logic [3:0]  bus_addr,
-    output logic [31:0] bus_wdata,
+    output logic        bus_wdata,
     input  logic        bus_done,
     input  logic [31:0] bus_rdata
 );
@@ -85,7 +85,7 @@ module wbh_ahb_regs #(
     assign bus_start = core_waiting & ~core_started & bus_ready;
     assign bus_write = pending_write;
     assign bus_addr = pending_addr;
-    assign bus_wdata = ahb_hwdata;
+    assign bus_wdata = ahb_hwdata[0];
 
     assign ahb_hrdata = rdata;
     assign ahb_hreadyout = ready;

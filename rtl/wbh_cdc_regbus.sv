@@ -5,7 +5,7 @@ module wbh_cdc_regbus (
     input  logic        fab_start,
     input  logic        fab_write,
     input  logic [3:0]  fab_addr,
-    input  logic [31:0] fab_wdata,
+    input  logic        fab_wdata,
     output logic        fab_done,
     output logic [31:0] fab_rdata,
     input  logic        core_clk,
@@ -13,7 +13,7 @@ module wbh_cdc_regbus (
     output logic        core_valid,
     output logic        core_write,
     output logic [3:0]  core_addr,
-    output logic [31:0] core_wdata,
+    output logic        core_wdata,
     input  logic [31:0] core_rdata
 );
 
@@ -23,7 +23,7 @@ module wbh_cdc_regbus (
     logic        acknowledge_at_fab;
     logic        held_write;
     logic [3:0]  held_addr;
-    logic [31:0] held_wdata;
+    logic        held_wdata;
 
     // fabric side
     always_ff @(posedge fab_clk) begin
