@@ -1,0 +1,230 @@
+module wbh_scan_sched #(
+    parameter int LANES = 32,
+    localparam int BANKS = 32 / LANES
+) (
+    input  logic          clk,
+    input  logic          rst,
+    input  logic          rst_early,
+    input  logic          cfg_enable,
+    input  logic          orn_valid,
+    input  logic [19:0]   orn_row,
+    output logic          orn_ready,
+    output logic          clear_valid,
+    output logic [7:0]    clear_address,
+    input  logic [31:0]   bank_write,
+    output logic          bcast_valid,
+    output logic [3:0]    bcast_slot,
+    output logic [7:0]    bcast_word,
+    output logic [11:0]   bcast_tag,
+    input  logic [15:0]   row_free,
+    output logic [319:0]  queue_row,
+    output logic          ev_row,
+    output logic [4:0]    st_rows,
+    output logic          st_walk_done
+);
+
+    logic              walk_done;
+    logic [7:0]        walk_address;
+
+    logic              accept_mode;
+    logic              handshake;
+    logic              allocate;
+    logic [15:0]       busy;
+    logic [15:0]       busy_next;
+    logic [3:0]        free_slot;
+    logic [3:0]        free_slot_next;
+    logic              free_next;
+    logic [4:0]        busy_count;
+
+    logic              port_valid;
+    logic [19:0]       port_row;
+    logic [3:0]        port_slot;
+
+    logic [15:0][3:0]  pending;
+    logic [3:0]        pending_head;
+    logic [3:0]        pending_tail;
+    logic [4:0]        pending_count;
+    logic              pending_empty;
+    logic              pending_push;
+    logic              pending_pop;
+
+    logic              lanes_ready;
+    logic              issue;
+    logic [3:0]        issue_slot;
+    logic [19:0]       issue_row;
+
+    // clearing walk, one word of every bank per cycle after reset
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            walk_done <= 1'b0;
+            walk_address <= '0;
+        end else if (!walk_done) begin
+            walk_done <= &walk_address;
+            walk_address <= walk_address + 8'd1;
+        end
+    end
+
+    assign clear_valid = ~walk_done;
+    assign clear_address = walk_address;
+    assign st_walk_done = walk_done;
+
+    // notification port
+    assign handshake = orn_valid & orn_ready;
+    assign allocate = handshake & accept_mode;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            port_valid <= 1'b0;
+            ev_row <= 1'b0;
+        end else begin
+            port_valid <= allocate;
+            ev_row <= handshake;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        port_row <= orn_row;
+        port_slot <= free_slot;
+    end
+
+    // queue slots, freed by the candidate table once harvested
+    always_comb begin
+        busy_next = busy & ~row_free;
+        if (allocate) begin
+            busy_next[free_slot] = 1'b1;
+        end
+    end
+
+    always_comb begin
+        free_slot_next = '0;
+        for (int slot = 15; slot >= 0; slot--) begin
+            if (!busy_next[slot]) begin
+                free_slot_next = 4'(slot);
+            end
+        end
+    end
+
+    assign free_next = ~&busy_next;
+
+    always_comb begin
+        busy_count = '0;
+        for (int slot = 0; slot < 16; slot++) begin
+            busy_count = busy_count + 5'(busy[slot]);
+        end
+    end
+
+    // ready is computed with the enable it is sampled with, so a notification
+    // taken while the queue is full is always one that is discarded
+    always_ff @(posedge clk) begin
+        if (rst_early) begin
+            orn_ready <= 1'b0;
+        end else begin
+            orn_ready <= walk_done & (free_next | ~cfg_enable);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            busy <= '0;
+            free_slot <= '0;
+            accept_mode <= 1'b0;
+            st_rows <= '0;
+        end else begin
+            busy <= busy_next;
+            free_slot <= free_slot_next;
+            accept_mode <= cfg_enable;
+            st_rows <= busy_count;
+        end
+    end
+
+    // rows by slot
+    always_ff @(posedge clk) begin
+        if (port_valid) begin
+            queue_row[20*port_slot +: 20] <= port_row;
+        end
+    end
+
+    // lane queue mirror: the same occupancy that each lane holds, advanced by
+    // the same bank writes, so no lane feeds back a full flag across the block
+    logic [LANES-1:0] lane_ready;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_mirror
+        logic [1:0] count;
+        logic [1:0] count_next;
+        logic       row_done;
+
+        if (BANKS == 1) begin : g_one_bank
+            assign row_done = (count != 2'd0) & ~bank_write[lane];
+        end else begin : g_two_banks
+            logic phase;
+            logic read_taken;
+
+            assign read_taken = (count != 2'd0) & ~bank_write[2*lane + 32'(phase)];
+            assign row_done = read_taken & phase;
+
+            always_ff @(posedge clk) begin
+                if (rst) begin
+                    phase <= 1'b0;
+                end else if (read_taken) begin
+                    phase <= ~phase;
+                end
+            end
+        end
+
+        assign count_next = count + 2'(bcast_valid) - 2'(row_done);
+        assign lane_ready[lane] = count_next != 2'd2;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                count <= '0;
+            end else begin
+                count <= count_next;
+            end
+        end
+    end
+
+    assign lanes_ready = &lane_ready;
+
+    // rows waiting for broadcast, in order of notification
+    assign pending_empty = pending_count == 5'd0;
+    assign pending_pop = lanes_ready & ~pending_empty;
+    assign pending_push = port_valid & ~(lanes_ready & pending_empty);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pending_head <= '0;
+            pending_tail <= '0;
+            pending_count <= '0;
+        end else begin
+            pending_head <= pending_head + 4'(pending_pop);
+            pending_tail <= pending_tail + 4'(pending_push);
+            pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pending_push) begin
+            pending[pending_tail] <= port_slot;
+        end
+    end
+
+    // broadcast with the row-to-set mapping
+    assign issue = lanes_ready & (port_valid | ~pending_empty);
+    assign issue_slot = pending_empty ? port_slot : pending[pending_head];
+    assign issue_row = pending_empty ? port_row : queue_row[20*issue_slot +: 20];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bcast_valid <= 1'b0;
+        end else begin
+            bcast_valid <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bcast_slot <= issue_slot;
+        bcast_word <= issue_row[7:0] ^ issue_row[15:8] ^ {4'b0000, issue_row[19:16]};
+        bcast_tag <= issue_row[19:8];
+    end
+
+endmodule
