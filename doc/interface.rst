@@ -1,0 +1,833 @@
+===============================
+wbh interfaces and registers
+===============================
+
+The harvester talks to four neighbours. The DRAM scheduler sends open-row
+notifications on ``orn``. The LLC ring stop takes probes on ``prb``, answers
+them on ``llc_rsp``, receives a done report for each on ``prb_done``, sends
+snoops on ``snp`` and set-state updates on ``upd``. The write queue takes lines
+on ``wq`` and returns credits. The fabric reaches the registers through an
+AHB-Lite subordinate. Every port except the AHB and scan ports is timed on
+``core_clk``.
+
+Cycle n is the ``core_clk`` period that begins at rising edge n. An input is
+said to be high in cycle n when it is high before edge n + 1, which its port
+register samples. An output high in cycle n was loaded at edge n. Every input
+and output has a register at the port, and no output depends on an input in
+the same cycle.
+
+Ports
+=====
+
+The top module is ``wbh`` with one parameter, ``LANES`` (32, or 16). Every port
+is a scalar or a packed vector.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz (833.3 ps)
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs, chains 0 to 14 on ``core_clk``, chain 15 on ``fab_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs, 0 until the chains are stitched in the layout
+
+Open-row notifications
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``orn_valid``
+     - in
+     - 1
+     - core
+     - a notification is offered
+   * - ``orn_row``
+     - in
+     - 20
+     - core
+     - row id {rank, bank group, bank, row[13:0]}, opaque to the block
+   * - ``orn_ready``
+     - out
+     - 1
+     - core
+     - the block accepts a notification in this cycle
+
+Probes and done reports
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``prb_valid``
+     - out
+     - 1
+     - core
+     - a probe, high for one cycle per probe
+   * - ``prb_addr``
+     - out
+     - 27
+     - core
+     - line address {row[19:0], column[6:0]}
+   * - ``prb_way``
+     - out
+     - 2
+     - core
+     - tracked way (0 to 3) that hit
+   * - ``prb_id``
+     - out
+     - 6
+     - core
+     - tracker entry and buffer slot of the harvest
+   * - ``prb_ready``
+     - in
+     - 1
+     - core
+     - the ring stop can take probes (low for demand traffic)
+   * - ``prb_done_valid``
+     - out
+     - 1
+     - core
+     - the harvest ``prb_done_id`` has ended, one cycle per report
+   * - ``prb_done_id``
+     - out
+     - 6
+     - core
+     - id of the ended harvest
+   * - ``prb_done_written``
+     - out
+     - 1
+     - core
+     - 1: the line went to the write queue without poison; 0: the line was
+       not harvested (clean, squashed, dropped or poisoned)
+
+Line returns
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``llc_rsp_valid``
+     - in
+     - 1
+     - core
+     - a line return, which cannot be refused
+   * - ``llc_rsp_id``
+     - in
+     - 6
+     - core
+     - id of the probe answered
+   * - ``llc_rsp_dirty``
+     - in
+     - 1
+     - core
+     - 1: the line was dirty and is now harvest-pending in the LLC; 0:
+       nothing to harvest
+   * - ``llc_rsp_data``
+     - in
+     - 512
+     - core
+     - line data, 64-bit word j in bits [64j+63:64j]
+   * - ``llc_rsp_ecc``
+     - in
+     - 64
+     - core
+     - check byte of word j in bits [8j+7:8j]
+
+Snoops
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``snp_valid``
+     - in
+     - 1
+     - core
+     - a snoop, which cannot be refused
+   * - ``snp_type``
+     - in
+     - 2
+     - core
+     - 0 read-shared, 1 read-for-ownership, 2 invalidate, 3 reserved
+       (ignored)
+   * - ``snp_addr``
+     - in
+     - 27
+     - core
+     - line address
+
+Set-state updates
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``upd_valid``
+     - in
+     - 4
+     - core
+     - bit s: slice s writes a word in this cycle
+   * - ``upd_index``
+     - in
+     - 44
+     - core
+     - slice s in bits [11s+10:11s] = {bank[4:2], word[7:0]}
+   * - ``upd_word``
+     - in
+     - 256
+     - core
+     - slice s in bits [64s+63:64s], the whole new set-state word
+
+Write queue
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``wq_valid``
+     - out
+     - 1
+     - core
+     - a line hand-off, one cycle per line, which takes one credit
+   * - ``wq_addr``
+     - out
+     - 27
+     - core
+     - line address, from the tracker entry
+   * - ``wq_data``
+     - out
+     - 512
+     - core
+     - corrected line data, word j in bits [64j+63:64j]
+   * - ``wq_ecc``
+     - out
+     - 64
+     - core
+     - check bytes recomputed from ``wq_data``, byte j for word j
+   * - ``wq_poison``
+     - out
+     - 1
+     - core
+     - an uncorrectable error was found in the line or its stored address
+   * - ``wq_credit_return``
+     - in
+     - 1
+     - core
+     - one credit returned in each cycle that it is high
+
+AHB-Lite
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fab
+     - subordinate selected
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fab
+     - byte address, bits [11:2] decoded
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fab
+     - transfer type, bit 1 decoded (NONSEQ or SEQ starts a transfer)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fab
+     - 1 write, 0 read
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fab
+     - not decoded, every access acts on the whole word
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fab
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fab
+     - the previous transfer on the bus has ended
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fab
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fab
+     - 0 while the subordinate extends a data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fab
+     - always 0 (OKAY)
+
+Transfer rules
+==============
+
+Notifications
+-------------
+
+A notification is transferred in every cycle in which ``orn_valid`` and
+``orn_ready`` are both high. ``orn_ready`` is a register output and is high
+only when the 16-entry open-row queue has a free entry, the set-state clearing
+walk has finished and the core domain is out of reset. The scheduler may hold
+``orn_valid`` high and change ``orn_row`` in any cycle. A row's queue entry is
+freed when every lane has reported and the row's last hit has been probed. A
+row notified twice takes two entries, and each is scanned and harvested on its
+own. With ``CTRL.ENABLE`` = 0 notifications are accepted and discarded, and no
+probe issues.
+
+Probes
+------
+
+``prb_ready`` is registered at the port. The block presents a probe in cycle
+n only if ``prb_ready`` was high in cycle n - 2, which the port register holds
+in cycle n - 1 when the probe is chosen. Every presented probe is taken. When
+the ring stop lowers ``prb_ready`` in cycle m, it must still take a probe in
+cycles m and m + 1. A probe issues only when all of these hold:
+
+* ``CTRL.ENABLE`` is 1,
+* a tracker entry is free,
+* at least 4 credits are free (12 after ECO A),
+* ``prb_ready`` allows it, as above.
+
+At most one probe is presented per cycle. For a hit on way k of the word read
+for row R in bank b, ``prb_addr`` is {R, b, tag[1:0]} and ``prb_way`` is k.
+``prb_id`` is the index of the tracker entry allocated for the harvest. An id
+is presented again only after the done report of its previous harvest.
+
+Line returns
+------------
+
+The LLC answers each probe exactly once on ``llc_rsp``, at least 2 cycles
+after its ``prb_valid``, in any order. A return with ``llc_rsp_dirty`` = 1
+carries the line and its check bytes. A return with ``llc_rsp_dirty`` = 0
+frees the entry and ends the harvest with a done report (written = 0), and its
+data is ignored. A return whose id has no live entry is dropped and counted in
+``DROPS``, with no done report and no effect on any entry.
+
+A dirty line passes straight to the write queue when a credit is free and no
+other line is leaving. Otherwise it waits in its buffer slot until a credit is
+free. The buffer holds a line for every entry, so a return never waits for
+space.
+
+Done reports
+------------
+
+Every probe ends in exactly one done report, one report per cycle at most,
+which the ring stop cannot refuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - end of the harvest
+     - written
+     - report is presented
+   * - line handed to ``wq`` with ``wq_poison`` = 0
+     - 1
+     - in the hand-off cycle or later
+   * - line handed to ``wq`` with ``wq_poison`` = 1
+     - 0
+     - in the hand-off cycle or later
+   * - return with ``llc_rsp_dirty`` = 0
+     - 0
+     - after the return
+   * - squashed by a snoop
+     - 0
+     - after the return, once the line is dropped
+
+A report always follows the line return of its id, so the LLC never sees a
+done report for a probe that it has not answered. Reports of different ids
+may come in any order, and a report may be delayed by others that end in the
+same cycle.
+
+Snoops and squash
+-----------------
+
+A snoop squashes a harvest when its type is squashing and its address equals
+the address of a live tracker entry. The base revision squashes on
+invalidate (type 2) only. After ECO B read-for-ownership (type 1) squashes as
+well. Read-shared (type 0) and the reserved type 3 never squash. A snoop may
+squash several entries of the same line at once (the same row notified
+twice). A squashed harvest ends with a done report (written = 0) and is
+counted in ``SQUASHES``. Its line is dropped wherever it is: before its return
+arrives, in the buffer, or in the read and SEC-DED stages, where the line is
+blocked at the ``wq`` port register and its credit is given back.
+
+For a probe presented in cycle p and a line that would be handed off in cycle
+h, a squashing snoop of the same address in cycle c has this outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - snoop cycle
+     - outcome
+   * - c < p - 1
+     - no squash; the probe reaches the LLC after the snoop, and rule 1 of
+       section Rules for the LLC and the write queue makes the LLC answer it
+       from the line's state after the change
+   * - c = p - 1 or c = p
+     - squash (the entry is live at the edge that loads the probe); either
+       outcome would be correct, for the reason above
+   * - p < c <= h - 2
+     - squash, including a snoop in the cycle of the line return
+   * - c >= h - 1
+     - no squash; the line is handed off and reported written = 1 unless
+       poisoned
+
+The last cycle in which a snoop still squashes is therefore h - 2, two cycles
+before the hand-off would have been presented. The snoop is registered at edge
+c + 1, and the same-cycle compare of that register with the leaving line
+blocks the ``wq`` load at edge c + 2. These boundaries follow from the
+pipeline and are checked by the races run of the testbench (``+test=races``),
+which drives a snoop of each type in every cycle from the probe to one cycle
+after the hand-off. The protocol document (``doc/protocol.rst``) gives the
+boundary that the models confirm. The LLC may rely only on the rule that a
+snoop in a cycle after the probe and at least two cycles before the hand-off
+squashes.
+
+Set-state updates
+-----------------
+
+Slice s of the LLC owns the banks whose bank[1:0] equals s. An update with
+``upd_valid[s]`` = 1 writes the word ``upd_word[64s+63:64s]`` into bank
+{``upd_index[11s+10:11s+8]``, s} at word ``upd_index[11s+7:11s]``, replacing
+the whole word. Updates cannot be refused, and all four slices may write in
+the same cycle. The bank, word and tag of a line follow the specification,
+section Row-to-set mapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - set-state word bits
+     - content
+   * - [16k+15]
+     - way k valid
+   * - [16k+14]
+     - way k dirty
+   * - [16k+13:16k]
+     - way k tag {row[19:8], column[1:0]}
+
+A lane hits on way k when the way is valid and dirty and tag[13:2] equals
+row[19:8] of the scanned row. The set-state vector only steers probes: a stale
+dirty bit costs a probe answered with ``llc_rsp_dirty`` = 0, and a missing one
+costs a line that the LLC writes back later itself. Neither can lose or
+reorder data.
+
+Write queue and credits
+-----------------------
+
+The block keeps an 8-bit count of free credits, 0 after a core reset, that
+rises by one in each cycle with ``wq_credit_return`` high and falls by one in
+each cycle with ``wq_valid`` high. Up to any cycle, the number of hand-offs
+never exceeds the number of credits returned in earlier cycles since the
+reset. The write queue must never hold more than
+255 credits for the block. A credit taken by a line that is blocked at the
+``wq`` port register by a squash is given back inside the block and never
+appears as a hand-off.
+
+Each hand-off carries the address from the line's tracker entry, the data
+after SEC-DED correction and check bytes recomputed from that data. A word
+with an uncorrectable error is passed as read, and the line is flagged with
+``wq_poison``. The line is also poisoned when its stored address does not
+match the tracker entry or its address-and-state word is uncorrectable.
+
+AHB-Lite
+--------
+
+The subordinate starts a transfer in an address phase with ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` high. ``ahb_haddr[11:2]`` selects the
+word, and ``ahb_hsize`` and ``ahb_haddr[1:0]`` are not decoded. ``ahb_hresp``
+is always OKAY.
+
+A transfer to ``ID`` or to an unmapped address completes with no wait state.
+A transfer to a core register crosses to ``core_clk`` by one request and
+acknowledge (four-phase, two-flop synchronisers on each side), and
+``ahb_hreadyout`` is low from the first cycle of the data phase until the
+acknowledge returns. The write data is taken in the data phase. The number of
+wait states depends on the phase of the two clocks and must not be assumed. A core register is read in the
+core cycle in which the request is seen, and the value returned is that
+cycle's.
+
+Registers
+=========
+
+Registers are 32 bits wide and word aligned. Other addresses read 0 and
+ignore writes. Counters are 32 bits, count on ``core_clk``, wrap, and are 0
+after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 15 10 45
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO, fabric
+     - 0x574801nn
+     - [31:16] 0x5748, [15:8] 0x01, [7:0] ``LANES`` (nn = 0x20 at 32 lanes)
+   * - 0x004
+     - ``CTRL``
+     - RW, core
+     - 0x00000001
+     - [0] ``ENABLE``; other bits read 0
+   * - 0x008
+     - ``STATUS``
+     - RO, core
+     - see below
+     - state of the core domain
+   * - 0x00C
+     - ``CLEAR``
+     - WO, core
+     - reads 0
+     - writing 1 to bit 0 clears every counter
+   * - 0x010
+     - ``ROWS``
+     - RO, core
+     - 0
+     - notifications accepted, including those discarded with ``ENABLE`` = 0
+   * - 0x014
+     - ``PROBES``
+     - RO, core
+     - 0
+     - probes presented
+   * - 0x018
+     - ``LINES``
+     - RO, core
+     - 0
+     - lines presented on ``wq``, poisoned ones included
+   * - 0x01C
+     - ``SQUASHES``
+     - RO, core
+     - 0
+     - harvests squashed by snoops
+   * - 0x020
+     - ``DROPS``
+     - RO, core
+     - 0
+     - line returns dropped because ``llc_rsp_dirty`` = 0 or no entry was live
+   * - 0x024
+     - ``ECC_CORRECTED``
+     - RO, core
+     - 0
+     - 64-bit words with a single-bit error, corrected (up to 8 per cycle)
+   * - 0x028
+     - ``ECC_UNCORRECTABLE``
+     - RO, core
+     - 0
+     - 64-bit words with an uncorrectable error (up to 8 per cycle)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - ``STATUS`` bits
+     - field
+     - after core reset
+     - content
+   * - [7:0]
+     - free credits
+     - 0
+     - the credit count
+   * - [12:8]
+     - rows queued
+     - 0
+     - entries of the open-row queue in use (0 to 16)
+   * - [19:13]
+     - live entries
+     - 0
+     - tracker entries in use (0 to 64)
+   * - [20]
+     - walk done
+     - 0
+     - the clearing walk has finished
+   * - [31:21]
+     - reserved
+     - 0
+     -
+
+An event in the same core cycle as a ``CLEAR`` write may be counted or lost.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - covered by
+   * - snoop in the cycle of a probe allocation
+     - squash, see Snoops and squash
+     - ``+test=races``
+   * - snoop in the cycle of a line return
+     - squash; the line is dropped, its credit kept or given back
+     - ``+test=races``
+   * - snoop in the cycle of a hand-off, or the cycle before
+     - no squash; done report with written = 1
+     - ``+test=races``
+   * - snoop to a line waiting in the buffer
+     - squash; the slot and entry are freed after the done report
+     - ``+test=races``
+   * - read-shared or reserved snoop to a live entry
+     - no effect (read-for-ownership too in the base revision)
+     - ``+test=races``
+   * - update and notification handshake in the same cycle, or the update
+       earlier
+     - the row's scan sees the update
+     - ``+test=updates``
+   * - update to a bank after the handshake cycle
+     - the scan may see it or not (order free); an update to a lane's bank
+       in its read cycle delays that lane's read by one cycle
+     - ``+test=updates``
+   * - update during the clearing walk
+     - may be overwritten by the walk (order free)
+     - ``+test=core_reset``
+   * - two rows dirty in the same columns
+     - each line has its own entry and slot; both are harvested, in any order
+     - ``+test=rows``
+   * - the same row notified twice
+     - two queue entries; the second row's probes of lines still
+       harvest-pending are answered with ``llc_rsp_dirty`` = 0 and reported
+       written = 0
+     - ``+test=rows``
+   * - ``prb_ready`` low for demand traffic
+     - no probe after the two cycles allowed; returns, hand-offs and done
+       reports go on
+     - ``+test=credits``
+   * - credits below the threshold
+     - no probe issues; returns go on and wait in the buffer when no credit
+       is free
+     - ``+test=credits``
+   * - credit return and hand-off in the same cycle
+     - the count does not change
+     - ``+test=credits``
+   * - line return with no live entry
+     - dropped and counted, no done report
+     - ``+test=random``
+   * - two harvests ending in the same cycle
+     - one done report per cycle, order free
+     - ``+test=random``
+
+Resets
+======
+
+Each reset pin is synchronised in its own domain by three flops, and the
+domain's registers are reset at the third. The ready and valid outputs of the
+core domain (``orn_ready``, ``prb_valid``, ``prb_done_valid``, ``wq_valid``)
+are low from one cycle earlier and stay low until the reset is released, so
+no port accepts or presents a transfer while the logic behind it is in reset.
+``core_rst_n`` may only be asserted together with the core-clock reset of the
+LLC ring stop and the write queue (the channel reset), because the
+valid-only inputs cannot be refused and a harvested line has been made
+harvest-pending in the LLC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - reset
+     - minimum low time
+     - own domain
+     - other domain and ports
+   * - ``core_rst_n`` alone
+     - 16 ``core_clk`` cycles
+     - tracker, queue, candidate table, credits (0), counters (0) and
+       ``CTRL`` (``ENABLE`` = 1) are reset; inputs are ignored; after release
+       the 256-cycle walk clears the set-state vector, then ``orn_ready``
+       rises
+     - fabric side unchanged; ``ID`` and unmapped addresses answer at once;
+       a core register access waits (``ahb_hreadyout`` low) until the core
+       side answers after the reset
+   * - ``fab_rst_n`` alone
+     - 8 ``fab_clk`` cycles
+     - AHB subordinate and the fabric side of the crossing are reset;
+       ``ahb_hreadyout`` is 1; the crossing's data registers are not reset
+     - harvesting goes on with the configuration the core holds; a core
+       register write in flight takes effect whole or not at all
+   * - both
+     - each its own length
+     - as both rows above; the releases may come in either order
+     - a core register access after the fabric reset waits until the core
+       side answers
+
+The core length covers the synchroniser (up to four edges to the main stage)
+and the time that the fabric side needs to see the core's acknowledge fall
+(up to three ``fab_clk`` cycles, nine ``core_clk`` cycles), 13 cycles in all.
+The fabric length covers the synchroniser (up to four ``fab_clk`` edges,
+10 ns), the core side's sight of the fallen request (three ``core_clk``
+edges), its capture from the held data registers and the fall of its
+acknowledge (one more cycle), about 13.3 ns in all, so that the core side is
+idle before the fabric side leaves reset. A reset shorter than its minimum may
+leave the crossing out of step.
+
+An access in the first cycle after a reset is handled as follows: a
+notification is not accepted until the walk has finished, and an AHB access in
+the first ``fab_clk`` cycle after the fabric reset is served normally.
+
+Rules for the LLC and the write queue
+=====================================
+
+The block's correctness rests on these rules of its neighbours. The protocol
+models check them together with the block's own rules.
+
+1. The LLC answers each probe exactly once, at least 2 cycles after its
+   ``prb_valid``, in any order. It answers ``llc_rsp_dirty`` = 1 only if its
+   copy is the newest, and it then keeps the line dirty and marks it
+   harvest-pending with the id. A probe of a line that is already
+   harvest-pending, clean or absent is answered with ``llc_rsp_dirty`` = 0.
+2. While an id is outstanding (probe presented, done report not yet
+   received), any change of the line's ownership or data, and any write-back
+   or eviction of it, is preceded by a snoop of that line (read-for-ownership
+   or invalidate). A harvest-pending line is never evicted silently.
+3. On a done report with written = 1 the LLC marks the line clean if it is
+   still harvest-pending with that id and sends the matching set-state
+   update. With written = 0 it leaves the line dirty and clears only the
+   harvest-pending mark.
+4. The write queue keeps writes to one address in arrival order.
+5. The LLC computes the set index, tag and slice of a line with the mapping
+   of the specification, section Row-to-set mapping, and sends an update for
+   every change of valid, dirty or tag in the four LRU-end ways of a set.
+6. The write queue takes a line in every cycle with ``wq_valid`` high, returns
+   a credit for each entry it frees, returns its free entries as credits after
+   the channel reset, and holds at most 255 credits for the block. It may
+   discard a poisoned line, since the LLC still holds the line dirty.
+
+SEC-DED code
+============
+
+Each 64-bit word of a line has a check byte of a (72,64) Hsiao code. The
+parity-check matrix is H = [D I], where I is the 8 x 8 identity for the check
+bits and the columns of D are the constant table ``COLUMN`` of module
+``wbh_secded_enc``. Check bit r is the XOR of the data bits whose column has
+bit r set, so a word of zeros has a check byte of zeros. The decoder
+``wbh_secded_dec`` reads its columns from the same encoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - property
+     - value
+   * - data columns
+     - 64, all distinct: 56 of weight 3 and 8 of weight 5
+   * - check columns
+     - 8, weight 1
+   * - ones per row of D
+     - 26 in each of the 8 rows
+   * - minimum distance
+     - 4
+   * - single-bit error in the 72 bits
+     - corrected (an error in a check bit leaves the data unchanged); counted
+       in ``ECC_CORRECTED``
+   * - double-bit error
+     - syndrome of even weight, not zero: uncorrectable, counted in
+       ``ECC_UNCORRECTABLE``, the line is poisoned
+   * - three or more errors
+     - detected when the syndrome matches no column; otherwise they can be
+       miscorrected
+
+The check is applied after the merge of the pass-through and the buffer read,
+so it covers the LLC's transfer and the buffer storage, and ``wq_ecc`` is
+recomputed from the corrected data.
