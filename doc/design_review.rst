@@ -1,0 +1,149 @@
+=================
+wbh design review
+=================
+
+Before design work the plan was given an independent review, working from the
+requirements and the plan alone. It worked concrete cases through the plan
+(area and pins against the floorplan, budgets across boundaries and corners,
+clocks, power and the design's own hazards) and kept only faults that it
+could show. That review gave findings R1 to R12. A second review of the
+protocol gave cases S1 to S4, which the ``prb_done`` report and the squash
+re-check at the ``wq`` port register fix. Each row gives the failing case,
+its severity, the fix now in the specification and the run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Credits return one per cycle after a stall. Each cycle must write a
+       new return and read a buffered line, both in the single check-bit
+       macro, so harvest falls to half a line per cycle.
+     - high
+     - A return passes straight to ``wq`` whenever a credit is free, even
+       while older lines wait. The buffer is read only in a cycle with a free
+       credit and no pass-through.
+     - ``+test=credits``, one line per cycle in and out
+   * - R2
+     - Two rows dirty in the same column share a slot fixed to the column.
+       Lines alias, or the second probe waits a round trip and blocks all
+       others.
+     - high
+     - The slot and ``prb_id`` are the tracker entry index, 6 bits.
+     - ``+test=rows``
+   * - R3
+     - The count of the notification path left out the macro's own edge, and
+       a new row waited behind rows in harvest (first probe in cycle 12).
+     - high
+     - Nine edges counted. A row with no probe yet wins the next pick. The
+       bound is stated with its conditions, and the mapping moves into the
+       port stage if the count reaches 10.
+     - ``+test=latency``, goal ``bench_max_notify_to_probe_cycles``
+   * - R4
+     - A core reset alone loses cleaned lines, lets a late return land in a
+       reused id and lets stale credits overfill the write queue. Outputs
+       stay valid on the clearing edge.
+     - high
+     - ``core_rst_n`` only with the ring stop and write queue. Ready and
+       valid outputs fall one cycle early. Credits start at 0, a walk clears
+       the set-state vector, a return with no live entry is dropped.
+     - ``+test=core_reset``, ``+test=fab_reset``, ``+test=both_resets``
+   * - R5
+     - One upset in a buffered address sends a clean-checking line eight
+       columns away, over newer data.
+     - medium
+     - The ``wq`` address comes from the tracker entry. The stored address
+       and state carry their own code, and a mismatch poisons the line.
+     - ``+test=ecc``, state-word and address corruption
+   * - R6
+     - With each slice writing a quarter of the cycles, every lane waits for
+       the one busy bank and a row takes 1.7 cycles.
+     - medium
+     - Each lane queues two rows and writes its hits by row slot, so it
+       catches up on its own.
+     - ``+test=workload``, ``+test=updates``, goal ``row_scan_ratio``
+   * - R7
+     - One error event per cycle, counted through a crossing that takes five
+       to nine core cycles, counts one error in five.
+     - medium
+     - Counters count on ``core_clk``. Only a read value and a clear cross.
+     - ``+test=ecc``, stuck bit on every return
+   * - R8
+     - On a 35 um square spare grid a group moved off a macro leaves a core
+       point 25.24 um from any group.
+     - medium
+     - Groups along both macro-facing edges of every channel at 35 um pitch
+       or less, and a grid in the spine and port band. The farthest point is
+       24.2 um from a group. AO22 and AOI22 replace the missing multiplexer.
+     - CI floorplan check (distance map, fails with one group removed)
+   * - R9
+     - An early SRAM clock tap of 40 to 60 ps at SS is 20 to 30 ps at FF and
+       misses the 63 ps hold by up to 15 ps on 3,570 macro pins.
+     - medium
+     - The offset is at least 40 ps at FF (about 80 ps at SS). Hold buffers
+       cover any short pin.
+     - first clock-tree run's report: offset at SS and FF, hold slack of
+       every macro input pin at FF
+   * - R10
+     - An outline sized on the synthesized netlist ends at 63.6% after the
+       scan swap (+833 um2) and the spares (+240 um2).
+     - medium
+     - Flops counted at scan flop area and spares added in the outline.
+     - CI floorplan check (utilisation on the placed design); derivation in
+       the specification, section Floorplan
+   * - R11
+     - A snoop and its line's return in the same cycle. The line loads the
+       ``wq`` register at the edge that sets the squash flag and escapes.
+     - high
+     - A same-cycle compare of the ``snp`` register with the leaving line
+       gates the pass-through and the buffer read. The last squashing cycle
+       is stated.
+     - ``+test=races``, message model
+   * - R12
+     - 38 macros at 3 mW and the flops give about 2 W/mm2. With feeds 50 um
+       apart the static drop scales to about 3.6%.
+     - medium
+     - Feed points no more than 40 um apart per rail, or spread over the
+       pad's strap area. Straps sized for 2 W/mm2.
+     - sign-off ``power`` and ``ir`` checks on the first placed design,
+       recorded in runs/
+   * - S1
+     - The LLC cleans a line whose probe returned dirty, then invalidates it
+       while the line waits in the buffer. The squash drops the only
+       up-to-date copy. With ECO B a read-for-ownership of a clean exclusive
+       copy does the same.
+     - high
+     - The LLC keeps a probed line dirty and harvest-pending until
+       ``prb_done`` reports the end of the harvest, and cleans it only on
+       written = 1.
+     - ``+test=races``, message model
+   * - S2
+     - A cleaned LRU-end line is evicted silently while its data waits in the
+       buffer, and a read then gets the old data from DRAM.
+     - high
+     - The same harvest-pending rule. The line is never evicted silently
+       before ``prb_done``.
+     - message model (every read returns the newest write), ``+test=random``
+   * - S3
+     - A snoop arrives while the line is in the read and SEC-DED stages,
+       after the squash gate at the merge. The line reaches ``wq``.
+     - high
+     - The line carries its id to the ``wq`` port register, where the squash
+       flag and a same-cycle ``snp`` compare are applied again. The credit of
+       a line dropped there is given back.
+     - ``+test=races``
+   * - S4
+     - A fabric reset during a configuration transfer clears the crossing's
+       data registers while the core side samples them, and a corrupt value
+       loads.
+     - medium
+     - The crossing's data registers have no reset. The minimum fabric reset
+       length covers the core side's capture and its return to idle.
+     - ``+test=fab_reset``, ``+test=both_resets``, in each cycle of a
+       transfer
