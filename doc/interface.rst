@@ -681,8 +681,8 @@ Where requests meet
      - the scan may see it or not (order free); an update to a lane's bank
        in its read cycle delays that lane's read by one cycle
      - ``+test=updates``
-   * - update during the clearing walk
-     - may be overwritten by the walk (order free)
+   * - update while the clearing walk runs (before ``STATUS`` bit 20 is 1)
+     - dropped; the walk leaves every word 0
      - ``+test=core_reset``
    * - two rows dirty in the same columns
      - each line has its own entry and slot; both are harvested, in any order

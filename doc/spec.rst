@@ -202,7 +202,13 @@ clock edges at 32 lanes.
      - ``prb`` port register
      - arbitration, credit and entry check
 
-The handshake cycle is cycle 0 and ``prb_valid`` is high in cycle 9, which is
+The mapping can also be computed into the broadcast register, which merges
+edges 2 and 3 while the broadcast reaches the lane channels within a cycle.
+The count is then eight, and a repeater that placement needs on the broadcast
+brings it back to nine.
+
+At nine edges the handshake cycle is cycle 0 and ``prb_valid`` is high in
+cycle 9, which is
 the figure ``notify_to_probe_cycles`` reports. The bound is 10 cycles. It
 holds when no update writes a set-state bank in the row's read cycles,
 ``prb_ready`` is high, ``CTRL.ENABLE`` is 1, and a tracker entry and enough
@@ -508,11 +514,12 @@ every macro input pin at FF.
 Port registers and budgets
 --------------------------
 
-Every port has a register at the port. The port registers of one clock are
-balanced within 5% of the period of their mean arrival (41.7 ps for
-``core_clk``, 125 ps for ``fab_clk``). The external side of each port's budget
-is its input or output delay, and the block's side is the period less that
-delay and the setup uncertainty.
+Every port has a register at the port. Port budgets count from the mean clock
+arrival at the port registers of the port's clock, and those registers are
+balanced within 5% of the period of that mean (41.7 ps for ``core_clk``, 125
+ps for ``fab_clk``). The external side of each budget is the port's input or
+output delay, and the block's side is the period less that delay and the setup
+uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +556,13 @@ delay and the setup uncertainty.
      - 4 ns
      - 5.975 ns
 
-The block's side holds the port register's clock insertion delay, the wire
-from the pin and the register's setup (inputs), or the insertion delay, the
+The block's side holds the register's distance from the mean arrival, the wire
+from the pin and the register's setup (inputs), or that distance, the
 clock-to-output time and the wire to the pin (outputs). Every input is driven
-by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The minimum input
-delay is zero, so hold at an input port register is met against the full
-insertion delay of its clock. Hold buffers on the roughly 1,000 inputs are
-expected and are counted in the utilisation margin (estimate).
+by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The minimum input delay
+is zero, so an input port register that is clocked later than the mean needs a
+pin-to-register delay of at least its lateness plus its hold time and the 8 ps
+of hold uncertainty.
 
 Resets
 ------
@@ -811,5 +818,3 @@ runs in the last column report them.
      - the IR run on the first placed design
    * - 82 spare groups, 2.1% of cell area
      - the CI floorplan check on the placed design
-   * - hold buffers on the inputs
-     - the first clock-tree run
