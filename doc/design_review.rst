@@ -95,7 +95,7 @@ Bench runs are named by their ``+test`` argument.
        scan swap (+833 um2) and the spares (+240 um2).
      - medium
      - Flops counted at scan flop area and spares added in the outline.
-     - CI floorplan check (utilisation on the placed design); derivation in
+     - CI floorplan check (utilisation on the placed design), derivation in
        the specification, section Floorplan
    * - R11
      - A snoop and its line's return in the same cycle. The line loads the

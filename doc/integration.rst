@@ -111,7 +111,8 @@ Scan and modes
    * - port
      - use
    * - ``scan_en``
-     - 1 in shift mode, 0 in functional mode; opens every lane clock gate
+     - 1 in shift mode, where it opens every lane clock gate, and 0 in
+       functional mode
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - chains 0 to 14, shifted by ``core_clk``
    * - ``scan_in[15]``, ``scan_out[15]``

@@ -149,7 +149,7 @@ Probes and done reports
      - out
      - 1
      - core
-     - 1: the line went to the write queue without poison; 0: the line was
+     - 1 when the line went to the write queue without poison, 0 when it was
        not harvested (clean, squashed, dropped or poisoned)
 
 Line returns
@@ -178,8 +178,8 @@ Line returns
      - in
      - 1
      - core
-     - 1: the line was dirty and is now harvest-pending in the LLC; 0:
-       nothing to harvest
+     - 1 when the line was dirty and is now harvest-pending in the LLC, 0
+       when there is nothing to harvest
    * - ``llc_rsp_data``
      - in
      - 512
@@ -458,17 +458,17 @@ h, a squashing snoop of the same address in cycle c has this outcome:
    * - snoop cycle
      - outcome
    * - c < p - 1
-     - no squash; the probe reaches the LLC after the snoop, and rule 1 of
+     - No squash. The probe reaches the LLC after the snoop, and rule 1 of
        section Rules for the LLC and the write queue makes the LLC answer it
-       from the line's state after the change
+       from the line's state after the change.
    * - c = p - 1 or c = p
-     - squash (the entry is live at the edge that loads the probe); either
-       outcome would be correct, for the reason above
+     - Squash, because the entry is live from the edge that loads the probe.
+       Either outcome would be correct, for the reason above.
    * - p < c <= h - 2
-     - squash, including a snoop in the cycle of the line return
+     - Squash, also for a snoop in the cycle of the line return.
    * - c >= h - 1
-     - no squash; the line is handed off and reported written = 1 unless
-       poisoned
+     - No squash. The line is handed off and reported written = 1 unless it
+       is poisoned.
 
 The last cycle in which a snoop still squashes is therefore h - 2, two cycles
 before the hand-off would have been presented. The snoop is registered at edge
@@ -570,7 +570,7 @@ after a core reset.
      - ``CTRL``
      - RW, core
      - 0x00000001
-     - [0] ``ENABLE``; other bits read 0
+     - [0] ``ENABLE``, other bits read 0
    * - 0x008
      - ``STATUS``
      - RO, core
@@ -659,55 +659,56 @@ Where requests meet
      - outcome
      - covered by
    * - snoop in the cycle of a probe allocation
-     - squash, see Snoops and squash
+     - Squash, as in section Snoops and squash.
      - ``+test=races``
    * - snoop in the cycle of a line return
-     - squash; the line is dropped, its credit kept or given back
+     - Squash. The line is dropped, and a credit that it took is given back.
      - ``+test=races``
    * - snoop in the cycle of a hand-off, or the cycle before
-     - no squash; done report with written = 1
+     - No squash. The done report has written = 1.
      - ``+test=races``
    * - snoop to a line waiting in the buffer
-     - squash; the slot and entry are freed after the done report
+     - Squash. The slot and entry are freed with the done report.
      - ``+test=races``
    * - read-shared or reserved snoop to a live entry
-     - no effect (read-for-ownership too in the base revision)
+     - No effect (read-for-ownership too in the base revision).
      - ``+test=races``
    * - update and notification handshake in the same cycle, or the update
        earlier
-     - the row's scan sees the update
+     - The row's scan sees the update.
      - ``+test=updates``
    * - update to a bank after the handshake cycle
-     - the scan may see it or not (order free); an update to a lane's bank
-       in its read cycle delays that lane's read by one cycle
+     - The scan may see it or not (order free). An update to a lane's bank in
+       its read cycle delays that lane's read by one cycle.
      - ``+test=updates``
    * - update while the clearing walk runs (before ``STATUS`` bit 20 is 1)
-     - dropped; the walk leaves every word 0
+     - The update is dropped, and the walk leaves every word 0.
      - ``+test=core_reset``
    * - two rows dirty in the same columns
-     - each line has its own entry and slot; both are harvested, in any order
+     - Each line has its own entry and slot, and both are harvested in any
+       order.
      - ``+test=rows``
    * - the same row notified twice
-     - two queue entries; the second row's probes of lines still
+     - Two queue entries. The second row's probes of lines that are still
        harvest-pending are answered with ``llc_rsp_dirty`` = 0 and reported
-       written = 0
+       written = 0.
      - ``+test=rows``
    * - ``prb_ready`` low for demand traffic
-     - no probe after the two cycles allowed; returns, hand-offs and done
-       reports go on
+     - No probe after the two cycles allowed. Returns, hand-offs and done
+       reports go on.
      - ``+test=credits``
    * - credits below the threshold
-     - no probe issues; returns go on and wait in the buffer when no credit
-       is free
+     - No probe issues. Returns go on and wait in the buffer while no credit
+       is free.
      - ``+test=credits``
    * - credit return and hand-off in the same cycle
-     - the count does not change
+     - The count does not change.
      - ``+test=credits``
    * - line return with no live entry
-     - dropped and counted, no done report
+     - Dropped and counted in ``DROPS``, with no done report.
      - ``+test=random``
    * - two harvests ending in the same cycle
-     - one done report per cycle, order free
+     - One done report per cycle, in any order.
      - ``+test=random``
 
 Resets
@@ -734,21 +735,22 @@ harvest-pending in the LLC.
    * - ``core_rst_n`` alone
      - 16 ``core_clk`` cycles
      - tracker, queue, candidate table, credits (0), counters (0) and
-       ``CTRL`` (``ENABLE`` = 1) are reset; inputs are ignored; after release
-       the 256-cycle walk clears the set-state vector, then ``orn_ready``
-       rises
-     - fabric side unchanged; ``ID`` and unmapped addresses answer at once;
-       a core register access waits (``ahb_hreadyout`` low) until the core
-       side answers after the reset
+       ``CTRL`` (``ENABLE`` = 1) are reset and inputs are ignored. After
+       release the 256-cycle walk clears the set-state vector, and then
+       ``orn_ready`` rises.
+     - The fabric side is unchanged. ``ID`` and unmapped addresses answer at
+       once, and a core register access waits (``ahb_hreadyout`` low) until
+       the core side answers after the reset.
    * - ``fab_rst_n`` alone
      - 8 ``fab_clk`` cycles
-     - AHB subordinate and the fabric side of the crossing are reset;
-       ``ahb_hreadyout`` is 1; the crossing's data registers are not reset
-     - harvesting goes on with the configuration the core holds; a core
-       register write in flight takes effect whole or not at all
+     - The AHB subordinate and the fabric side of the crossing are reset,
+       with ``ahb_hreadyout`` at 1. The crossing's data registers are not
+       reset.
+     - Harvesting goes on with the configuration the core holds. A core
+       register write in flight takes effect whole or not at all.
    * - both
      - each its own length
-     - as both rows above; the releases may come in either order
+     - as both rows above, with the releases in either order
      - a core register access after the fabric reset waits until the core
        side answers
 
@@ -819,13 +821,13 @@ bit r set, so a word of zeros has a check byte of zeros. The decoder
    * - minimum distance
      - 4
    * - single-bit error in the 72 bits
-     - corrected (an error in a check bit leaves the data unchanged); counted
-       in ``ECC_CORRECTED``
+     - corrected and counted in ``ECC_CORRECTED`` (an error in a check bit
+       leaves the data unchanged)
    * - double-bit error
      - syndrome of even weight, not zero: uncorrectable, counted in
        ``ECC_UNCORRECTABLE``, the line is poisoned
    * - three or more errors
-     - detected when the syndrome matches no column; otherwise they can be
+     - detected when the syndrome matches no column, otherwise possibly
        miscorrected
 
 The check is applied after the merge of the pass-through and the buffer read,

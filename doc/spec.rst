@@ -276,7 +276,7 @@ Throughput
      - source of the rate
    * - row scan
      - 32/``LANES`` free bank cycles per row
-     - one bank read per lane and cycle; each lane queues two rows
+     - one bank read per lane and cycle, two rows queued in each lane
    * - harvest
      - one line per cycle on ``wq``
      - one probe per cycle, pass-through without a buffer access
