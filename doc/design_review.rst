@@ -41,9 +41,9 @@ Bench runs are named by their ``+test`` argument.
      - The count of the notification path left out the macro's own edge, and
        a new row waited behind rows in harvest (first probe in cycle 12).
      - high
-     - Nine edges counted. A row with no probe yet wins the next pick. The
-       bound is stated with its conditions, and the mapping moves into the
-       port stage if the count reaches 10.
+     - Nine edges counted, with the mapping computed in the broadcast
+       register. A row with no probe yet wins the next pick. The bound is
+       stated with its conditions.
      - ``+test=latency``, goal ``bench_max_notify_to_probe_cycles``
    * - R4
      - A core reset alone loses cleaned lines, lets a late return land in a

@@ -178,49 +178,46 @@ clock edges at 32 lanes.
      - ``orn`` port register
      - handshake (``orn_valid`` and ``orn_ready`` high)
    * - 2
-     - mapping register
-     - fold and word, queue slot
+     - broadcast register
+     - queue slot, fold and word (two levels of XOR)
    * - 3
-     - broadcast repeater
-     - wire to the lane channels
+     - lane row register
+     - wire to the lane channels, entry into the lane's row queue
    * - 4
-     - lane address register
-     - bank read request, update conflict check
-   * - 5
      - set-state macro
-     - the macro samples its address
-   * - 6
+     - the macro samples the word address, unless an update takes the bank
+   * - 5
      - lane hit register
      - four tag compares beside the macro
-   * - 7
-     - candidate table
+   * - 6
+     - candidate hit table
      - hit return from the lanes to the spine
+   * - 7
+     - row choice register
+     - a row with no probe yet first, else round-robin
    * - 8
-     - candidate pick register
-     - selection of one hit
+     - pick register
+     - first hit of the chosen row, by bank and way
    * - 9
      - ``prb`` port register
      - arbitration, credit and entry check
 
-The mapping can also be computed into the broadcast register, which merges
-edges 2 and 3 while the broadcast reaches the lane channels within a cycle.
-The count is then eight, and a repeater that placement needs on the broadcast
-brings it back to nine.
-
-At nine edges the handshake cycle is cycle 0 and ``prb_valid`` is high in
-cycle 9, which is
+The handshake cycle is cycle 0 and ``prb_valid`` is high in cycle 9, which is
 the figure ``notify_to_probe_cycles`` reports. The bound is 10 cycles. It
 holds when no update writes a set-state bank in the row's read cycles,
 ``prb_ready`` is high, ``CTRL.ENABLE`` is 1, and a tracker entry and enough
 credits are free. Other rows in harvest do not delay a new row's first probe,
-since a row that has issued no probe wins the next pick.
+since a row that has issued no probe wins the next choice.
 
-At 16 lanes each lane reads its second bank one cycle later, which makes the
-count 10, and a repeater that placement needs on the broadcast or the hit
-return adds one more. When the count reaches 10 the mapping is folded into the
-``orn`` port stage (the fold and word are two levels of XOR), which takes one
-edge out. The latency run of the testbench (``+test=latency``) measures the
-figure with other rows mid-harvest.
+At 16 lanes each lane reads its second bank one cycle after the first, so a
+row whose only hits lie in second-read banks reaches ``prb_valid`` in cycle
+10. The mapping has no stage of its own, so a repeater that placement needs on
+the broadcast or on the hit return adds an edge that no other stage can give
+back. At 32 lanes that makes 10 cycles, still within the bound, and at 16
+lanes it makes 11 for such a row. A layout that needs such a repeater must
+therefore be checked against the bound at the value of ``LANES`` it is built
+for. The latency run of the testbench (``+test=latency``) measures the figure
+with other rows mid-harvest.
 
 Snoop path
 ----------
