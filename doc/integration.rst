@@ -4,10 +4,9 @@ wbh integration notes
 
 One ``wbh`` block sits beside each of the twelve DDR5-4800 channel controllers.
 It is a hard macro, one flat level, with its wide ports on the south edge
-facing the LLC ring stop and the channel's write queue. Its outline is derived
-in *wbh specification*, section Outline. Its logical interface is
-specified in *wbh interfaces and registers*, and its floorplan, clocks and
-power in *wbh specification*.
+facing the LLC ring stop and the channel's write queue. Its logical interface
+is specified in *wbh interfaces and registers*, and its outline, floorplan,
+clocks and power in *wbh specification*.
 
 Channel reset
 =============
