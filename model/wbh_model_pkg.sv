@@ -190,6 +190,7 @@ package wbh_model_pkg;
     int unsigned version;
     bit pending;
     int pending_id;
+    bit rewritten;
   } llc_way_t;
 
   llc_way_t llc [BANKS][WORDS][WAYS];

@@ -127,6 +127,7 @@ module wbh_tb;
   );
 
   // errors and cases
+  longint now = 0;
   int errors = 0;
   int case_errors_at_start = 0;
   string case_name = "";
@@ -184,7 +185,6 @@ module wbh_tb;
 
   // core-side state of the bench
 
-  longint now = 0;
   bit channel_in_reset = 1'b0;
   bit core_judged = 1'b0;
   longint reset_assert_edge = 0;
@@ -259,6 +259,7 @@ module wbh_tb;
   localparam int OP_INVALIDATE = 1;
   localparam int OP_EVICT = 2;
   localparam int OP_READ = 3;
+  localparam int OP_OWN = 4;
 
   typedef struct {
     longint due;
@@ -607,6 +608,7 @@ module wbh_tb;
           llc[bank][word][victim].tag = tag_of(target);
           llc[bank][word][victim].version = next_version(target);
           llc[bank][word][victim].pending = 1'b0;
+          llc[bank][word][victim].rewritten = 1'b0;
           send_set_update(bank, word);
           return 1'b1;
         end
@@ -621,7 +623,8 @@ module wbh_tb;
           return 1'b0;
         end
         llc[bank][word][way].version = next_version(target);
-        llc[bank][word][way].pending = 1'b0;
+        if (llc[bank][word][way].pending)
+          llc[bank][word][way].rewritten = 1'b1;
         if (!llc[bank][word][way].dirty) begin
           llc[bank][word][way].dirty = 1'b1;
           send_set_update(bank, word);
@@ -645,6 +648,20 @@ module wbh_tb;
           check_clean_copy(target, llc[bank][word][way].version);
         llc[bank][word][way] = '{default: 0};
         send_set_update(bank, word);
+        return 1'b1;
+      end
+
+      OP_OWN: begin
+        // a core takes ownership and gives the line back unchanged
+        if (way < 0)
+          return 1'b1;
+        if (!change_queue[index].snoop_sent || change_needs_snoop(index, target)) begin
+          change_queue[index].snoop_sent = 1'b1;
+          change_queue[index].snoop_kind = SNOOP_READ_FOR_OWNERSHIP;
+          snoop_drive_edge.delete(change_queue[index].id);
+          queue_snoop(SNOOP_READ_FOR_OWNERSHIP, target, now, change_queue[index].id);
+          return 1'b0;
+        end
         return 1'b1;
       end
 
@@ -677,6 +694,10 @@ module wbh_tb;
     if (!llc[bank][word][way].pending || llc[bank][word][way].pending_id != id)
       return;
     llc[bank][word][way].pending = 1'b0;
+    if (llc[bank][word][way].rewritten) begin
+      llc[bank][word][way].rewritten = 1'b0;
+      return;
+    end
     if (written) begin
       if (memory_of(address) != llc[bank][word][way].version)
         fail($sformatf("done written=1 for %h but memory holds version %0d, line %0d", address,
@@ -708,8 +729,10 @@ module wbh_tb;
     outstanding_count.delete();
     for (int bank = 0; bank < BANKS; bank++)
       for (int word = 0; word < WORDS; word++)
-        for (int way = 0; way < WAYS; way++)
+        for (int way = 0; way < WAYS; way++) begin
           llc[bank][word][way].pending = 1'b0;
+          llc[bank][word][way].rewritten = 1'b0;
+        end
     foreach (notes[i])
       notes[i].voided = 1'b1;
     clear_history();
@@ -761,6 +784,13 @@ module wbh_tb;
   endfunction
 
   // error injection on one returned line
+  function automatic void flip_codeword_bit(inout logic [511:0] data, inout logic [63:0] check, int word, int position);
+    if (position < 64)
+      data[64*word + position] = ~data[64*word + position];
+    else
+      check[8*word + position - 64] = ~check[8*word + position - 64];
+  endfunction
+
   function automatic void corrupt_line(int id, inout logic [511:0] data, inout logic [63:0] check);
     logic [511:0] clean_data;
     logic [63:0] clean_check;
@@ -778,7 +808,8 @@ module wbh_tb;
       flip_codeword_bit(data, check, word, second);
     end else if (chance(inject_single_percent)) begin
       word = random_below(8);
-      flip_codeword_bit(data, check, word, random_below(72));
+      position = random_below(72);
+      flip_codeword_bit(data, check, word, position);
     end
     if (stuck_bit >= 0)
       data[stuck_bit] = 1'b1;
@@ -797,12 +828,8 @@ module wbh_tb;
     harvest[id].expect_poison = harvest[id].double_count > 0;
   endfunction
 
-  function automatic void flip_codeword_bit(inout logic [511:0] data, inout logic [63:0] check, int word, int position);
-    if (position < 64)
-      data[64*word + position] = ~data[64*word + position];
-    else
-      check[8*word + position - 64] = ~check[8*word + position - 64];
-  endfunction
+
+  localparam int PLAN_OWN = 5;
 
   // a snoop placed relative to a row's handshake, with the LLC's change behind it
   bit race_plan_active = 1'b0;
@@ -818,13 +845,16 @@ module wbh_tb;
     change.address = address;
     change.id = next_change_id++;
     change.snoop_sent = 1'b1;
-    change.snoop_kind = 2'(kind);
-    if (kind == SNOOP_INVALIDATE)
+    if (kind == PLAN_OWN) begin
+      kind = SNOOP_READ_FOR_OWNERSHIP;
+      change.op = OP_OWN;
+    end else if (kind == SNOOP_INVALIDATE)
       change.op = OP_INVALIDATE;
     else if (kind == SNOOP_READ_FOR_OWNERSHIP)
       change.op = OP_STORE;
     else
       change.op = OP_READ;
+    change.snoop_kind = 2'(kind);
     change_queue.push_back(change);
     queue_snoop(2'(kind), address, due, change.id);
   endfunction
@@ -1260,7 +1290,8 @@ module wbh_tb;
       if (now >= reset_assert_edge + 6) begin
         core_judged = 1'b1;
         if ($isunknown({orn_ready, prb_valid, prb_done_valid, wq_valid}))
-          fail("ready or valid output unknown in core reset");
+          fail($sformatf("ready or valid output unknown in core reset (orn_ready prb_valid prb_done_valid wq_valid = %b)",
+                         {orn_ready, prb_valid, prb_done_valid, wq_valid}));
         else if (orn_ready || prb_valid || prb_done_valid || wq_valid)
           fail("ready or valid output high in core reset");
       end
@@ -1279,7 +1310,8 @@ module wbh_tb;
 
       if (core_judged) begin
         if ($isunknown({orn_ready, prb_valid, prb_done_valid, wq_valid}))
-          fail("ready or valid output unknown after reset");
+          fail($sformatf("ready or valid output unknown after reset (orn_ready prb_valid prb_done_valid wq_valid = %b)",
+                         {orn_ready, prb_valid, prb_done_valid, wq_valid}));
         if (prb_valid && $isunknown({prb_addr, prb_way, prb_id}))
           fail("probe fields unknown");
         if (prb_done_valid && $isunknown({prb_done_id, prb_done_written}))
@@ -1967,13 +1999,14 @@ module wbh_tb;
   } race_result_t;
 
   // one line through the pass-through path, snoop at probe edge + offset
-  task automatic race_pass(int kind, longint offset, output race_result_t result);
+  task automatic race_pass(int kind, longint offset, output race_result_t result, output line_address_t line);
     row_t row;
     line_address_t address;
     int waited;
     result = '{default: 0};
     row = fresh_row();
     address = {row, 7'(random_below(COLUMNS))};
+    line = address;
     make_dirty(row, 128'(1) << address[6:0]);
     settle();
     latency_override[address] = 1;
@@ -2035,6 +2068,7 @@ module wbh_tb;
   task automatic test_races();
     race_result_t result;
     race_result_t calibration;
+    line_address_t line;
     longint snoop_edge;
     int points;
     string label;
@@ -2046,7 +2080,7 @@ module wbh_tb;
     // pass-through path
     case_begin("calibrate_pass_through");
     race_probe_latency = 0;
-    race_pass(-1, 0, calibration);
+    race_pass(-1, 0, calibration, line);
     race_probe_latency = calibration.probe_edge - calibration.handshake;
     race_handoff_delay = calibration.write_edge - calibration.probe_edge;
     $display("pass-through: probe %0d cycles after the handshake, hand-off %0d cycles after the probe",
@@ -2058,7 +2092,7 @@ module wbh_tb;
     for (int kind = 0; kind < 4; kind++) begin
       case_begin($sformatf("snoop_type_%0d_pass_through", kind));
       for (longint offset = -3; offset <= race_handoff_delay; offset++) begin
-        race_pass(kind, offset, result);
+        race_pass(kind, offset, result, line);
         snoop_edge = result.handshake + race_probe_latency + offset;
         label = $sformatf("type %0d at probe%s%0d", kind, offset < 0 ? "" : "+", offset);
         if (result.probe_edge - result.handshake != race_probe_latency)
@@ -2077,6 +2111,7 @@ module wbh_tb;
     end
 
     test_races_buffered();
+    test_races_counterexamples();
 
     case_begin("stale_return_dropped");
     wait_quiet();
@@ -2088,10 +2123,74 @@ module wbh_tb;
     final_checks();
   endtask
 
-  // buffered path: four lines take the four credits, the fifth waits in the buffer
-  longint buffer_release_delay = 0;
+  // the protocol models' counterexamples, with the rules as settled
 
-  task automatic race_buffered(int kind, longint offset, bit read_check, output race_result_t result, output longint release_edge);
+  task automatic flush_and_read(line_address_t line);
+    settle();
+    queue_change(OP_INVALIDATE, line, now + 1);
+    settle();
+    queue_change(OP_READ, line, now + 1);
+    settle();
+  endtask
+
+  task automatic test_races_counterexamples();
+    race_result_t result;
+    line_address_t line;
+    longint release_edge;
+
+    // snoop after the answer, meeting the line return
+    case_begin("probe_then_inv_before_return");
+    race_pass(SNOOP_INVALIDATE, 1, result, line);
+    if (!result.dirty || result.written)
+      fail("invalidate before the return did not end the harvest unwritten");
+    queue_change(OP_READ, line, now + 1);
+    settle();
+    case_end();
+
+    // ownership taken and given back unchanged before the return, then a flush
+    case_begin("rfo_before_return_eco_b");
+    race_pass(PLAN_OWN, 0, result, line);
+    if (result.dirty && result.written == RFO_SQUASHES)
+      fail($sformatf("read-for-ownership before the return gave written=%0d", result.written));
+    flush_and_read(line);
+    case_end();
+
+    // a core write-back announced by read-for-ownership while the line waits
+    case_begin("rfo_writeback_while_pending");
+    race_buffered(SNOOP_READ_FOR_OWNERSHIP, -4, 1'b0, result, release_edge, line);
+    if (result.written == RFO_SQUASHES)
+      fail($sformatf("read-for-ownership while buffered gave written=%0d", result.written));
+    flush_and_read(line);
+    case_end();
+
+    // the write lands after the hand-off and around the done report
+    case_begin("done_after_writeback");
+    race_buffered(SNOOP_READ_FOR_OWNERSHIP, buffer_handoff_delay - 2, 1'b0, result, release_edge, line);
+    if (!result.written)
+      fail("line snooped one cycle before its hand-off was not written");
+    flush_and_read(line);
+    case_end();
+
+    case_begin("inv_two_before_handoff");
+    race_pass(SNOOP_INVALIDATE, race_handoff_delay - 3, result, line);
+    if (result.written)
+      fail("invalidate two cycles before the hand-off did not squash");
+    flush_and_read(line);
+    case_end();
+
+    case_begin("inv_one_before_handoff");
+    race_pass(SNOOP_INVALIDATE, race_handoff_delay - 2, result, line);
+    if (!result.written)
+      fail("invalidate one cycle before the hand-off squashed the line");
+    flush_and_read(line);
+    case_end();
+  endtask
+
+  // buffered path: four lines take the four credits, the fifth waits in the buffer
+  longint buffer_handoff_delay = 0;
+
+  task automatic race_buffered(int kind, longint offset, bit read_check, output race_result_t result, output longint release_edge,
+                              output line_address_t line);
     row_t row;
     line_address_t waiting;
     logic [127:0] columns;
@@ -2112,6 +2211,7 @@ module wbh_tb;
         column = c;
       end
     waiting = {row, 7'(column)};
+    line = waiting;
     latency_override[waiting] = 16;
     make_dirty(row, columns);
     settle();
@@ -2189,31 +2289,32 @@ module wbh_tb;
 
   task automatic test_races_buffered();
     race_result_t result;
+    line_address_t line;
     longint release_edge;
-    longint handoff_delay;
     string label;
     int squashes;
 
     case_begin("calibrate_buffered");
-    race_buffered(-1, 0, 1'b1, result, release_edge);
-    handoff_delay = result.write_edge - release_edge;
-    $display("buffered: hand-off %0d cycles after the first returned credit", handoff_delay);
+    buffer_handoff_delay = 0;
+    race_buffered(-1, 0, 1'b1, result, release_edge, line);
+    buffer_handoff_delay = result.write_edge - release_edge;
+    $display("buffered: hand-off %0d cycles after the first returned credit", buffer_handoff_delay);
     case_end();
 
     squashes = 0;
     case_begin("case3_snoop_in_buffer_read_secded_wq");
-    for (longint offset = -6; offset <= handoff_delay; offset++) begin
-      race_buffered(SNOOP_INVALIDATE, offset, 1'b0, result, release_edge);
+    for (longint offset = -6; offset <= buffer_handoff_delay; offset++) begin
+      race_buffered(SNOOP_INVALIDATE, offset, 1'b0, result, release_edge, line);
       label = $sformatf("buffered invalidate at release%s%0d", offset < 0 ? "" : "+", offset);
       $display("race %s: written %0d", label, result.written);
-      judge_race(label, SNOOP_INVALIDATE, release_edge + offset, result.probe_edge, release_edge + handoff_delay, result);
+      judge_race(label, SNOOP_INVALIDATE, release_edge + offset, result.probe_edge, release_edge + buffer_handoff_delay, result);
       if (result.squashed)
         squashes++;
     end
-    for (longint offset = -2; offset <= handoff_delay; offset += 2) begin
-      race_buffered(SNOOP_READ_FOR_OWNERSHIP, offset, 1'b0, result, release_edge);
+    for (longint offset = -2; offset <= buffer_handoff_delay; offset += 2) begin
+      race_buffered(SNOOP_READ_FOR_OWNERSHIP, offset, 1'b0, result, release_edge, line);
       judge_race("buffered read-for-ownership", SNOOP_READ_FOR_OWNERSHIP, release_edge + offset, result.probe_edge,
-                 release_edge + handoff_delay, result);
+                 release_edge + buffer_handoff_delay, result);
     end
     case_end();
 
