@@ -19,8 +19,125 @@ module wbh_race_tracker (
     output logic [63:0]     entry_squash,
     output logic [1727:0]   entry_addr,
     output logic [63:0]     snoop_hit,
-    output logic            ev_squash,
     output logic [6:0]      st_entries
 );
+
+    localparam int ENTRIES = 64;
+
+    // Snoop types that squash, indexed by snp_type. ECO B sets bit 1
+    // (read-for-ownership) as well.
+    localparam logic [3:0] SQUASH_TYPES = 4'b0100;
+
+    logic [63:0] live;
+    logic [63:0] squash;
+    logic [26:0] address [ENTRIES];
+    logic [63:0] alloc_select;
+    logic [63:0] end_select;
+    logic [63:0] free_candidates;
+    logic        next_free_valid;
+    logic [5:0]  next_free_id;
+    logic        snoop_valid;
+    logic [1:0]  snoop_type;
+    logic [26:0] snoop_addr;
+    logic        squash_enable;
+    logic [6:0]  entries;
+
+    // snoop port register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            snoop_valid <= 1'b0;
+        end else begin
+            snoop_valid <= snp_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        snoop_type <= snp_type;
+        snoop_addr <= snp_addr;
+    end
+
+    // squash enable, ahead of the comparator fan-out
+    assign squash_enable = snoop_valid & SQUASH_TYPES[snoop_type];
+
+    // entry updates
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            alloc_select[e] = alloc_valid & (alloc_id == 6'(e));
+            end_select[e] = (end_rsp_valid & (end_rsp_id == 6'(e))) | (end_out_valid & (end_out_id == 6'(e)));
+            snoop_hit[e] = squash_enable & live[e] & (address[e] == snoop_addr);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            live <= '0;
+        end else begin
+            live <= (live & ~end_select) | alloc_select;
+        end
+    end
+
+    // a flag stays set after the harvest ends, until the entry is reused
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            squash <= '0;
+        end else begin
+            squash <= (squash | snoop_hit) & ~alloc_select;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (alloc_select[e]) begin
+                address[e] <= alloc_addr;
+            end
+        end
+    end
+
+    // next free entry
+    // An entry stays busy until its done report has been sent, so that its id
+    // is never reused while the LLC still holds it outstanding.
+    assign free_candidates = ~(live | done_pending | alloc_select);
+
+    always_comb begin
+        next_free_valid = 1'b0;
+        next_free_id = 6'd0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (free_candidates[e]) begin
+                next_free_valid = 1'b1;
+                next_free_id = 6'(e);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            free_valid <= 1'b0;
+        end else begin
+            free_valid <= next_free_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        free_id <= next_free_id;
+    end
+
+    // entries in use
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            entries <= 7'd0;
+        end else begin
+            entries <= entries + 7'(alloc_valid) - 7'(release_valid);
+        end
+    end
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            entry_addr[27*e +: 27] = address[e];
+        end
+    end
+
+    assign entry_live = live;
+    assign entry_squash = squash;
+    assign st_entries = entries;
 
 endmodule
