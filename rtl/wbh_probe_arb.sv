@@ -21,4 +21,47 @@ module wbh_probe_arb (
     output logic        ev_probe
 );
 
+    // free credits needed to issue a probe; ECO A raises it to 12
+    localparam logic [7:0] PROBE_CREDIT_THRESHOLD = 8'd4;
+
+    logic ready;
+    logic credits_enough;
+    logic issue;
+    logic valid;
+
+    // ready port register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= prb_ready;
+        end
+    end
+
+    assign credits_enough = credits >= PROBE_CREDIT_THRESHOLD;
+    assign issue = pick_valid & free_valid & ready & credits_enough & cfg_enable;
+
+    assign pick_take = issue;
+    assign alloc_valid = issue;
+    assign alloc_id = free_id;
+    assign alloc_addr = pick_addr;
+
+    // probe port register
+    always_ff @(posedge clk) begin
+        if (rst_early) begin
+            valid <= 1'b0;
+        end else begin
+            valid <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        prb_addr <= pick_addr;
+        prb_way <= pick_way;
+        prb_id <= free_id;
+    end
+
+    assign prb_valid = valid;
+    assign ev_probe = valid;
+
 endmodule
