@@ -99,4 +99,11 @@ check messages_one_line_rfo_false messages 4 pass \
 check messages_one_line_rfo_true messages 4 pass \
   LINES=1 NOTIFICATIONS=2 CREDITS=2 NEWEST_VERSION=3 SQUASH_ON_RFO=true
 
+# tracker pipeline: squash rules, then the re-check and the LLC write delay removed
+check tracker_rfo_false tracker 4 pass SQUASH_ON_RFO=false
+check tracker_rfo_true tracker 4 pass SQUASH_ON_RFO=true
+check tracker_two_credits tracker 4 pass CREDITS=2
+check tracker_no_recheck tracker 1 "after a snoop that squashes it" RECHECK_AT_WQ=false
+check tracker_llc_write_delay_1 tracker 1 "after the LLC wrote it" LLC_WRITE_DELAY=1
+
 exit $status
