@@ -339,6 +339,7 @@ events of each case in order, one block per case: a ``case`` line with the
 case name, a ``model`` line with the settings that produce it, ``step`` lines
 (numbered, or in cycles from the probe p for the tracker cases) and an
 ``expect`` line with what the testbench must observe under the settled rules.
+In every block line A starts dirty in the LLC with data D1, and DRAM holds D0.
 
 .. list-table::
    :header-rows: 1
