@@ -64,7 +64,8 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then
     grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found" | head -20
 fi
 
-liberty=$(printf "'%s', " "${cell_libs[@]}")
+# the SRAM views make the macros boxes that are compared at their pins
+liberty=$(printf "'%s', " "${cell_libs[@]}" "${macro_libs[@]}")
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
     "$(dirname "$0")/eqcheck_job.yaml" > "$work/job.yaml"
 
