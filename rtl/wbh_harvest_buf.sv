@@ -29,8 +29,451 @@ module wbh_harvest_buf (
     output logic [7:0]      credits,
     output logic            ev_line,
     output logic            ev_drop,
+    output logic            ev_squash,
     output logic [3:0]      ev_ecc_corrected,
     output logic [3:0]      ev_ecc_uncorrectable
 );
+
+    localparam int ENTRIES = 64;
+    localparam int WORDS = 8;
+    localparam int PAIRS = 2;
+    localparam int HALVES = 2;
+
+    // return port register
+    logic         rsp_valid;
+    logic [5:0]   rsp_id;
+    logic         rsp_dirty;
+    logic [511:0] rsp_data;
+    logic [63:0]  rsp_ecc;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rsp_valid <= 1'b0;
+        end else begin
+            rsp_valid <= llc_rsp_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rsp_id <= llc_rsp_id;
+        rsp_dirty <= llc_rsp_dirty;
+        rsp_data <= llc_rsp_data;
+        rsp_ecc <= llc_rsp_ecc;
+    end
+
+    // credit port register
+    logic credit_return;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            credit_return <= 1'b0;
+        end else begin
+            credit_return <= wq_credit_return;
+        end
+    end
+
+    // return gate
+    logic rsp_live;
+    logic accept;
+
+    assign rsp_live = entry_live[rsp_id];
+    assign accept = rsp_valid & rsp_live & rsp_dirty & ~entry_squash[rsp_id];
+    assign end_rsp_valid = rsp_valid & rsp_live & ~accept;
+    assign end_rsp_id = rsp_id;
+    assign ev_drop = rsp_valid & ~(rsp_live & rsp_dirty);
+
+    // pass-through or buffer
+    // The count is taken when a line is committed to leave, four cycles ahead
+    // of wq_valid, so that a line that passes always has its credit.
+    logic [7:0]  credit_count;
+    logic        credit_free;
+    logic        pass;
+    logic        store;
+    logic [63:0] buffered;
+    logic [63:0] read_candidates;
+    logic        read_any;
+    logic [5:0]  read_id;
+    logic        read;
+    logic        take;
+
+    assign credit_free = credit_count != 8'd0;
+    assign pass = accept & credit_free;
+    assign store = accept & ~credit_free;
+
+    // squashed lines are never read, they leave through the drop below
+    assign read_candidates = buffered & ~entry_squash;
+
+    always_comb begin
+        read_any = 1'b0;
+        read_id = 6'd0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (read_candidates[e]) begin
+                read_any = 1'b1;
+                read_id = 6'(e);
+            end
+        end
+    end
+
+    assign read = read_any & credit_free & ~pass;
+    assign take = pass | read;
+
+    // credit count
+    logic       giveback;
+    logic [1:0] credit_gain;
+    logic [7:0] count_up;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            credit_gain <= 2'd0;
+        end else begin
+            credit_gain <= 2'(credit_return) + 2'(giveback);
+        end
+    end
+
+    assign count_up = credit_count + 8'(credit_gain);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            credit_count <= 8'd0;
+        end else if (take) begin
+            credit_count <= count_up - 8'd1;
+        end else begin
+            credit_count <= count_up;
+        end
+    end
+
+    assign credits = credit_count;
+
+    // buffer macros
+    // A slot is its entry: pair id[0], word id[5:1]. Only 64 of the 128 slots
+    // can be live, so the top word address bit is 0.
+    logic         access;
+    logic [5:0]   slot;
+    logic [26:0]  store_addr;
+    logic [63:0]  store_state;
+    logic [7:0]   store_state_check;
+    logic [255:0] data_out [PAIRS][HALVES];
+    logic [63:0]  check_out;
+    logic [63:0]  state_out;
+
+    assign access = store | read;
+    assign slot = store ? rsp_id : read_id;
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+        for (genvar h = 0; h < HALVES; h++) begin : g_half
+            wbh_sram_64x256 u_data (
+                .clk        (clk),
+                .enable     (access & (slot[0] == 1'(p))),
+                .write      (store),
+                .address    ({1'b0, slot[5:1]}),
+                .write_data (rsp_data[256*h +: 256]),
+                .read_data  (data_out[p][h])
+            );
+        end
+    end
+
+    wbh_sram_128x64 u_check (
+        .clk        (clk),
+        .enable     (access),
+        .write      (store),
+        .address    ({1'b0, slot}),
+        .write_data (rsp_ecc),
+        .read_data  (check_out)
+    );
+
+    // address and state word: check byte, 23 zero bits, id, line address
+    assign store_addr = entry_addr[27*rsp_id +: 27];
+
+    wbh_secded_enc u_state_encode (
+        .data  ({31'd0, rsp_id, store_addr}),
+        .check (store_state_check)
+    );
+
+    assign store_state = {store_state_check, 23'd0, rsp_id, store_addr};
+
+    wbh_sram_128x64 u_state (
+        .clk        (clk),
+        .enable     (access),
+        .write      (store),
+        .address    ({1'b0, slot}),
+        .write_data (store_state),
+        .read_data  (state_out)
+    );
+
+    // buffered slots
+    logic [63:0] store_select;
+    logic [63:0] read_select;
+    logic [63:0] drop_candidates;
+    logic        drop_any;
+    logic [5:0]  drop_id;
+    logic        drop;
+    logic [63:0] drop_select;
+    logic        out_valid;
+
+    assign drop_candidates = buffered & entry_squash;
+
+    always_comb begin
+        drop_any = 1'b0;
+        drop_id = 6'd0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (drop_candidates[e]) begin
+                drop_any = 1'b1;
+                drop_id = 6'(e);
+            end
+        end
+    end
+
+    // a squashed line in the buffer ends when no line is at the write-queue stage
+    assign drop = drop_any & ~out_valid;
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            store_select[e] = store & (rsp_id == 6'(e));
+            read_select[e] = read & (read_id == 6'(e));
+            drop_select[e] = drop & (drop_id == 6'(e));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            buffered <= '0;
+        end else begin
+            buffered <= (buffered | store_select) & ~read_select & ~drop_select;
+        end
+    end
+
+    // stage 1: pass-through line, or the read issued to the macros
+    logic         line_valid;
+    logic         line_pass;
+    logic [5:0]   line_id;
+    logic [511:0] line_data;
+    logic [63:0]  line_ecc;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            line_valid <= 1'b0;
+        end else begin
+            line_valid <= take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        line_pass <= pass;
+        line_id <= pass ? rsp_id : read_id;
+        line_data <= rsp_data;
+        line_ecc <= rsp_ecc;
+    end
+
+    // stage 2: merge, registered beside the macros
+    logic         merge_valid;
+    logic         merge_stored;
+    logic [5:0]   merge_id;
+    logic [511:0] merge_data;
+    logic [63:0]  merge_ecc;
+    logic [63:0]  merge_state;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            merge_valid <= 1'b0;
+        end else begin
+            merge_valid <= line_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        merge_stored <= ~line_pass;
+        merge_id <= line_id;
+        merge_state <= state_out;
+        merge_ecc <= line_pass ? line_ecc : check_out;
+        for (int h = 0; h < HALVES; h++) begin
+            if (line_pass) begin
+                merge_data[256*h +: 256] <= line_data[256*h +: 256];
+            end else if (line_id[0]) begin
+                merge_data[256*h +: 256] <= data_out[1][h];
+            end else begin
+                merge_data[256*h +: 256] <= data_out[0][h];
+            end
+        end
+    end
+
+    // stage 3: check and correction
+    logic [511:0] fixed_data;
+    logic [7:0]   word_corrected;
+    logic [7:0]   word_uncorrectable;
+    logic [63:0]  state_fixed;
+    logic         state_uncorrectable;
+    logic [26:0]  merge_addr;
+    logic         state_bad;
+
+    for (genvar j = 0; j < WORDS; j++) begin : g_word
+        wbh_secded_dec u_decode (
+            .data          (merge_data[64*j +: 64]),
+            .check         (merge_ecc[8*j +: 8]),
+            .fixed_data    (fixed_data[64*j +: 64]),
+            .corrected     (word_corrected[j]),
+            .uncorrectable (word_uncorrectable[j])
+        );
+    end
+
+    wbh_secded_dec u_state_decode (
+        .data          ({8'd0, merge_state[55:0]}),
+        .check         (merge_state[63:56]),
+        .fixed_data    (state_fixed),
+        .corrected     (),
+        .uncorrectable (state_uncorrectable)
+    );
+
+    assign merge_addr = entry_addr[27*merge_id +: 27];
+
+    // a single-bit error in the state word is corrected and only the result is compared
+    assign state_bad = state_uncorrectable | (state_fixed != {31'd0, merge_id, merge_addr});
+
+    logic         out_pass_valid;
+    logic [5:0]   out_id;
+    logic [26:0]  out_addr;
+    logic [511:0] out_data;
+    logic [7:0]   out_corrected;
+    logic [7:0]   out_uncorrectable;
+    logic         out_state_bad;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_pass_valid <= 1'b0;
+        end else begin
+            out_pass_valid <= merge_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_id <= merge_id;
+        out_addr <= merge_addr;
+        out_data <= fixed_data;
+        out_corrected <= word_corrected;
+        out_uncorrectable <= word_uncorrectable;
+        out_state_bad <= merge_stored & state_bad;
+    end
+
+    assign out_valid = out_pass_valid;
+
+    // stage 4: squash re-check and the write-queue port register
+    logic        blocked;
+    logic        handoff;
+    logic        poison;
+    logic [63:0] out_ecc;
+    logic        handoff_valid;
+
+    assign blocked = entry_squash[out_id] | snoop_hit[out_id];
+    assign handoff = out_valid & ~blocked;
+    assign poison = (|out_uncorrectable) | out_state_bad;
+    assign giveback = out_valid & blocked;
+
+    for (genvar j = 0; j < WORDS; j++) begin : g_recode
+        wbh_secded_enc u_encode (
+            .data  (out_data[64*j +: 64]),
+            .check (out_ecc[8*j +: 8])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_early) begin
+            handoff_valid <= 1'b0;
+        end else begin
+            handoff_valid <= handoff;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        wq_addr <= out_addr;
+        wq_data <= out_data;
+        wq_ecc <= out_ecc;
+        wq_poison <= poison;
+    end
+
+    assign wq_valid = handoff_valid;
+    assign ev_line = handoff_valid;
+
+    // error counts of every line that reaches the check
+    always_comb begin
+        ev_ecc_corrected = 4'd0;
+        ev_ecc_uncorrectable = 4'd0;
+        for (int j = 0; j < WORDS; j++) begin
+            ev_ecc_corrected = ev_ecc_corrected + 4'(out_valid & out_corrected[j]);
+            ev_ecc_uncorrectable = ev_ecc_uncorrectable + 4'(out_valid & out_uncorrectable[j]);
+        end
+    end
+
+    // harvest ends
+    assign end_out_valid = out_valid | drop;
+    assign end_out_id = out_valid ? out_id : drop_id;
+
+    // done reports
+    logic [63:0] pending;
+    logic [63:0] written;
+    logic [63:0] end_select;
+    logic        done_any;
+    logic [5:0]  done_id;
+    logic [63:0] done_select;
+    logic        report_valid;
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            end_select[e] = (end_rsp_valid & (end_rsp_id == 6'(e))) | (end_out_valid & (end_out_id == 6'(e)));
+        end
+    end
+
+    always_comb begin
+        done_any = 1'b0;
+        done_id = 6'd0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (pending[e]) begin
+                done_any = 1'b1;
+                done_id = 6'(e);
+            end
+        end
+    end
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            done_select[e] = done_any & (done_id == 6'(e));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pending <= '0;
+        end else begin
+            pending <= (pending & ~done_select) | end_select;
+        end
+    end
+
+    // only the write-queue stage can end a harvest written
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (end_select[e]) begin
+                written[e] <= out_valid & (out_id == 6'(e)) & handoff & ~poison;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_early) begin
+            report_valid <= 1'b0;
+        end else begin
+            report_valid <= done_any;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        prb_done_id <= done_id;
+        prb_done_written <= written[done_id];
+    end
+
+    assign prb_done_valid = report_valid;
+    assign done_pending = pending;
+    assign release_valid = done_any;
+
+    // The flag of an entry holds until the entry is reused, which is never
+    // before its report, so a squashed harvest is counted once at its report.
+    assign ev_squash = report_valid & entry_squash[prb_done_id];
 
 endmodule
