@@ -191,12 +191,34 @@ module wbh_harvest_buf (
 
     assign store_state = {store_state_check, 23'd0, rsp_id, store_addr};
 
+    // The state macro runs one cycle behind the others, from registers, because
+    // the entry select and the encoder leave no time for its setup. It still
+    // sees at most one access per cycle.
+    logic        state_enable;
+    logic        state_write;
+    logic [5:0]  state_slot;
+    logic [63:0] state_write_data;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state_enable <= 1'b0;
+        end else begin
+            state_enable <= access;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        state_write <= store;
+        state_slot <= slot;
+        state_write_data <= store_state;
+    end
+
     wbh_sram_128x64 u_state (
         .clk        (clk),
-        .enable     (access),
-        .write      (store),
-        .address    ({1'b0, slot}),
-        .write_data (store_state),
+        .enable     (state_enable),
+        .write      (state_write),
+        .address    ({1'b0, state_slot}),
+        .write_data (state_write_data),
         .read_data  (state_out)
     );
 
@@ -270,7 +292,6 @@ module wbh_harvest_buf (
     logic [5:0]   merge_id;
     logic [511:0] merge_data;
     logic [63:0]  merge_ecc;
-    logic [63:0]  merge_state;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -283,7 +304,6 @@ module wbh_harvest_buf (
     always_ff @(posedge clk) begin
         merge_stored <= ~line_pass;
         merge_id <= line_id;
-        merge_state <= state_out;
         merge_ecc <= line_pass ? line_ecc : check_out;
         for (int h = 0; h < HALVES; h++) begin
             if (line_pass) begin
@@ -300,10 +320,7 @@ module wbh_harvest_buf (
     logic [511:0] fixed_data;
     logic [7:0]   word_corrected;
     logic [7:0]   word_uncorrectable;
-    logic [63:0]  state_fixed;
-    logic         state_uncorrectable;
     logic [26:0]  merge_addr;
-    logic         state_bad;
 
     for (genvar j = 0; j < WORDS; j++) begin : g_word
         wbh_secded_dec u_decode (
@@ -315,18 +332,7 @@ module wbh_harvest_buf (
         );
     end
 
-    wbh_secded_dec u_state_decode (
-        .data          ({8'd0, merge_state[55:0]}),
-        .check         (merge_state[63:56]),
-        .fixed_data    (state_fixed),
-        .corrected     (),
-        .uncorrectable (state_uncorrectable)
-    );
-
     assign merge_addr = entry_addr[27*merge_id +: 27];
-
-    // a single-bit error in the state word is corrected and only the result is compared
-    assign state_bad = state_uncorrectable | (state_fixed != {31'd0, merge_id, merge_addr});
 
     logic         out_pass_valid;
     logic [5:0]   out_id;
@@ -334,7 +340,8 @@ module wbh_harvest_buf (
     logic [511:0] out_data;
     logic [7:0]   out_corrected;
     logic [7:0]   out_uncorrectable;
-    logic         out_state_bad;
+    logic         out_stored;
+    logic [63:0]  out_state;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -350,10 +357,27 @@ module wbh_harvest_buf (
         out_data <= fixed_data;
         out_corrected <= word_corrected;
         out_uncorrectable <= word_uncorrectable;
-        out_state_bad <= merge_stored & state_bad;
+        out_stored <= merge_stored;
+        out_state <= state_out;
     end
 
     assign out_valid = out_pass_valid;
+
+    // stored address and state, checked a cycle after the data
+    logic [63:0] state_fixed;
+    logic        state_uncorrectable;
+    logic        state_bad;
+
+    wbh_secded_dec u_state_decode (
+        .data          ({8'd0, out_state[55:0]}),
+        .check         (out_state[63:56]),
+        .fixed_data    (state_fixed),
+        .corrected     (),
+        .uncorrectable (state_uncorrectable)
+    );
+
+    // a single-bit error in the state word is corrected and only the result is compared
+    assign state_bad = out_stored & (state_uncorrectable | (state_fixed != {31'd0, out_id, out_addr}));
 
     // stage 4: squash re-check and the write-queue port register
     logic        blocked;
@@ -364,7 +388,7 @@ module wbh_harvest_buf (
 
     assign blocked = entry_squash[out_id] | snoop_hit[out_id];
     assign handoff = out_valid & ~blocked;
-    assign poison = (|out_uncorrectable) | out_state_bad;
+    assign poison = (|out_uncorrectable) | state_bad;
     assign giveback = out_valid & blocked;
 
     for (genvar j = 0; j < WORDS; j++) begin : g_recode
