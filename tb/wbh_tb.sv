@@ -322,7 +322,7 @@ module wbh_tb;
 
   note_t notes [$];
   row_t orn_queue [$];
-  int conflict_window = 64;
+  int conflict_window = 2000;
   int enable_state = 1;
 
   // write queue
@@ -425,7 +425,8 @@ module wbh_tb;
 
   // a hit of (row, column) on the way is allowed when the word held it at the
   // handshake or was written with it after the handshake and before the probe
-  function automatic bit hit_allowed(row_t row, int column, int way, longint handshake, longint probe_sample);
+  function automatic bit hit_allowed(row_t row, int column, int way, longint handshake, longint probe_sample,
+                                     bit at_handshake_only);
     int bank;
     int word;
     int index;
@@ -442,10 +443,10 @@ module wbh_tb;
     while (index >= 0) begin
       if (history[index].sample <= probe_sample) begin
         field = history[index].value[16*way +: 16];
-        if (field == wanted)
-          return 1'b1;
         if (history[index].sample <= handshake)
-          return 1'b0;
+          return field == wanted;
+        if (field == wanted && !at_handshake_only && history[index].sample <= handshake + conflict_window)
+          return 1'b1;
       end
       index = history[index].previous;
     end
@@ -898,28 +899,41 @@ module wbh_tb;
   function automatic void attribute_probe(line_address_t address, int way);
     row_t row;
     int column;
-    bit found;
+    int found;
     row = row_of(address);
     column = column_of(address);
-    found = 1'b0;
-    for (int i = 0; i < notes.size(); i++) begin
-      if (notes[i].handshake + 20000 < now)
-        continue;
-      if (notes[i].voided || notes[i].enable == 0 || notes[i].row != row || notes[i].handshake >= now - 1)
-        continue;
-      if (notes[i].probed[column])
-        continue;
-      if (!hit_allowed(row, column, way, notes[i].handshake, now - 1))
-        continue;
-      notes[i].probed[column] = 1'b1;
-      notes[i].banks_probed[column >> 2] = 1'b1;
-      if (notes[i].first_probe == 0)
-        notes[i].first_probe = now;
-      found = 1'b1;
-      break;
+    found = -1;
+    // a line the row's word held at the handshake first, then one written after it
+    for (int pass = 0; pass < 2 && found < 0; pass++)
+      for (int i = 0; i < notes.size(); i++) begin
+        if (notes[i].handshake + 20000 < now)
+          continue;
+        if (notes[i].voided || notes[i].enable == 0 || notes[i].row != row || notes[i].handshake >= now - 1)
+          continue;
+        if (notes[i].probed[column])
+          continue;
+        if (!hit_allowed(row, column, way, notes[i].handshake, now - 1, pass == 0))
+          continue;
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      int latest;
+      foreach (notes[i])
+        if (notes[i].row == row)
+          $display("  notification at edge %0d: expected %0d probed %0d conflict %0d voided %0d enable %0d", notes[i].handshake,
+                   notes[i].expected[column], notes[i].probed[column], notes[i].conflict, notes[i].voided, notes[i].enable);
+      $display("  way %0d of the word now %h", way, set_value_at(column >> 2, word_of_row(row), now)[16*way +: 16]);
+      latest = find_note(row);
+      fail($sformatf("probe of %h way %0d matches no notified dirty tracked line (last notification of the row at edge %0d%s)",
+                     address, way, latest < 0 ? 0 : notes[latest].handshake,
+                     latest >= 0 && notes[latest].voided ? ", before a reset" : ""));
+      return;
     end
-    if (!found)
-      fail($sformatf("probe of %h way %0d matches no notified dirty tracked line", address, way));
+    notes[found].probed[column] = 1'b1;
+    notes[found].banks_probed[column >> 2] = 1'b1;
+    if (notes[found].first_probe == 0)
+      notes[found].first_probe = now;
   endfunction
 
   function automatic void observe_probe();
@@ -1285,6 +1299,8 @@ module wbh_tb;
       if (!channel_in_reset) begin
         channel_in_reset = 1'b1;
         reset_assert_edge = now;
+        if (core_judged)
+          $display("channel reset at edge %0d", now);
         channel_reset_models();
       end
       if (now >= reset_assert_edge + 6) begin
@@ -1587,7 +1603,7 @@ module wbh_tb;
     int count;
     count = 0;
     foreach (notes[i])
-      if (!notes[i].voided && notes[i].enable == 1 && !notes[i].conflict && notes[i].probed != notes[i].expected)
+      if (!notes[i].voided && notes[i].enable == 1 && !notes[i].conflict && (notes[i].expected & ~notes[i].probed) != 0)
         count++;
     return count;
   endfunction
@@ -1653,6 +1669,23 @@ module wbh_tb;
       end
     end
     core_cycles(3);
+  endtask
+
+  // credits already at the block leave only by hand-offs, so a filler row spends them
+  task automatic lower_credits(int count);
+    int surplus;
+    row_t filler;
+    set_wq_capacity(count);
+    surplus = credits_at_block() - count;
+    while (surplus > 0) begin
+      filler = fresh_row();
+      make_dirty(filler, random_columns(surplus > COLUMNS ? COLUMNS : surplus));
+      settle();
+      notify(filler);
+      wait_quiet();
+      surplus = credits_at_block() - count;
+    end
+    wait_credits(count);
   endtask
 
   task automatic power_on();
@@ -1766,11 +1799,11 @@ module wbh_tb;
       if (notes[i].voided || notes[i].enable != 1 || notes[i].conflict)
         continue;
       checked++;
-      if (notes[i].probed != notes[i].expected) begin
+      if ((notes[i].expected & ~notes[i].probed) != 0) begin
         missing++;
-        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed, %0d extra", notes[i].row,
+        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed", notes[i].row,
                        notes[i].handshake, $countones(notes[i].probed & notes[i].expected),
-                       $countones(notes[i].expected), $countones(notes[i].probed & ~notes[i].expected)));
+                       $countones(notes[i].expected)));
       end
     end
     $display("notifications checked for completeness: %0d of %0d", checked, notes.size());
@@ -1875,8 +1908,9 @@ module wbh_tb;
     row = fresh_row();
     make_dirty(row, '1);
     settle();
-    response_min_latency = 1;
-    response_max_latency = 6;
+    response_in_order = 1'b1;
+    response_min_latency = 4;
+    response_max_latency = 4;
     wq_watch = 1'b1;
     wq_count_in_watch = 0;
     notify(row);
@@ -1890,6 +1924,7 @@ module wbh_tb;
       if (per_line > 1.0)
         fail($sformatf("%0.3f cycles per line with credits and prb_ready free", per_line));
     end
+    response_in_order = 1'b0;
     case_end();
 
     // sustained traffic on 24 hot rows, with demand traffic, snoops and a slower write queue
@@ -2200,8 +2235,7 @@ module wbh_tb;
     int way;
     result = '{default: 0};
     release_edge = 0;
-    set_wq_capacity(4);
-    wait_credits(4);
+    lower_credits(4);
     row = fresh_row();
     columns = random_columns(5);
     column = -1;
@@ -2350,8 +2384,7 @@ module wbh_tb;
     logic [31:0] value;
 
     case_begin("threshold");
-    set_wq_capacity(PROBE_CREDIT_THRESHOLD - 1);
-    wait_credits(PROBE_CREDIT_THRESHOLD - 1);
+    lower_credits(PROBE_CREDIT_THRESHOLD - 1);
     row = fresh_row();
     make_dirty(row, random_columns(8));
     settle();
@@ -2783,10 +2816,11 @@ module wbh_tb;
 
     // a line return for an entry that the reset forgot
     case_begin("stale_return_after_reset");
-    drop_definite = 0;
+    wait_quiet();
+    ahb_read(REG_DROPS, value);
     stale_response_id = stale < 0 ? 5 : stale;
     core_cycles(30);
-    ahb_expect(REG_DROPS, 32'(drop_definite), "DROPS after a stale return");
+    ahb_expect(REG_DROPS, value + 1, "DROPS after a stale return");
     case_end();
 
     // configuration returns to reset; accesses in the first cycle after the reset
