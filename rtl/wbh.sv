@@ -628,7 +628,6 @@ module wbh #(
         .entry_squash  (entry_squash),
         .entry_addr    (entry_addr),
         .snoop_hit     (snoop_hit),
-        .ev_squash     (ev_squash),
         .st_entries    (st_entries)
     );
 
@@ -663,6 +662,7 @@ module wbh #(
         .release_valid        (release_valid),
         .credits              (credits),
         .ev_line              (ev_line),
+        .ev_squash            (ev_squash),
         .ev_drop              (ev_drop),
         .ev_ecc_corrected     (ev_ecc_corrected),
         .ev_ecc_uncorrectable (ev_ecc_uncorrectable)
