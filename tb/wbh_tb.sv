@@ -2277,7 +2277,6 @@ module wbh_tb;
 
     // the line waits harvest-pending: the LLC serves reads and may not evict it silently
     if (read_check) begin
-      case_begin("case2_read_while_buffered");
       way = llc_find(waiting);
       if (way < 0 || !llc[bank_of(waiting)][word_of_row(row_of(waiting))][way].dirty ||
           !llc[bank_of(waiting)][word_of_row(row_of(waiting))][way].pending)
@@ -2311,7 +2310,6 @@ module wbh_tb;
       queue_change(OP_EVICT, waiting, now + 1);
       queue_change(OP_READ, waiting, now + 2);
       settle();
-      case_end();
     end
     foreach (columns[c])
       if (columns[c])
@@ -2328,7 +2326,8 @@ module wbh_tb;
     string label;
     int squashes;
 
-    case_begin("calibrate_buffered");
+    // the calibration line also makes the read checks while it waits
+    case_begin("case2_read_while_buffered");
     buffer_handoff_delay = 0;
     race_buffered(-1, 0, 1'b1, result, release_edge, line);
     buffer_handoff_delay = result.write_edge - release_edge;
@@ -2796,10 +2795,17 @@ module wbh_tb;
         wq_credit_gate = 1'b0;
       end
     join
+    wq_credit_gate = 1'b1;
+    for (int waited = 0; waited < 400 && live_harvests < 2; waited++) begin
+      if (orn_queue.size() == 0)
+        notify(hot_rows[random_below(hot_rows.size())]);
+      core_cycles(1);
+    end
     stale = -1;
     for (int i = 0; i < ENTRIES; i++)
       if (harvest[i].live)
         stale = i;
+    wq_credit_gate = 1'b0;
     $display("core reset with %0d harvests live, %0d lines waiting", live_harvests, lines_waiting(now));
     if (live_harvests == 0)
       fail("no harvest in flight at the reset");
