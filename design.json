@@ -43,7 +43,7 @@
       "+test=credits",
       "+test=rows",
       "+test=updates",
-      "+test=ecc",
+      "+test=ecc +state_fault_slot=3 +state_fault_bit=5",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=both_resets",
