@@ -1,0 +1,8 @@
+# layout settings for make; the stages read theirs from flow/config.tcl
+
+FLOW_DIR ?= build/flow
+NETLIST ?= $(SYNTH_DIR)/wbh.v
+FUNC_SDC ?= constraints/wbh_func.sdc
+PNR_THREADS = 8
+FLOW_COMMON = flow/common.tcl flow/config.tcl flow/config.mk $(FUNC_SDC)
+PICTURE = doc/img/wbh_placed.png

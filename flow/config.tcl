@@ -1,0 +1,108 @@
+# layout settings of wbh, by stage
+
+# run
+set design wbh
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/wbh.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/wbh_func.sdc"}]
+
+# libraries, slow corner
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vts {R L}
+set cell_lefs {}
+set cell_libs {}
+foreach vt $vts {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    set tag [string map {R RVT L LVT SL SLVT} $vt]
+    foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                    SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $family $tag]
+    }
+}
+set macro_cells {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
+set macro_lefs [lmap cell $macro_cells {string cat $platform/lef/$cell.lef}]
+set macro_libs [lmap cell $macro_cells {string cat $platform/lib/NLDM/$cell.lib}]
+set site asap7sc7p5t
+set signal_layers M1-M7
+set clock_layers M4-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# floorplan
+set utilisation 0.62
+set spare_share 0.02
+set aspect 1.8
+set row_height 0.27
+set width_grid 0.432
+set height_grid 2.16
+set macro_halo 1.0
+set lane_channel 20.0
+set harvest_channel 20.0
+set spare_gap 10.0
+set port_band 20.0
+set bank_pattern {^u_bank_([0-9]+)[./]u_ram$}
+# the RTL names the data macros by their generate blocks
+set data_pattern {^u_harvest_buf[./](?:u_data_([01])_([01])|g_pair\\?\[([01])\\?\][./]g_half\\?\[([01])\\?\][./]u_data)[./]u_ram$}
+set check_pattern {^u_harvest_buf[./]u_check[./]u_ram$}
+set state_pattern {^u_harvest_buf[./]u_state[./]u_ram$}
+set mouth_depth 4.0
+
+# pins, south edge west to east
+set south_ports {
+    llc_rsp_valid llc_rsp_id llc_rsp_dirty llc_rsp_data llc_rsp_ecc
+    prb_valid prb_addr prb_way prb_id prb_done_valid prb_done_id prb_done_written prb_ready
+    snp_valid snp_type snp_addr
+    upd_valid upd_index upd_word
+    wq_valid wq_addr wq_data wq_ecc wq_poison
+    wq_credit_return
+}
+set west_ports {orn_valid orn_row orn_ready}
+set north_west_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+                      ahb_hrdata ahb_hreadyout ahb_hresp fab_clk fab_rst_n}
+set north_east_ports {core_rst_n scan_en scan_in scan_out}
+set south_layers {M5 M7}
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+set north_pin_pitch 0.512
+set west_pin_pitch 0.384
+
+# power grid
+set rail_width 0.018
+set strap_width 1.6
+set feed_width 0.544
+set strap_pitch 20.0
+set macro_strap_width 0.216
+set macro_strap_pitch 4.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# scan
+set scan_chains 15
+set scan_fab_chain 15
+set enable_fanout 32
+set reset_sync_pattern {^u_(core|fab)_reset[./]}
+
+# spares
+set spare_pitch 28.0
+set spare_grid 30.0
+set spare_reach 24.0
+set spare_margin 1.15
+set spare_cells {
+    NAND2x2_ASAP7_75t_R 2
+    NOR2x2_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 2
+    OAI22x1_ASAP7_75t_R 2
+    AO22x2_ASAP7_75t_R 2
+    INVx4_ASAP7_75t_R 2
+    BUFx4_ASAP7_75t_R 2
+    SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
+# placement
+set place_density 0.70
+set setup_margin 0.0
+
+# early global route
+set route_adjustment 0.25

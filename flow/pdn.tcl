@@ -1,0 +1,47 @@
+source flow/common.tcl
+open_stage 1_floorplan
+
+# taps
+# Endcaps are taps too, so the short rows of the lane channels get a tap at each end.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Straps of 1.6 um at a pitch of 20 um on M8 and M9 hold the mesh drop near 10 mV at 2 W/mm2
+# with feed points 40 um apart, and the rails add about 1 mV between straps.
+# Rails climb to M7 straps under the M9 ones, because a horizontal M8 strap of one net shadows the rails
+# of the other net along their whole length.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+set strap_offset [expr {$strap_pitch / 4.0 - $strap_width / 2.0}]
+set feed_spacing [expr {$strap_pitch / 2.0 - $feed_width}]
+set feed_offset [expr {$strap_pitch / 4.0 - $feed_width / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $feed_width -spacing $feed_spacing -pitch $strap_pitch -offset $feed_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+# V6 and V8 cuts of a plain array break the spacing rules of the kit, hence the pitches.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids
+define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo $macro_halo -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 4.0}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $flow_dir/reports/pdn_$net.rpt
+}
+
+save_stage 2_pdn
