@@ -25,6 +25,9 @@ module wbh_ahb_regs #(
     localparam logic [3:0] LAST_CORE_WORD = 4'd10;
 
     logic        accept;
+    logic        take_core;
+    logic        taken;
+    logic        clear;
     logic        low_page;
     logic        id_word;
     logic        core_word;
@@ -41,13 +44,22 @@ module wbh_ahb_regs #(
     assign id_word = low_page & (ahb_haddr[5:2] == 4'd0);
     assign core_word = low_page & (ahb_haddr[5:2] != 4'd0) & (ahb_haddr[5:2] <= LAST_CORE_WORD);
 
+    assign take_core = accept & core_word;
+
+    // The manager leaves reset at the pin, while this side's reset is held for
+    // two more edges. A core access taken then is kept over the last reset edge
+    // and served after it.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            core_waiting <= 1'b0;
-            core_started <= 1'b0;
-        end else if (accept & core_word) begin
+        taken <= take_core;
+    end
+
+    assign clear = rst & ~taken;
+
+    always_ff @(posedge clk) begin
+        if (take_core) begin
             core_waiting <= 1'b1;
-        end else if (bus_done) begin
+            core_started <= 1'b0;
+        end else if (clear | bus_done) begin
             core_waiting <= 1'b0;
             core_started <= 1'b0;
         end else if (bus_start) begin
@@ -56,7 +68,7 @@ module wbh_ahb_regs #(
     end
 
     always_ff @(posedge clk) begin
-        if (accept & core_word) begin
+        if (take_core) begin
             pending_write <= ahb_hwrite;
             pending_addr <= ahb_haddr[5:2];
         end
@@ -64,11 +76,9 @@ module wbh_ahb_regs #(
 
     // data phase
     always_ff @(posedge clk) begin
-        if (rst) begin
-            ready <= 1'b1;
-        end else if (accept & core_word) begin
+        if (take_core) begin
             ready <= 1'b0;
-        end else if (bus_done) begin
+        end else if (clear | bus_done) begin
             ready <= 1'b1;
         end
     end
@@ -82,7 +92,7 @@ module wbh_ahb_regs #(
     end
 
     // write data is valid in the data phase, so the crossing starts there
-    assign bus_start = core_waiting & ~core_started & bus_ready;
+    assign bus_start = core_waiting & ~core_started & bus_ready & ~rst;
     assign bus_write = pending_write;
     assign bus_addr = pending_addr;
     assign bus_wdata = ahb_hwdata[0];

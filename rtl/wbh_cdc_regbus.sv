@@ -21,6 +21,7 @@ module wbh_cdc_regbus (
     logic        request_at_core;
     logic        acknowledge;
     logic        acknowledge_at_fab;
+    logic [1:0]  settled;
     logic        held_write;
     logic [3:0]  held_addr;
     logic        held_wdata;
@@ -56,7 +57,17 @@ module wbh_cdc_regbus (
         .q   (acknowledge_at_fab)
     );
 
-    assign fab_ready = ~request & ~acknowledge_at_fab;
+    // The acknowledge synchroniser reads low while it refills after a fabric
+    // reset, so no request is raised until it carries the core side's level.
+    always_ff @(posedge fab_clk) begin
+        if (fab_rst) begin
+            settled <= 2'b00;
+        end else begin
+            settled <= {settled[0], 1'b1};
+        end
+    end
+
+    assign fab_ready = settled[1] & ~request & ~acknowledge_at_fab;
     assign fab_done = request & acknowledge_at_fab;
     assign fab_rdata = core_rdata;
 
