@@ -57,3 +57,23 @@ check-floorplan: $(FLOW_DIR)/7_place.odb
 .PHONY: test-check-floorplan
 test-check-floorplan: $(FLOW_DIR)/7_place.odb
 	tests/check_floorplan.sh $(FLOW_DIR)
+
+# checks on every landing
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/wbh.toml
+
+.PHONY: ci bench function early model
+ci: function place early check-floorplan test-check-floorplan equivalence
+
+bench:
+	tests/run_bench.sh
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/function
+
+early: $(FLOW_DIR)/7_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
+
+# protocol models, outside continuous integration
+model:
+	model/murphi/run.sh
