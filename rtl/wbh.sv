@@ -103,7 +103,8 @@ module wbh #(
     logic [63:0]         entry_live;
     logic [63:0]         entry_squash;
     logic [1727:0]       entry_addr;
-    logic [63:0]         snoop_hit;
+    logic                snoop_squash;
+    logic [26:0]         snoop_addr;
     logic                end_rsp_valid;
     logic [5:0]          end_rsp_id;
     logic                end_out_valid;
@@ -627,7 +628,8 @@ module wbh #(
         .entry_live    (entry_live),
         .entry_squash  (entry_squash),
         .entry_addr    (entry_addr),
-        .snoop_hit     (snoop_hit),
+        .snoop_squash  (snoop_squash),
+        .snoop_addr    (snoop_addr),
         .st_entries    (st_entries)
     );
 
@@ -653,7 +655,8 @@ module wbh #(
         .entry_live           (entry_live),
         .entry_squash         (entry_squash),
         .entry_addr           (entry_addr),
-        .snoop_hit            (snoop_hit),
+        .snoop_squash         (snoop_squash),
+        .snoop_addr           (snoop_addr),
         .end_rsp_valid        (end_rsp_valid),
         .end_rsp_id           (end_rsp_id),
         .end_out_valid        (end_out_valid),

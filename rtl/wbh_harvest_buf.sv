@@ -19,7 +19,8 @@ module wbh_harvest_buf (
     input  logic [63:0]     entry_live,
     input  logic [63:0]     entry_squash,
     input  logic [1727:0]   entry_addr,
-    input  logic [63:0]     snoop_hit,
+    input  logic            snoop_squash,
+    input  logic [26:0]     snoop_addr,
     output logic            end_rsp_valid,
     output logic [5:0]      end_rsp_id,
     output logic            end_out_valid,
@@ -38,13 +39,62 @@ module wbh_harvest_buf (
     localparam int WORDS = 8;
     localparam int PAIRS = 2;
     localparam int HALVES = 2;
+    localparam int GROUPS = 8;
+    localparam int GROUP_SIZE = 8;
+
+    // each bit checks every lower bit at once, which keeps the pick two gates deep
+    function automatic logic [GROUP_SIZE-1:0] lowest_one(input logic [GROUP_SIZE-1:0] bits);
+        logic [GROUP_SIZE-1:0] one;
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+            one[i] = bits[i] & ~|(bits & GROUP_SIZE'((1 << i) - 1));
+        end
+        return one;
+    endfunction
+
+    // lowest set bit of every group of eight
+    function automatic logic [ENTRIES-1:0] group_lowest(input logic [ENTRIES-1:0] bits);
+        logic [ENTRIES-1:0] picks;
+        for (int g = 0; g < GROUPS; g++) begin
+            picks[GROUP_SIZE*g +: GROUP_SIZE] = lowest_one(bits[GROUP_SIZE*g +: GROUP_SIZE]);
+        end
+        return picks;
+    endfunction
+
+    // the pick of the lowest group that has one
+    function automatic logic [ENTRIES-1:0] first_group(input logic [ENTRIES-1:0] picks);
+        logic [GROUPS-1:0] any;
+        logic [GROUPS-1:0] first;
+        logic [ENTRIES-1:0] select;
+        for (int g = 0; g < GROUPS; g++) begin
+            any[g] = |picks[GROUP_SIZE*g +: GROUP_SIZE];
+        end
+        first = lowest_one(any);
+        for (int g = 0; g < GROUPS; g++) begin
+            select[GROUP_SIZE*g +: GROUP_SIZE] = picks[GROUP_SIZE*g +: GROUP_SIZE] & {GROUP_SIZE{first[g]}};
+        end
+        return select;
+    endfunction
+
+    function automatic logic [5:0] encode(input logic [ENTRIES-1:0] one_hot);
+        logic [5:0] index;
+        index = 6'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (one_hot[e]) begin
+                index = index | 6'(e);
+            end
+        end
+        return index;
+    endfunction
 
     // return port register
-    logic         rsp_valid;
-    logic [5:0]   rsp_id;
-    logic         rsp_dirty;
-    logic [511:0] rsp_data;
-    logic [63:0]  rsp_ecc;
+    // The id is also kept decoded, so that the entry lookups below are
+    // and-or trees rather than wide multiplexers on the id bits.
+    logic               rsp_valid;
+    logic [5:0]         rsp_id;
+    logic [ENTRIES-1:0] rsp_select;
+    logic               rsp_dirty;
+    logic [511:0]       rsp_data;
+    logic [63:0]        rsp_ecc;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -59,6 +109,9 @@ module wbh_harvest_buf (
         rsp_dirty <= llc_rsp_dirty;
         rsp_data <= llc_rsp_data;
         rsp_ecc <= llc_rsp_ecc;
+        for (int e = 0; e < ENTRIES; e++) begin
+            rsp_select[e] <= llc_rsp_id == 6'(e);
+        end
     end
 
     // credit port register
@@ -74,46 +127,53 @@ module wbh_harvest_buf (
 
     // return gate
     logic rsp_live;
+    logic rsp_squash;
     logic accept;
 
-    assign rsp_live = entry_live[rsp_id];
-    assign accept = rsp_valid & rsp_live & rsp_dirty & ~entry_squash[rsp_id];
+    assign rsp_live = |(rsp_select & entry_live);
+    assign rsp_squash = |(rsp_select & entry_squash);
+    assign accept = rsp_valid & rsp_live & rsp_dirty & ~rsp_squash;
     assign end_rsp_valid = rsp_valid & rsp_live & ~accept;
     assign end_rsp_id = rsp_id;
     assign ev_drop = rsp_valid & ~(rsp_live & rsp_dirty);
 
+    // buffer picks
+    // Each pick is split in two: the lowest slot of every group of eight is
+    // registered, and the lowest group is chosen in the cycle of use. The read
+    // picks see the squash flags a cycle late, so they are masked again here.
+    logic [ENTRIES-1:0] buffered;
+    logic [ENTRIES-1:0] buffered_next;
+    logic [ENTRIES-1:0] read_groups;
+    logic [ENTRIES-1:0] drop_groups;
+    logic [ENTRIES-1:0] read_offer;
+    logic [ENTRIES-1:0] read_pick;
+    logic [ENTRIES-1:0] drop_pick;
+    logic               read_any;
+    logic               drop_any;
+    logic [5:0]         read_id;
+    logic [5:0]         drop_id;
+
+    assign read_offer = read_groups & ~entry_squash;
+    assign read_pick = first_group(read_offer);
+    assign read_any = |read_offer;
+    assign read_id = encode(read_pick);
+    assign drop_pick = first_group(drop_groups);
+    assign drop_any = |drop_groups;
+    assign drop_id = encode(drop_pick);
+
     // pass-through or buffer
     // The count is taken when a line is committed to leave, four cycles ahead
     // of wq_valid, so that a line that passes always has its credit.
-    logic [7:0]  credit_count;
-    logic        credit_free;
-    logic        pass;
-    logic        store;
-    logic [63:0] buffered;
-    logic [63:0] read_candidates;
-    logic        read_any;
-    logic [5:0]  read_id;
-    logic        read;
-    logic        take;
+    logic [7:0] credit_count;
+    logic       credit_free;
+    logic       pass;
+    logic       store;
+    logic       read;
+    logic       take;
 
     assign credit_free = credit_count != 8'd0;
     assign pass = accept & credit_free;
     assign store = accept & ~credit_free;
-
-    // squashed lines are never read, they leave through the drop below
-    assign read_candidates = buffered & ~entry_squash;
-
-    always_comb begin
-        read_any = 1'b0;
-        read_id = 6'd0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-            if (read_candidates[e]) begin
-                read_any = 1'b1;
-                read_id = 6'(e);
-            end
-        end
-    end
-
     assign read = read_any & credit_free & ~pass;
     assign take = pass | read;
 
@@ -146,7 +206,9 @@ module wbh_harvest_buf (
 
     // buffer macros
     // A slot is its entry: pair id[0], word id[5:1]. Only 64 of the 128 slots
-    // can be live, so the top word address bit is 0.
+    // can be live, so the top word address bit is 0. A store needs a cycle
+    // without a free credit and a read needs one with, so the credit alone
+    // steers the address and the return gate only reaches the enables.
     logic         access;
     logic [5:0]   slot;
     logic [26:0]  store_addr;
@@ -157,7 +219,7 @@ module wbh_harvest_buf (
     logic [63:0]  state_out;
 
     assign access = store | read;
-    assign slot = store ? rsp_id : read_id;
+    assign slot = credit_free ? read_id : rsp_id;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
         for (genvar h = 0; h < HALVES; h++) begin : g_half
@@ -182,7 +244,12 @@ module wbh_harvest_buf (
     );
 
     // address and state word: check byte, 23 zero bits, id, line address
-    assign store_addr = entry_addr[27*rsp_id +: 27];
+    always_comb begin
+        store_addr = 27'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            store_addr = store_addr | (entry_addr[27*e +: 27] & {27{rsp_select[e]}});
+        end
+    end
 
     wbh_secded_enc u_state_encode (
         .data  ({31'd0, rsp_id, store_addr}),
@@ -223,53 +290,40 @@ module wbh_harvest_buf (
     );
 
     // buffered slots
-    logic [63:0] store_select;
-    logic [63:0] read_select;
-    logic [63:0] drop_candidates;
-    logic        drop_any;
-    logic [5:0]  drop_id;
-    logic        drop;
-    logic [63:0] drop_select;
-    logic        out_valid;
-
-    assign drop_candidates = buffered & entry_squash;
-
-    always_comb begin
-        drop_any = 1'b0;
-        drop_id = 6'd0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-            if (drop_candidates[e]) begin
-                drop_any = 1'b1;
-                drop_id = 6'(e);
-            end
-        end
-    end
+    logic [ENTRIES-1:0] store_select;
+    logic [ENTRIES-1:0] read_select;
+    logic [ENTRIES-1:0] drop_select;
+    logic               drop;
+    logic               out_valid;
 
     // a squashed line in the buffer ends when no line is at the write-queue stage
     assign drop = drop_any & ~out_valid;
 
-    always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            store_select[e] = store & (rsp_id == 6'(e));
-            read_select[e] = read & (read_id == 6'(e));
-            drop_select[e] = drop & (drop_id == 6'(e));
-        end
-    end
+    assign store_select = rsp_select & {ENTRIES{store}};
+    assign read_select = read_pick & {ENTRIES{read}};
+    assign drop_select = drop_pick & {ENTRIES{drop}};
+    assign buffered_next = (buffered | store_select) & ~read_select & ~drop_select;
 
+    // squashed lines are never read, they leave through the drop
     always_ff @(posedge clk) begin
         if (rst) begin
             buffered <= '0;
+            read_groups <= '0;
+            drop_groups <= '0;
         end else begin
-            buffered <= (buffered | store_select) & ~read_select & ~drop_select;
+            buffered <= buffered_next;
+            read_groups <= group_lowest(buffered_next & ~entry_squash);
+            drop_groups <= group_lowest(buffered_next & entry_squash);
         end
     end
 
     // stage 1: pass-through line, or the read issued to the macros
-    logic         line_valid;
-    logic         line_pass;
-    logic [5:0]   line_id;
-    logic [511:0] line_data;
-    logic [63:0]  line_ecc;
+    logic               line_valid;
+    logic               line_pass;
+    logic [5:0]         line_id;
+    logic [ENTRIES-1:0] line_select;
+    logic [511:0]       line_data;
+    logic [63:0]        line_ecc;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -282,16 +336,18 @@ module wbh_harvest_buf (
     always_ff @(posedge clk) begin
         line_pass <= pass;
         line_id <= pass ? rsp_id : read_id;
+        line_select <= pass ? rsp_select : read_pick;
         line_data <= rsp_data;
         line_ecc <= rsp_ecc;
     end
 
     // stage 2: merge, registered beside the macros
-    logic         merge_valid;
-    logic         merge_stored;
-    logic [5:0]   merge_id;
-    logic [511:0] merge_data;
-    logic [63:0]  merge_ecc;
+    logic               merge_valid;
+    logic               merge_stored;
+    logic [5:0]         merge_id;
+    logic [ENTRIES-1:0] merge_select;
+    logic [511:0]       merge_data;
+    logic [63:0]        merge_ecc;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -304,6 +360,7 @@ module wbh_harvest_buf (
     always_ff @(posedge clk) begin
         merge_stored <= ~line_pass;
         merge_id <= line_id;
+        merge_select <= line_select;
         merge_ecc <= line_pass ? line_ecc : check_out;
         for (int h = 0; h < HALVES; h++) begin
             if (line_pass) begin
@@ -332,16 +389,22 @@ module wbh_harvest_buf (
         );
     end
 
-    assign merge_addr = entry_addr[27*merge_id +: 27];
+    always_comb begin
+        merge_addr = 27'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            merge_addr = merge_addr | (entry_addr[27*e +: 27] & {27{merge_select[e]}});
+        end
+    end
 
-    logic         out_pass_valid;
-    logic [5:0]   out_id;
-    logic [26:0]  out_addr;
-    logic [511:0] out_data;
-    logic [7:0]   out_corrected;
-    logic [7:0]   out_uncorrectable;
-    logic         out_stored;
-    logic [63:0]  out_state;
+    logic               out_pass_valid;
+    logic [5:0]         out_id;
+    logic [ENTRIES-1:0] out_select;
+    logic [26:0]        out_addr;
+    logic [511:0]       out_data;
+    logic [7:0]         out_corrected;
+    logic [7:0]         out_uncorrectable;
+    logic               out_stored;
+    logic [63:0]        out_state;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -353,6 +416,7 @@ module wbh_harvest_buf (
 
     always_ff @(posedge clk) begin
         out_id <= merge_id;
+        out_select <= merge_select;
         out_addr <= merge_addr;
         out_data <= fixed_data;
         out_corrected <= word_corrected;
@@ -380,13 +444,21 @@ module wbh_harvest_buf (
     assign state_bad = out_stored & (state_uncorrectable | (state_fixed != {31'd0, out_id, out_addr}));
 
     // stage 4: squash re-check and the write-queue port register
+    // The snoop register is compared with the address the line carries, which
+    // equals its entry's address while the entry is live.
+    logic        out_live;
+    logic        out_squash;
+    logic        snoop_match;
     logic        blocked;
     logic        handoff;
     logic        poison;
     logic [63:0] out_ecc;
     logic        handoff_valid;
 
-    assign blocked = entry_squash[out_id] | snoop_hit[out_id];
+    assign out_live = |(out_select & entry_live);
+    assign out_squash = |(out_select & entry_squash);
+    assign snoop_match = snoop_squash & out_live & (snoop_addr == out_addr);
+    assign blocked = out_squash | snoop_match;
     assign handoff = out_valid & ~blocked;
     assign poison = (|out_uncorrectable) | state_bad;
     assign giveback = out_valid & blocked;
@@ -427,46 +499,33 @@ module wbh_harvest_buf (
     end
 
     // harvest ends
+    logic [ENTRIES-1:0] end_select;
+
     assign end_out_valid = out_valid | drop;
     assign end_out_id = out_valid ? out_id : drop_id;
+    assign end_select = (rsp_select & {ENTRIES{end_rsp_valid}}) | (out_select & {ENTRIES{out_valid}}) | drop_select;
 
-    // done reports
-    logic [63:0] pending;
-    logic [63:0] written;
-    logic [63:0] end_select;
-    logic        done_any;
-    logic [5:0]  done_id;
-    logic [63:0] done_select;
-    logic        report_valid;
+    // done reports, picked by groups as the buffer reads are
+    logic [ENTRIES-1:0] pending;
+    logic [ENTRIES-1:0] pending_next;
+    logic [ENTRIES-1:0] done_groups;
+    logic [ENTRIES-1:0] done_select;
+    logic [ENTRIES-1:0] written;
+    logic               done_any;
+    logic               report_valid;
+    logic               report_squash;
 
-    always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            end_select[e] = (end_rsp_valid & (end_rsp_id == 6'(e))) | (end_out_valid & (end_out_id == 6'(e)));
-        end
-    end
-
-    always_comb begin
-        done_any = 1'b0;
-        done_id = 6'd0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-            if (pending[e]) begin
-                done_any = 1'b1;
-                done_id = 6'(e);
-            end
-        end
-    end
-
-    always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            done_select[e] = done_any & (done_id == 6'(e));
-        end
-    end
+    assign done_select = first_group(done_groups);
+    assign done_any = |done_groups;
+    assign pending_next = (pending & ~done_select) | end_select;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             pending <= '0;
+            done_groups <= '0;
         end else begin
-            pending <= (pending & ~done_select) | end_select;
+            pending <= pending_next;
+            done_groups <= group_lowest(pending_next);
         end
     end
 
@@ -474,7 +533,7 @@ module wbh_harvest_buf (
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (end_select[e]) begin
-                written[e] <= out_valid & (out_id == 6'(e)) & handoff & ~poison;
+                written[e] <= out_select[e] & handoff & ~poison;
             end
         end
     end
@@ -487,17 +546,17 @@ module wbh_harvest_buf (
         end
     end
 
+    // The flag of an entry holds from its end until the entry is reused, which
+    // is never before its report, so a squashed harvest is counted once here.
     always_ff @(posedge clk) begin
-        prb_done_id <= done_id;
-        prb_done_written <= written[done_id];
+        prb_done_id <= encode(done_select);
+        prb_done_written <= |(done_select & written);
+        report_squash <= |(done_select & entry_squash);
     end
 
     assign prb_done_valid = report_valid;
     assign done_pending = pending;
     assign release_valid = done_any;
-
-    // The flag of an entry holds until the entry is reused, which is never
-    // before its report, so a squashed harvest is counted once at its report.
-    assign ev_squash = report_valid & entry_squash[prb_done_id];
+    assign ev_squash = report_valid & report_squash;
 
 endmodule

@@ -18,11 +18,23 @@ module wbh_race_tracker (
     output logic [63:0]     entry_live,
     output logic [63:0]     entry_squash,
     output logic [1727:0]   entry_addr,
-    output logic [63:0]     snoop_hit,
+    output logic            snoop_squash,
+    output logic [26:0]     snoop_addr,
     output logic [6:0]      st_entries
 );
 
     localparam int ENTRIES = 64;
+    localparam int GROUPS = 8;
+    localparam int GROUP_SIZE = 8;
+
+    // each bit checks every lower bit at once, which keeps the pick two gates deep
+    function automatic logic [GROUP_SIZE-1:0] lowest_one(input logic [GROUP_SIZE-1:0] bits);
+        logic [GROUP_SIZE-1:0] one;
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+            one[i] = bits[i] & ~|(bits & GROUP_SIZE'((1 << i) - 1));
+        end
+        return one;
+    endfunction
 
     // Snoop types that squash, indexed by snp_type. ECO B sets bit 1
     // (read-for-ownership) as well.
@@ -34,11 +46,13 @@ module wbh_race_tracker (
     logic [63:0] alloc_select;
     logic [63:0] end_select;
     logic [63:0] free_candidates;
-    logic        next_free_valid;
-    logic [5:0]  next_free_id;
+    logic [63:0] free_groups;
+    logic [7:0]  free_group_any;
+    logic [7:0]  free_group;
+    logic [63:0] free_select;
+    logic [63:0] snoop_hit;
     logic        snoop_valid;
     logic [1:0]  snoop_type;
-    logic [26:0] snoop_addr;
     logic        squash_enable;
     logic [6:0]  entries;
 
@@ -95,31 +109,38 @@ module wbh_race_tracker (
 
     // next free entry
     // An entry stays busy until its done report has been sent, so that its id
-    // is never reused while the LLC still holds it outstanding.
+    // is never reused while the LLC still holds it outstanding. The lowest free
+    // entry of every group of eight is registered, and the lowest group is
+    // chosen in the cycle of use.
     assign free_candidates = ~(live | done_pending | alloc_select);
 
-    always_comb begin
-        next_free_valid = 1'b0;
-        next_free_id = 6'd0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-            if (free_candidates[e]) begin
-                next_free_valid = 1'b1;
-                next_free_id = 6'(e);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            free_groups <= '0;
+        end else begin
+            for (int g = 0; g < GROUPS; g++) begin
+                free_groups[GROUP_SIZE*g +: GROUP_SIZE] <= lowest_one(free_candidates[GROUP_SIZE*g +: GROUP_SIZE]);
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            free_valid <= 1'b0;
-        end else begin
-            free_valid <= next_free_valid;
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            free_group_any[g] = |free_groups[GROUP_SIZE*g +: GROUP_SIZE];
+        end
+        free_group = lowest_one(free_group_any);
+        for (int g = 0; g < GROUPS; g++) begin
+            free_select[GROUP_SIZE*g +: GROUP_SIZE] = free_groups[GROUP_SIZE*g +: GROUP_SIZE] & {GROUP_SIZE{free_group[g]}};
+        end
+        free_id = 6'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (free_select[e]) begin
+                free_id = free_id | 6'(e);
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        free_id <= next_free_id;
-    end
+    assign free_valid = |free_group_any;
 
     // entries in use
     always_ff @(posedge clk) begin
@@ -138,6 +159,7 @@ module wbh_race_tracker (
 
     assign entry_live = live;
     assign entry_squash = squash;
+    assign snoop_squash = squash_enable;
     assign st_entries = entries;
 
 endmodule
