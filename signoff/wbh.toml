@@ -27,6 +27,13 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# scan ports carry no function in func mode; they keep the 40% budget that the shift mode gives
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
