@@ -18,16 +18,16 @@ not done yet, and placed timing misses the clock (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833.3 ps at SS, 5% OCV, 25 ps setup uncertainty | WNS -436 ps, TNS -16.7 ns after placement (ideal clocks) | runs/place_1.rst |
-| hold | 8 ps uncertainty, SS and FF | -5.9 ps at SS after placement; FF not run | runs/place_1.rst |
+| core clock | 833.3 ps at SS, 5% OCV, 25 ps setup uncertainty | WNS -473 ps, TNS -14.8 ns after placement (ideal clocks, repair_design only) | `make ci` at 3fb2067; the worst path is the one of runs/place_1.rst |
+| hold | 8 ps uncertainty, SS and FF | -6.0 ps at SS after placement; FF not run | `make ci` at 3fb2067 |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle per row without updates; 0.74 rows a cycle under random updates (open) | bench, +test=workload and +test=updates |
 | harvest | one line a cycle | 1.0 cycle per line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
-| size | about 82,000 cells at 32 lanes | 66,732 cells, 16,180 registers (LANES = 32) | runs/synthesis.rst, synthesis of 244eb69 |
-| SLVT share | at most 28% of cells | 0% after synthesis (90.4% RVT, 9.6% LVT) | same |
-| utilisation | 62% at the start | 62.2% planned, 64% after placement | runs/place_1.rst |
-| spares | at least 2% of cell area, every point within 25 um | 2.36%, farthest point 23.6 um | runs/place_1.rst |
-| scan | 16 chains (15 core_clk, 1 fab_clk) | 15 x 1,075 flops and 1 x 49 flops, stitched | runs/place_1.rst |
+| size | about 82,000 cells at 32 lanes | 67,442 cells, 16,689 registers (LANES = 32) | `make ci` at 3fb2067 (runs/synthesis.rst has the first count) |
+| SLVT share | at most 28% of cells | 0% after synthesis (87.4% RVT, 12.6% LVT) | same |
+| utilisation | 62% at the start | 61.7% planned at the floorplan | `make ci` at 3fb2067 |
+| spares | at least 2% of cell area, every point within 25 um | 2.35%, farthest point 23.6 um | `make ci` at 3fb2067 |
+| scan | 16 chains (15 core_clk, 1 fab_clk) | 15 chains of 1,108 to 1,109 flops and 1 of 52 flops, stitched | `make ci` at 3fb2067 |
 | congestion | no overflow | early global route: 577 gcell edges over the adjusted capacity, none full | runs/place_1.rst |
 | static IR drop | at most 3% per rail | not run | |
 | routing, DRC, LVS, antennas | clean | not run | |
@@ -79,7 +79,9 @@ Open, each listed in signoff/pending or below:
 
 - `+test=updates` fails: under random set-state updates the lanes stall for one busy bank (the review
   finding R6), so rows are scanned at 0.74 a cycle against about 0.96 that the free bank cycles allow.
-- Placed timing misses by 436 ps: the notification port feeds the scheduler's ready logic without a
+- `+test=random` passes with seed 1, but other seeds (3, 5 and 6 were seen) fail the scoreboard's
+  "written twice" check after a channel reset. The cause is not found yet.
+- Placed timing misses by 473 ps: the notification port feeds the scheduler's ready logic without a
   register, and the candidate pick, the harvest buffer's return decode and hand-off paths, and the
   scheduler's pending count are too deep. These are RTL changes.
 - Mutants are not drawn in continuous integration until every bench run passes. Coverage joins at RTL
