@@ -15,7 +15,7 @@ $(FLOW_DIR)/stamps/$(1).sha256: FORCE | $(3)
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/stamps/$(1).sha256
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@start=$$$$(date +%s); \
-	FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) \
+	FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
 	$(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 
@@ -31,22 +31,40 @@ $(eval $(call stage,scan_stitch,5_scan_stitch,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage,spares,6_spares,$(FLOW_DIR)/5_scan_stitch.odb))
 $(eval $(call stage,place,7_place,$(FLOW_DIR)/6_spares.odb))
 
-# early global route of the placed design, for congestion only
-$(eval $(call stage,congestion,8_congestion,$(FLOW_DIR)/7_place.odb))
+$(eval $(call stage,cts,8_cts,$(FLOW_DIR)/7_place.odb))
+$(eval $(call stage,global_route,9_global_route,$(FLOW_DIR)/8_cts.odb))
+$(eval $(call stage,detailed_route,10_detailed_route,$(FLOW_DIR)/9_global_route.odb))
+$(eval $(call stage,finish,final,$(FLOW_DIR)/10_detailed_route.odb))
 
-# picture of the placed layout (generated, committed with flow/picture.tcl)
-$(FLOW_DIR)/stamps/picture.sha256: FORCE | $(FLOW_DIR)/7_place.odb
-	@mkdir -p $(@D)
-	@sha256sum flow/picture.tcl $(FLOW_DIR)/7_place.def > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# every stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
-$(PICTURE): $(FLOW_DIR)/stamps/picture.sha256
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/7_place.def PICTURE_PNG=$@ \
-	openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+# GDS of the final layout, merged with the cells' own
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/settings.py
+	python3 flow/stream.py --def $(FLOW_DIR)/final.def --settings flow/config.tcl --out $@ \
+	    > $(FLOW_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/stream.log; exit 1; }
 
-.PHONY: picture
+.PHONY: gds
+gds: $(FLOW_DIR)/final.gds
+
+# pictures of the placed and the routed layout (generated, committed with flow/picture.py)
+define picture
+$(FLOW_DIR)/stamps/picture_$(1).sha256: FORCE | $(2)
+	@mkdir -p $$(@D)
+	@sha256sum flow/picture.py flow/settings.py $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(3): $(FLOW_DIR)/stamps/picture_$(1).sha256
+	@mkdir -p $$(@D) $(FLOW_DIR)/logs
+	python3 flow/picture.py --def $(2) --settings flow/config.tcl --png $$@ $(4) > $(FLOW_DIR)/logs/picture_$(1).log 2>&1
+endef
+
+$(eval $(call picture,placed,$(FLOW_DIR)/7_place.def,$(PICTURE)))
+$(eval $(call picture,routed,$(FLOW_DIR)/final.def,$(ROUTED_PICTURE),--routed))
+
+.PHONY: picture pictures
 picture: $(PICTURE)
+pictures: $(PICTURE) $(ROUTED_PICTURE)
 
 # floorplan and scan targets on the placed design
 .PHONY: check-floorplan

@@ -4,5 +4,6 @@ FLOW_DIR ?= build/flow
 NETLIST ?= $(SYNTH_DIR)/wbh.v
 FUNC_SDC ?= constraints/wbh_func.sdc
 PNR_THREADS = 8
-FLOW_COMMON = flow/common.tcl flow/config.tcl flow/config.mk $(FUNC_SDC)
+FLOW_COMMON = flow/common.tcl flow/config.tcl flow/config.mk $(FUNC_SDC) $(PNR_SETUP)
 PICTURE = doc/img/wbh_placed.png
+ROUTED_PICTURE = doc/img/wbh_routed.png

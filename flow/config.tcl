@@ -8,17 +8,21 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/wbh.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/wbh_func.sdc"}]
 
-# libraries, slow corner
+# libraries
+# Setup is repaired at the slow corner and hold at both, so both are read into every stage.
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set vts {R L}
+set vts {R L SL}
+set corners {slow SS fast FF}
 set cell_lefs {}
-set cell_libs {}
+set corner_libs {}
 foreach vt $vts {
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    set tag [string map {R RVT L LVT SL SLVT} $vt]
-    foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                    SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $family $tag]
+    set tag [string map {SL SLVT R RVT L LVT} $vt]
+    foreach {corner process} $corners {
+        foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            dict lappend corner_libs $corner $platform/lib/NLDM/asap7sc7p5t_[format $family $tag $process]
+        }
     }
 }
 set macro_cells {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
@@ -28,6 +32,9 @@ set site asap7sc7p5t
 set signal_layers M1-M7
 set clock_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# SLVT cells are kept for timing repair, which may take them up to this share of the cells
+set repair_only_cells {*_ASAP7_75t_SL}
+set slvt_share_limit 0.28
 
 # floorplan
 set utilisation 0.62
@@ -37,6 +44,7 @@ set row_height 0.27
 set width_grid 0.432
 set height_grid 2.16
 set macro_halo 1.0
+set stack_gap 0.384
 set lane_channel 20.0
 set harvest_channel 20.0
 set spare_gap 10.0
@@ -104,5 +112,30 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set place_density 0.70
 set setup_margin 0.0
 
-# early global route
-set route_adjustment 0.25
+# global route
+# Capacity is cut most on the low layers, which the pins and the rails crowd, and least on M6 and M7.
+set route_adjustments {M1 0.5 M2 0.45 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+
+# detailed route and fill
+set filler_cells [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# clock tree
+# The SRAMs are clocked from a buffer tapped ahead of the register leaves, at least these offsets (ps) before the
+# registers within the radius (um) of their clock pin. The tap is a tree net within the tap radius, and the buffer's
+# delay is first taken at the given values (ps).
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew 30
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_offsets {slow 80 fast 40}
+set sram_neighbour_radius 30.0
+set sram_tap_radius 15.0
+set sram_buffer_delays {slow 20 fast 12}
+set sram_tap_tries 4
+set sram_lead_ceiling 1.5
+set port_spread_share 0.05
+
+# repair
+set hold_margin 5
+# hold uncertainty at the SRAM clock pins while hold is repaired, 15 ps over the clock's 8 ps
+set sram_hold_uncertainty 23

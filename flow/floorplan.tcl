@@ -69,7 +69,7 @@ if {[llength $banks] != 32 || [llength $datas] != 4 || $check eq "" || $state eq
 
 set bank_width [dbu [[[lindex $banks 0 0] getMaster] getWidth]]
 set bank_height [dbu [[[lindex $banks 0 0] getMaster] getHeight]]
-set wing_height [expr {4 * $bank_height}]
+set wing_height [expr {4 * $bank_height + 3 * $stack_gap}]
 set band [expr {$height - $wing_height}]
 if {$band < $port_band} {
     error [format "floorplan: %.2f um left under the wings, less than the %.1f um port band" $band $port_band]
@@ -79,6 +79,8 @@ if {$band < $port_band} {
 # Columns stand MY then R0 around each lane channel, so every pin edge faces a channel.
 # Banks 0 to 15 go west and 16 to 31 east, eight banks to a channel, two to a row.
 # Macros sit on the M4 track grid in y, which puts their pins on tracks, and on the manufacturing grid in x.
+# Macros stacked in a column stand a small gap apart, because their end pins lie on the edge and the router cannot
+# reach them beside the obstruction of an abutting macro.
 set wing_y [expr {$height - $wing_height}]
 set wing_width [expr {4 * $bank_width + 2 * $lane_channel}]
 set west_columns [list 0.0 [expr {$bank_width + $lane_channel}] [expr {2 * $bank_width + $lane_channel}] \
@@ -90,7 +92,7 @@ foreach entry $banks {
     set column [expr {2 * ($n / 8) + ($n % 2)}]
     set row [expr {($n % 8) / 2}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
-    place_at $inst [lindex $columns $column] [expr {$wing_y + $row * $bank_height}] $orient
+    place_at $inst [lindex $columns $column] [expr {$wing_y + $row * ($bank_height + $stack_gap)}] $orient
 }
 set wing_inner_west [expr {[lindex $columns 3] + $bank_width}]
 set wing_inner_east [lindex $columns 4]
@@ -113,21 +115,21 @@ set small_x [expr {$right_x + $data_width + $spare_gap}]
 foreach entry $datas {
     lassign $entry inst pair half
     if {$pair == 0} {
-        place_at $inst $group_x [expr {$group_y + $half * $data_height}] MY
+        place_at $inst $group_x [expr {$group_y + $half * ($data_height + $stack_gap)}] MY
     } else {
-        place_at $inst $right_x [expr {$group_y + $half * $data_height}] R0
+        place_at $inst $right_x [expr {$group_y + $half * ($data_height + $stack_gap)}] R0
     }
 }
 place_at $check $small_x $group_y MY
-place_at $state $small_x [expr {$group_y + $small_height}] MY
+place_at $state $small_x [expr {$group_y + $small_height + $stack_gap}] MY
 puts [format "floorplan: harvest channel %.3f to %.3f um, macros from y %.3f to %.3f um" \
-          [expr {$group_x + $data_width}] $right_x $group_y [expr {$group_y + 2 * $data_height}]]
+          [expr {$group_x + $data_width}] $right_x $group_y [expr {$group_y + 2 * $data_height + $stack_gap}]]
 
 # harvest channel mouths
 # Soft blockages keep the placer out while the taps in these rows stay legal.
 set channel_x0 [expr {$group_x + $data_width + $macro_halo}]
 set channel_x1 [expr {$right_x - $macro_halo}]
-set channel_top [expr {$group_y + 2 * $data_height}]
+set channel_top [expr {$group_y + 2 * $data_height + $stack_gap}]
 foreach {y0 y1} [list $group_y [expr {$group_y + $mouth_depth}] [expr {$channel_top - $mouth_depth}] $channel_top] {
     set blockage [odb::dbBlockage_create $block [um $channel_x0] [um $y0] [um $channel_x1] [um $y1]]
     $blockage setSoft

@@ -5,6 +5,15 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# Hold waits for the clock tree, and so do the scan inputs, whose port timing counts from the tree's mean arrival.
+set scan_inputs [get_nets scan_in*]
+set_dont_touch $scan_inputs
+allow_repair_cells 1
+repair_timing -setup -setup_margin $setup_margin
+allow_repair_cells 0
+unset_dont_touch $scan_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -31,10 +40,11 @@ while {[llength $nets]} {
 }
 puts "scan: scan_en drives its loads through $buffers buffers in $depth levels"
 
-# timing at the slow corner
+# timing, setup at the slow corner and hold at both
 set reports $flow_dir/reports
 report_design_area
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/place_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 set summary [open $reports/place_summary.rpt w]
@@ -42,6 +52,7 @@ puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
 puts $summary "scan_en_buffers $buffers"
+report_vt_share $summary
 close $summary
 report_wns
 report_tns
