@@ -15,6 +15,8 @@ DESIGN_DEFINES := $(call design_list,defines)
 # layout tools: $(PNR_RUN) -log LOG STAGE.tcl
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+# the router's own settings, which every layout stage reads after the database
+PNR_SETUP = tools/pnr_setup.tcl
 
 # simulator: $(SIM_RUN) -f FILES.f --top TOP +PLUSARGS, and $(SIM_VERILATE) with Verilator's options
 SIM_RUN = $(SIM) sim

@@ -1,0 +1,4 @@
+# laypnr's own settings, read by every layout stage once the database is open
+
+# Repair would also buffer resets, SRAM inputs and wires over the macros against crosstalk, which no limit asks for.
+set_signoff_parts -noise_cures 0
