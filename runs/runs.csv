@@ -1,2 +1,9 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 place_1,place,-0.436,-16.7,-0.006,702,not run,41513
+place_2,place,-0.118,-0.18,-0.007,not run,not run,41512
+cts_1a,cts,-0.114,-42.4,-0.388,not run,not run,43334
+cts_1b,cts,-0.136,-0.70,0.007,not run,not run,42234
+cts_1c,cts,-0.166,-3.80,0.001,not run,not run,not recorded
+route_1a,detailed_route,-0.087,-0.31,0.009,620,33,not recorded
+route_1b,detailed_route,-0.111,-0.98,0.006,not recorded,3,not recorded
+route_1,final,-0.080,-0.17,0.004,734,0,42113
