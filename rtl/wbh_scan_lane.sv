@@ -1,6 +1,10 @@
 module wbh_scan_lane #(
     parameter int LANES = 32,
-    localparam int BANKS = 32 / LANES
+    localparam int BANKS = 32 / LANES,
+    localparam int QUEUE_DEPTH = 8,
+    localparam int WAIT_DEPTH = QUEUE_DEPTH - 1,
+    localparam int POINTER_BITS = $clog2(WAIT_DEPTH),
+    localparam int COUNT_BITS = $clog2(WAIT_DEPTH + 1)
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -27,11 +31,14 @@ module wbh_scan_lane #(
     logic [7:0]       head_word;
     logic [11:0]      head_tag;
     logic             wait_valid;
-    logic [3:0]       wait_slot;
-    logic [7:0]       wait_word;
-    logic [11:0]      wait_tag;
+    logic             wait_full;
+    logic [WAIT_DEPTH-1:0][23:0] wait_entry;
+    logic [POINTER_BITS-1:0] wait_first;
+    logic [POINTER_BITS-1:0] wait_last;
+    logic [COUNT_BITS-1:0] wait_count;
     logic             head_free;
-    logic             wait_load;
+    logic             wait_push;
+    logic             wait_pop;
     logic             read_taken;
     logic             row_done;
 
@@ -77,9 +84,12 @@ module wbh_scan_lane #(
     assign bank_read_address = head_word;
     assign read_taken = |bank_read_accept;
 
-    // two-entry row queue
+    // row queue: the head row under read and up to seven rows behind it
     assign head_free = ~head_valid | row_done;
-    assign wait_load = (head_free & wait_valid) | (~head_free & ~wait_valid);
+    assign wait_valid = wait_count != '0;
+    assign wait_full = wait_count == COUNT_BITS'(WAIT_DEPTH);
+    assign wait_pop = head_free & wait_valid;
+    assign wait_push = bcast_valid & ~(head_free & ~wait_valid);
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -91,32 +101,41 @@ module wbh_scan_lane #(
 
     always_ff @(posedge gclk) begin
         if (head_free) begin
-            head_slot <= wait_valid ? wait_slot : bcast_slot;
-            head_word <= wait_valid ? wait_word : bcast_word;
-            head_tag <= wait_valid ? wait_tag : bcast_tag;
+            {head_slot, head_word, head_tag} <= wait_valid ? wait_entry[wait_first]
+                                                           : {bcast_slot, bcast_word, bcast_tag};
         end
     end
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            wait_valid <= 1'b0;
-        end else if (wait_load) begin
-            wait_valid <= bcast_valid;
+            wait_first <= '0;
+            wait_last <= '0;
+            wait_count <= '0;
+        end else begin
+            if (wait_pop) begin
+                wait_first <= wait_first == POINTER_BITS'(WAIT_DEPTH - 1) ? '0 : wait_first + 1'b1;
+            end
+            if (wait_push) begin
+                wait_last <= wait_last == POINTER_BITS'(WAIT_DEPTH - 1) ? '0 : wait_last + 1'b1;
+            end
+            wait_count <= wait_count + COUNT_BITS'(wait_push) - COUNT_BITS'(wait_pop);
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (wait_load) begin
-            wait_slot <= bcast_slot;
-            wait_word <= bcast_word;
-            wait_tag <= bcast_tag;
+    // every broadcast is written at the tail, also one that goes straight to
+    // the head, so the entry enables do not wait for the bank write
+    for (genvar entry = 0; entry < WAIT_DEPTH; entry++) begin : g_wait
+        always_ff @(posedge gclk) begin
+            if (bcast_valid && wait_last == POINTER_BITS'(entry)) begin
+                wait_entry[entry] <= {bcast_slot, bcast_word, bcast_tag};
+            end
         end
     end
 
     // the scheduler mirrors this queue and never broadcasts into a full one
     always_ff @(posedge gclk) begin
         if (!rst) begin
-            assert (!(bcast_valid && wait_valid && !head_free));
+            assert (!(bcast_valid && wait_full && !head_free));
         end
     end
 

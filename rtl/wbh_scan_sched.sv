@@ -1,6 +1,7 @@
 module wbh_scan_sched #(
     parameter int LANES = 32,
-    localparam int BANKS = 32 / LANES
+    localparam int BANKS = 32 / LANES,
+    localparam int QUEUE_DEPTH = 8
 ) (
     input  logic          clk,
     input  logic          rst,
@@ -45,8 +46,6 @@ module wbh_scan_sched #(
     logic [3:0]        pending_tail;
     logic [4:0]        pending_count;
     logic              pending_empty;
-    logic              pending_push;
-    logic              pending_pop;
 
     logic              lanes_ready;
     logic              issue;
@@ -149,17 +148,18 @@ module wbh_scan_sched #(
     logic [LANES-1:0] lane_ready;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_mirror
-        logic [1:0] count;
-        logic [1:0] count_next;
+        logic [3:0] count;
+        logic [3:0] count_next;
         logic       row_done;
+        logic       fill_risk;
 
         if (BANKS == 1) begin : g_one_bank
-            assign row_done = (count != 2'd0) & ~bank_write[lane];
+            assign row_done = (count != 4'd0) & ~bank_write[lane];
         end else begin : g_two_banks
             logic phase;
             logic read_taken;
 
-            assign read_taken = (count != 2'd0) & ~bank_write[2*lane + 32'(phase)];
+            assign read_taken = (count != 4'd0) & ~bank_write[2*lane + 32'(phase)];
             assign row_done = read_taken & phase;
 
             always_ff @(posedge clk) begin
@@ -171,8 +171,12 @@ module wbh_scan_sched #(
             end
         end
 
-        assign count_next = count + 2'(bcast_valid) - 2'(row_done);
-        assign lane_ready[lane] = count_next != 2'd2;
+        assign count_next = count + 4'(bcast_valid) - 4'(row_done);
+
+        // same as count_next != QUEUE_DEPTH, because a full lane is never sent a
+        // row, but it leaves only one gate between the bank write and the AND
+        assign fill_risk = (count == 4'(QUEUE_DEPTH)) | ((count == 4'(QUEUE_DEPTH - 1)) & bcast_valid);
+        assign lane_ready[lane] = ~fill_risk | row_done;
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -187,23 +191,39 @@ module wbh_scan_sched #(
 
     // rows waiting for broadcast, in order of notification
     assign pending_empty = pending_count == 5'd0;
-    assign pending_pop = lanes_ready & ~pending_empty;
-    assign pending_push = port_valid & ~(lanes_ready & pending_empty);
+
+    // both outcomes of the lane check are summed ahead of it, so the late
+    // lanes_ready only selects
+    logic [3:0] head_issue;
+    logic [3:0] tail_hold;
+    logic [3:0] tail_issue;
+    logic [4:0] count_hold;
+    logic [4:0] count_issue;
+
+    assign head_issue = pending_head + 4'(!pending_empty);
+    assign tail_hold = pending_tail + 4'(port_valid);
+    assign tail_issue = pending_tail + 4'(port_valid && !pending_empty);
+    assign count_hold = pending_count + 5'(port_valid);
+    assign count_issue = pending_empty ? pending_count : pending_count + 5'(port_valid) - 5'd1;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             pending_head <= '0;
             pending_tail <= '0;
             pending_count <= '0;
+        end else if (lanes_ready) begin
+            pending_head <= head_issue;
+            pending_tail <= tail_issue;
+            pending_count <= count_issue;
         end else begin
-            pending_head <= pending_head + 4'(pending_pop);
-            pending_tail <= pending_tail + 4'(pending_push);
-            pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
+            pending_tail <= tail_hold;
+            pending_count <= count_hold;
         end
     end
 
+    // a row that is broadcast at once is written too, beyond the tail
     always_ff @(posedge clk) begin
-        if (pending_push) begin
+        if (port_valid) begin
             pending[pending_tail] <= port_slot;
         end
     end
