@@ -31,10 +31,11 @@ module wbh_scan_sched #(
     logic              handshake;
     logic              allocate;
     logic [15:0]       busy;
-    logic [15:0]       busy_next;
+    logic [15:0]       busy_hold;
+    logic [15:0]       busy_take;
     logic [3:0]        free_slot;
-    logic [3:0]        free_slot_next;
-    logic              free_next;
+    logic [3:0]        free_slot_hold;
+    logic [3:0]        free_slot_take;
     logic [4:0]        busy_count;
 
     logic              port_valid;
@@ -87,23 +88,26 @@ module wbh_scan_sched #(
     end
 
     // queue slots, freed by the candidate table once harvested
+    // The next slot state is formed for both outcomes of the handshake, so the
+    // late orn_valid only selects between them.
     always_comb begin
-        busy_next = busy & ~row_free;
-        if (allocate) begin
-            busy_next[free_slot] = 1'b1;
-        end
+        busy_hold = busy & ~row_free;
+        busy_take = busy_hold;
+        busy_take[free_slot] = 1'b1;
     end
 
     always_comb begin
-        free_slot_next = '0;
+        free_slot_hold = '0;
+        free_slot_take = '0;
         for (int slot = 15; slot >= 0; slot--) begin
-            if (!busy_next[slot]) begin
-                free_slot_next = 4'(slot);
+            if (!busy_hold[slot]) begin
+                free_slot_hold = 4'(slot);
+            end
+            if (!busy_take[slot]) begin
+                free_slot_take = 4'(slot);
             end
         end
     end
-
-    assign free_next = ~&busy_next;
 
     always_comb begin
         busy_count = '0;
@@ -118,7 +122,7 @@ module wbh_scan_sched #(
         if (rst_early) begin
             orn_ready <= 1'b0;
         end else begin
-            orn_ready <= walk_done & (free_next | ~cfg_enable);
+            orn_ready <= walk_done & (~cfg_enable | (allocate ? ~&busy_take : ~&busy_hold));
         end
     end
 
@@ -129,8 +133,8 @@ module wbh_scan_sched #(
             accept_mode <= 1'b0;
             st_rows <= '0;
         end else begin
-            busy <= busy_next;
-            free_slot <= free_slot_next;
+            busy <= allocate ? busy_take : busy_hold;
+            free_slot <= allocate ? free_slot_take : free_slot_hold;
             accept_mode <= cfg_enable;
             st_rows <= busy_count;
         end

@@ -32,6 +32,7 @@ if [ ! -e "$cell_model" ]; then
 fi
 
 echo "building $top"
+rm -f "$out/obj/$top"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     --top-module "$top" -Mdir "$out/obj" -o "$top" -v "$cell_model" -f "$out/files.f" \
     > "$out/build.log" 2>&1
