@@ -49,7 +49,10 @@ synth: $(SYNTH_DIR)/wbh.v
 EQ_DIR ?= build/eq
 EQ_THREADS := 4
 
+# $(EQ_RUN) NETLIST STAGES WORK proves a netlist of wbh equal to the RTL
+EQ_RUN = DESIGN_JSON=$(DESIGN_JSON) EQ_THREADS=$(EQ_THREADS) EQ_LIBRARIES=$(SYNTH_DIR)/libraries.txt LANES=$(LANES) \
+	tools/eqcheck_job.sh
+
 .PHONY: equivalence
 equivalence: $(SYNTH_DIR)/wbh.v
-	DESIGN_JSON=$(DESIGN_JSON) EQ_THREADS=$(EQ_THREADS) EQ_LIBRARIES=$(SYNTH_DIR)/libraries.txt LANES=$(LANES) \
-	tools/eqcheck_job.sh $(SYNTH_DIR)/wbh.v $(SYNTH_DIR)/stages $(EQ_DIR)/synth
+	$(EQ_RUN) $(SYNTH_DIR)/wbh.v $(SYNTH_DIR)/stages $(EQ_DIR)/synth
