@@ -46,7 +46,7 @@ set height_grid 2.16
 set macro_halo 1.0
 set stack_gap 0.384
 set lane_channel 20.0
-set harvest_channel 20.0
+set harvest_channel 26.0
 set spare_gap 10.0
 set port_band 20.0
 set bank_pattern {^u_bank_([0-9]+)[./]u_ram$}
