@@ -21,6 +21,9 @@ PNR_SETUP = tools/pnr_setup.tcl
 # simulator: $(SIM_RUN) -f FILES.f --top TOP +PLUSARGS, and $(SIM_VERILATE) with Verilator's options
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
+# the project's own four-state checks, and the option that runs gate netlists on the kit's cell models untimed
+SIM_CHECK_RUN = $(SIM_RUN) --threads 4
+SIM_GATE_OPTIONS = -nospecify
 
 # synthesis
 SYNTH_DIR ?= build/synth
