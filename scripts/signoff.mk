@@ -1,0 +1,44 @@
+# project checks beside the sign-off command, on SYNTH_DIR and FLOW_DIR
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+SCRIPTS_DIR ?= build/scripts
+SCRIPTS_THREADS = 4
+SCRIPTS_SDC = constraints/wbh_func.sdc constraints/wbh_shift.sdc
+
+# clock report of the routed layout with its parasitics: $(call clock_report,REPORT)
+define clock_report
+rm -f $(1); \
+FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(SCRIPTS_THREADS) PNR_SETUP=$(PNR_SETUP) CLOCK_REPORT=$(1) \
+$(PNR_RUN) -log $(1:.rpt=.log) flow/clock_report.tcl > /dev/null || \
+    { tail -n 20 $(1:.rpt=.log); echo "FAIL clock report: the layout tool stopped"; }
+endef
+
+.PHONY: signoff-scripts test-signoff-scripts
+
+signoff-scripts test-signoff-scripts: PNR_THREADS = $(SCRIPTS_THREADS)
+
+signoff-scripts:
+	@mkdir -p $(SCRIPTS_DIR)
+	@status=0; \
+	python3 scripts/check_reset_x.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" --rtl \
+	    --netlist synth=$(SYNTH_DIR)/wbh.v --netlist final=$(FLOW_DIR)/final.v --out $(SCRIPTS_DIR)/reset_x \
+	    || status=1; \
+	python3 scripts/check_scan_shift.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" \
+	    --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt --out $(SCRIPTS_DIR)/scan_shift \
+	    || status=1; \
+	python3 scripts/check_vt_share.py --def $(FLOW_DIR)/final.def || status=1; \
+	$(call clock_report,$(SCRIPTS_DIR)/clock_tree.rpt); \
+	python3 scripts/check_clock_tree.py --report $(SCRIPTS_DIR)/clock_tree.rpt --sdc $(SCRIPTS_SDC) || status=1; \
+	exit $$status
+
+test-signoff-scripts:
+	@mkdir -p $(SCRIPTS_DIR)/tests
+	@status=0; \
+	export SIM_CHECK_RUN="$(SIM_CHECK_RUN)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)"; \
+	tests/check_reset_x.sh $(SCRIPTS_DIR)/tests || status=1; \
+	tests/check_scan_shift.sh $(FLOW_DIR) $(SCRIPTS_DIR)/tests || status=1; \
+	tests/check_vt_share.sh $(FLOW_DIR) $(SCRIPTS_DIR)/tests || status=1; \
+	$(call clock_report,$(SCRIPTS_DIR)/tests/clock_tree.rpt); \
+	tests/check_clock_tree.sh $(SCRIPTS_DIR)/tests/clock_tree.rpt $(SCRIPTS_DIR)/tests || status=1; \
+	exit $$status
