@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/config.mk
+include scripts/signoff.mk
 
 .PHONY: all FORCE
 all: synth place picture check-floorplan
@@ -79,19 +80,43 @@ test-check-floorplan: $(FLOW_DIR)/7_place.odb
 # checks on every landing
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/wbh.toml
+SIGNOFF_VARS = -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
+FUNCTION_CHECKS = lock,design,bench
+LAYOUT_CHECKS = placement,macros,grid,routing,constrained,exceptions,sdc,slack
 
-.PHONY: ci bench function early model
-ci: function place early check-floorplan test-check-floorplan equivalence
+.PHONY: ci bench function early layout-checks equivalence-final model power-sources
+ci: function place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
+    signoff-scripts test-signoff-scripts
 
 bench:
 	tests/run_bench.sh
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 early: $(FLOW_DIR)/7_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
+
+# the routed layout: legality, supplies, routing, constraints and slack, with signoff/pending
+layout-checks: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+# the last netlist of the flow against the RTL
+equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
+	$(EQ_RUN) $(FLOW_DIR)/final.v $(SYNTH_DIR)/stages $(EQ_DIR)/final
+
+# feed points of the supplies for the power and drop checks (generated, committed with its generator)
+power-sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
+
+# the whole sign-off of the layout, then the project's own checks; outside continuous integration
+.PHONY: signoff
+signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --out build/signoff/wbh; \
+	status=$$?; $(MAKE) signoff-scripts || status=1; exit $$status
 
 # protocol models, outside continuous integration
 model:
 	model/murphi/run.sh
+
+signoff-scripts test-signoff-scripts: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v

@@ -1,11 +1,15 @@
-include = "signoff/wbh.limits.toml"
+include = ["signoff/wbh.limits.toml", "signoff/wbh.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+synth = "build/synth"
+flow = "build/flow"
+
 [files]
-synth = "build/synth/wbh.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth/wbh.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
