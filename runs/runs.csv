@@ -7,3 +7,6 @@ cts_1c,cts,-0.166,-3.80,0.001,not run,not run,not recorded
 route_1a,detailed_route,-0.087,-0.31,0.009,620,33,not recorded
 route_1b,detailed_route,-0.111,-0.98,0.006,not recorded,3,not recorded
 route_1,final,-0.080,-0.17,0.004,734,0,42113
+place_3,place,0.007,0,-0.011,not run,not run,45136
+route_2,detailed_route,0.022,0,0.006,229,6,45882
+route_3,final,0.0185,0,0.0072,361,0,46213
