@@ -8,9 +8,10 @@ requirements and the plan alone. It worked concrete cases through the plan
 clocks, power and the design's own hazards) and kept only faults that it
 could show. That review gave findings R1 to R12. A second review of the
 protocol gave cases S1 to S4, which the ``prb_done`` report and the squash
-re-check at the ``wq`` port register fix. Each row gives the failing case,
-its severity, the fix now in the specification and the run that covers it.
-Bench runs are named by their ``+test`` argument.
+re-check at the ``wq`` port register fix. R13 was found later, by the
+testbench's updates run on the RTL, and is listed in the same form. Each row
+gives the failing case, its severity, the fix now in the specification and
+the run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +66,8 @@ Bench runs are named by their ``+test`` argument.
      - With each slice writing a quarter of the cycles, every lane waits for
        the one busy bank and a row takes 1.7 cycles.
      - medium
-     - Each lane queues two rows and writes its hits by row slot, so it
-       catches up on its own.
+     - Each lane queues rows (eight, see R13) and writes its hits by row
+       slot, so it catches up on its own.
      - ``+test=workload``, ``+test=updates``, goal ``row_scan_ratio``
    * - R7
      - One error event per cycle, counted through a crossing that takes five
@@ -113,6 +114,19 @@ Bench runs are named by their ``+test`` argument.
        pad's strap area. Straps sized for 2 W/mm2.
      - sign-off ``power`` and ``ir`` checks on the first placed design,
        recorded in runs/
+   * - R13
+     - Each lane queues two rows, one of them under read, so the scheduler's
+       mirror of the lane has no slack. A read lost to an update on any of the
+       32 lanes stops the broadcast for a cycle, and the stalls of all lanes
+       add up. The updates run handles 0.74 rows a cycle (1,475 rows in 1,997
+       cycles) against about 0.96 allowed by the busiest bank's free cycles.
+     - medium
+     - Each lane queues eight rows (the head row and a seven-entry ring), and
+       the scheduler mirrors eight. The broadcast then stalls about as often
+       as the busiest bank is written, and the run handles 0.975 rows a cycle
+       (1,948 in 1,997). Synthesis grew from 66,547 to 84,494 cells (commit
+       1e02a47).
+     - ``+test=updates``, figure ``row_scan_cycles`` of ``+test=workload``
    * - S1
      - The LLC cleans a line whose probe returned dirty, then invalidates it
        while the line waits in the buffer. The squash drops the only

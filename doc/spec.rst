@@ -11,8 +11,9 @@ hands the returned lines to the channel's write queue, so that they join the
 write burst to the open row. A snoop that takes a line away while its harvest
 is in flight squashes that harvest.
 
-The block is one flat level in ASAP7 at 1.2 GHz. At the planned 32 scan lanes
-it holds about 82,000 standard-cell instances and 38 SRAM macros. The
+The block is one flat level in ASAP7 at 1.2 GHz with 38 SRAM macros. The
+requirement puts it at about 82,000 standard-cell instances at the planned 32
+scan lanes, and the synthesized netlist of run route_3 holds 86,552. The
 parameter ``LANES`` accepts 16 or 32, and a row takes 32/``LANES`` cycles to
 scan. The base revision is signed off with spare cells in place and is then
 changed twice by metal only (ECO A and ECO B).
@@ -115,19 +116,25 @@ and synchronisers are used only through their wrappers.
        one repeater stage.
    * - ``wbh_scan_sched``
      - 16-entry open-row queue, the row-to-set mapping, scan issue and the
-       broadcast of word and row bits to the lanes. It also runs the 256-cycle
-       clearing walk after a core reset.
+       broadcast of word and row bits to the lanes. It mirrors the row count of
+       every lane and broadcasts only when each lane has room. It also runs the
+       256-cycle clearing walk after a core reset.
    * - ``wbh_scan_lane`` (``LANES``)
-     - Holds a two-entry queue of broadcast rows, reads its bank (two banks in
-       turn at 16 lanes), compares the four tags and registers four hit bits
-       and four column[1:0] fields, marked with the row's queue slot. A lane
+     - Queues eight broadcast rows (the head row under read and a seven-entry
+       ring behind it), reads its bank (two banks in turn at 16 lanes),
+       compares the four tags and registers four hit bits and four column[1:0]
+       fields, marked with the row's queue slot. A lane
        that loses a cycle to an update catches up on its own. Each lane has its
        own clock gate.
    * - ``wbh_candidate``
      - Keeps the hit vectors of every queued row (16 rows of 128 hits with their
        column bits), written by row slot as the lanes report, and offers one
-       pick per cycle. A row with no probe issued yet wins the next pick, and
-       other rows are served round-robin.
+       pick per cycle. Each row slot also holds a head bank register (the
+       bank's remaining ways and column bits), loaded a cycle ahead by a search
+       of the slot's table that passes over the current head. A pick takes the
+       lowest way of the chosen row's head bank, and the bank's table entry is
+       cleared with its last way. A row with no probe issued yet wins the next
+       pick, and other rows are served round-robin.
    * - ``wbh_probe_arb``
      - Issues at most one probe per cycle and allocates its tracker entry.
    * - ``wbh_race_tracker``
@@ -150,6 +157,20 @@ and synchronisers are used only through their wrappers.
        synchronisers.
    * - ``wbh_sync``, ``wbh_reset_sync``, ``wbh_clock_gate``
      - Synchroniser, reset synchroniser and ICG wrappers.
+
+The lane queue depth follows from the scheduler's mirror. A row is broadcast
+to all lanes at once, so a lane that loses a read to an update falls one row
+behind the others, and the broadcast stops only when some lane's queue is
+full. With two rows per lane one row was always under read, so a lost read on
+any of the 32 lanes stopped the broadcast for a cycle and the stalls of all
+lanes added up. The updates run then handled 0.74 rows a cycle, against the
+0.96 that the check of section Throughput requires. A cycle model of the
+scheduler and the lanes, which reproduced the 0.74, showed that with the
+16-entry open-row queue the broadcast stalls only about as often as the
+busiest bank is written once a lane holds eight rows. Each lane therefore
+queues eight rows, and the updates run handles 1,948 rows in 1,997 cycles
+(0.975) with the busiest bank written 53 times (commit 1e02a47). The deeper
+queues cost 4,928 registers, and synthesis went from 66,547 to 84,494 cells.
 
 A tracker entry lives from probe issue until its line has been handed to the
 write queue or dropped and its ``prb_done`` report has been sent, because a
@@ -193,11 +214,12 @@ clock edges at 32 lanes.
      - candidate hit table
      - hit return from the lanes to the spine
    * - 7
-     - row choice register
-     - a row with no probe yet first, else round-robin
+     - row choice register, head bank registers
+     - a row with no probe yet first, else round-robin, and the search of each
+       row slot for its first bank with a hit
    * - 8
      - pick register
-     - first hit of the chosen row, by bank and way
+     - lowest way of the chosen row's head bank
    * - 9
      - ``prb`` port register
      - arbitration, credit and entry check
@@ -207,7 +229,9 @@ the figure ``notify_to_probe_cycles`` reports. The bound is 10 cycles. It
 holds when no update writes a set-state bank in the row's read cycles,
 ``prb_ready`` is high, ``CTRL.ENABLE`` is 1, and a tracker entry and enough
 credits are free. Other rows in harvest do not delay a new row's first probe,
-since a row that has issued no probe wins the next choice.
+since a row that has issued no probe wins the next choice. Hits written into
+the table at edge 6 reach the head search only at edge 7, so the choice at
+edge 7 counts them from a flag set at edge 6, and a new row still wins there.
 
 At 16 lanes each lane reads its second bank one cycle after the first, so a
 row whose only hits lie in second-read banks reaches ``prb_valid`` in cycle
@@ -273,7 +297,7 @@ Throughput
      - source of the rate
    * - row scan
      - 32/``LANES`` free bank cycles per row
-     - one bank read per lane and cycle, two rows queued in each lane
+     - one bank read per lane and cycle, eight rows queued in each lane
    * - harvest
      - one line per cycle on ``wq``
      - one probe per cycle, pass-through without a buffer access
@@ -282,12 +306,16 @@ Throughput
      - nine edges at 32 lanes
 
 With 64 entries and one probe per cycle the harvest rate holds for an LLC
-round trip of up to 64 cycles from ``prb_valid`` to the line's hand-off. With
-each slice writing in a quarter of the cycles, a lane loses about one read in
-four to updates and catches up from its row queue, so the row rate is measured
-in free bank cycles. The workload run (``+test=workload``) prints the figures
-``row_scan_cycles``, ``scan_lanes`` and ``harvest_cycles_per_line``, and the
-updates run (``+test=updates``) checks the free-bank-cycle rate by assertion.
+round trip of up to 64 cycles from ``prb_valid`` to the line's hand-off. A
+lane loses a read whenever an update writes its bank and catches up from its
+row queue, so the row rate is measured in free bank cycles. The workload run
+(``+test=workload``) prints the figures ``row_scan_cycles``, ``scan_lanes``
+and ``harvest_cycles_per_line``. The updates run (``+test=updates``) offers
+rows back to back under update traffic and fails unless the rows handled,
+times 32/``LANES``, reach the cycles of the run less the writes to the busiest
+bank less 24. At 16 lanes the busiest bank is the busiest pair of banks that
+share a lane. For a run of 1,997 cycles with 53 writes to the busiest bank
+that is 1,920 rows, or 0.96 a cycle.
 
 Floorplan
 =========
@@ -560,6 +588,11 @@ by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The minimum input delay
 is zero, so an input port register that is clocked later than the mean needs a
 pin-to-register delay of at least its lateness plus its hold time and the 8 ps
 of hold uncertainty.
+
+``orn_valid`` loads more than its port register, because the handshake also
+decides the scheduler's next slot state and ``orn_ready``. The scheduler forms
+both outcomes from registered state and the freed rows, so ``orn_valid`` only
+selects between them at the registers (run place_3).
 
 Resets
 ------
