@@ -110,8 +110,9 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
      - 38 macros at 3 mW and the flops give about 2 W/mm2. With feeds 50 um
        apart the static drop scales to about 3.6%.
      - medium
-     - Feed points no more than 40 um apart per rail, or spread over the
-       pad's strap area. Straps sized for 2 W/mm2.
+     - Feed points every 40 um along each M9 strap, on straps 20 um apart
+       (90 per supply net), or spread over the pad's strap area. Straps sized
+       for 2 W/mm2. Each SRAM counted at its Liberty power plus 3 mW.
      - sign-off ``power`` and ``ir`` checks on the first placed design,
        recorded in runs/
    * - R13

@@ -359,14 +359,15 @@ The macros are fixed in size:
      - 16.72 x 21.6
      - 722
 
-The macros total 29,418 um2. The plan's estimate for the standard cells, with
-the scan flops (``SDFHx1``, 0.0729 um2 larger than ``DFFHQNx1``) and the spares
-included, is 12,000 um2. That gives A = 66,774 um2, W = 346.7 um and H = 192.6
-um, which are rounded to 347 x 193 um. These figures are estimates. The
-standard-cell area measured at the first synthesis, with the scan and spare
-additions applied, replaces the 12,000 um2, and the outline computed from it
-is frozen at RTL freeze. Each 100 um2 of cells adds 161 um2 of core and 0.4 um
-of width.
+The macros total 29,418.4 um2. The floorplan stage takes the standard-cell
+area from the synthesized netlist, with every flop at the area of ``SDFHx1``
+(0.0729 um2 larger than ``DFFHQNx1``), and adds the spares. For the netlist of
+run route_3 that is 14,362.5 um2 of cells with 21,920 flops and 287.3 um2 of
+spares, 44,068.2 um2 with the macros. That gives A = 71,077.7 um2, W = 357.69
+um and H = 198.71 um, which are rounded to the placement grids (0.432 um in x,
+2.16 um in y) as 357.696 x 198.720 um. The outline is recomputed with every
+netlist until RTL freeze, when it is frozen. Each 100 um2 of cells adds 161
+um2 of core and 0.4 um of width.
 
 Regions
 -------
@@ -376,43 +377,56 @@ Regions
    :widths: 20 20 60
 
    * - region
-     - x (um), estimate
+     - x (um)
      - content
    * - west wing
      - 0 to 106.9
      - set-state banks 0 to 15
    * - spine
-     - 106.9 to 240.1
+     - 106.9 to 250.8
      - harvest macros, candidate table, scheduler, AHB subordinate, crossing
    * - east wing
-     - 240.1 to 347
+     - 250.8 to 357.7
      - set-state banks 16 to 31
    * - port band
-     - full width, y 0 to about 25
+     - full width, y 0 to 29.6 (to 20.0 under the harvest macros)
      - every south port register, race tracker, probe arbiter
 
-Each wing holds 16 set-state banks in four columns of four macros (168 um
-tall), standing on the port band and reaching the north edge. The columns
-stand in facing pairs, ``MY`` then ``R0``, around a lane channel of about 20
-um that holds the eight lanes and bank ports of its pair. Every macro pin is
+Each wing holds 16 set-state banks in four columns of four macros, 0.384 um
+apart (169.2 um tall), standing on the port band and reaching the north edge.
+The columns stand in facing pairs, ``MY`` then ``R0``, around a lane channel of
+20 um that holds the eight lanes and bank ports of its pair. Every macro pin is
 on the macro's left edge in M4, so ``MY`` puts the pins on the east side and
-``R0`` on the west side, and both columns of a pair face their channel. The
-two pairs of a wing stand back to back. The outer column of each wing is flush
-with the core edge and its pins face inward. A wing is 4 x 16.72 + 2 x 20 =
-106.9 um wide, which leaves 132.9 um for the spine.
+``R0`` on the west side, and both columns of a pair face their channel. The two
+pairs of a wing stand back to back. The outer column of each wing is flush with
+the core edge and its pins face inward. A wing is 4 x 16.72 + 2 x 20 = 106.9 um
+wide, which leaves 143.9 um for the spine.
 
 The four harvest data macros stand in the spine in two columns of two, ``MY``
-west and ``R0`` east, facing one harvest channel of about 20 um, just north of
-the port band. The two ``fakeram7_128x64`` macros stand at the north end of the
-two columns, facing the same channel. The group is 2 x 33.25 + 20 = 86.5 um
-wide and 115.2 um tall, with about 23 um of logic on each side. The candidate
-table, the scheduler and the AHB subordinate sit in the spine north of the
-harvest macros, at equal distance from both wings. Placement blockages keep
-standard cells out of the mouths of the harvest channel.
+west and ``R0`` east, facing one harvest channel of 26 um, on the port band
+(y 20.0 to 114.0 um). The two ``fakeram7_128x64`` macros stand one above the
+other in a column of their own, ``MY``, 10 um east of the east data column,
+so that spare groups reach the back of that column. The group is 2 x 33.25 +
+26 + 10 + 16.72 = 119.2 um wide and is centred in the spine, with 12.4 um of
+logic on each side (x 152.5 to 178.5 um for the channel). The candidate table,
+the scheduler and the AHB subordinate sit in the spine north of the harvest
+macros, at equal distance from both wings. Placement blockages keep standard
+cells out of the mouths of the harvest channel.
 
-The port band is the core height less the wing height, 192.6 - 168 = 24.6 um
-(estimate). It must be at least 20 um, so a frozen core shorter than 188 um
-re-derives the floorplan before the outline is frozen.
+The harvest channel width is set by the write-data pins. Each data macro has
+its 256 write-data pins on every M4 track over 12 um of its channel edge, and
+the facing macro has the pins of the same nets at the same height. No M4 track
+is free there, so every write-data wire changes layer inside the channel. At
+20 um the router left shorts on M5 and M6 and end-of-line faults on M4 at the
+east edge of the lower west data macro, inside that pin field, and rerouting
+those nets alone did not clear them (run route_2). At 26 um the same netlist
+routes without violations (run route_3). The extra 6 um are taken from the
+logic on either side of the group, 3 um each.
+
+The port band under the wings is the core height less the wing height,
+198.72 - 169.15 = 29.57 um (run route_3). It must be at least 20 um, so a
+core shorter than 189.2 um re-derives the floorplan before the outline is
+frozen.
 
 Signals route on M1 to M7 and may cross the macros on M5 to M7, which block
 M1 to M4 only. The 128 hit bits and the row broadcast cross the wings there.
@@ -453,9 +467,9 @@ k-th track of both layers the pins take
    L = \frac{1569\,k}{1/0.048 + 1/0.064} = 43.0\,k\ \mathrm{um}
 
 At k = 4, which leaves three free tracks between the pins of a layer, L is
-172 um. That fits the 207 um of south edge from the west edge of the west
+172 um. That fits the 217.4 um of south edge from the west edge of the west
 wing's inner lane channel (x = 70.2 um) to the east edge of the east wing's
-(x = 276.8 um), against an edge of 347 um. The 576-bit return enters at the
+(x = 287.5 um), against an edge of 357.7 um. The 576-bit return enters at the
 south-west of the spine and the 605-bit write-queue bus leaves at its
 south-east. The race tracker and probe arbiter sit at the ``prb`` and ``snp``
 pins.
@@ -632,30 +646,36 @@ M7. Decap fills the spine's part of the port band first.
    * - total
      - 130 mW
      - estimate
-   * - over 66,774 um2
-     - 1.95 W/mm2
+   * - over the 71,081 um2 core of run route_3
+     - 1.83 W/mm2
      - estimate
    * - static drop limit per rail, 3% of 0.63 V
      - 18.9 mV
      - limit
 
-A macro's Liberty gives about 3.3 mW at 1.2 GHz when its clock runs every
-cycle (typical view, estimate). The workload gates many macro clocks, so the
-setting ``power.macro_mw`` adds whatever the gating removes to bring each
-macro to 3 mW or more in the IR analysis, and the power plan shows the sum.
+For the power and IR checks each SRAM is taken at its Liberty power plus 3 mW,
+so that no macro counts less than the budget's 3 mW however often the workload
+gates its clock. A macro's Liberty gives about 3.3 mW at 1.2 GHz when its
+clock runs every cycle (typical view, estimate), so a macro clocked in every
+cycle is counted at about 6.3 mW, and the checks err on the high side of the
+budget.
 
 A mesh of this kind at 1.6 W/mm2, fed at points 50 um apart, showed 2.7% plus
 0.2% of the block's own drop. Scaled to 2.0 W/mm2 that is about 3.6%, over
 the limit. The drop between point feeds in a mesh grows with the square of the
-feed pitch, so feed points no more than 40 um apart on each rail give about
-3.6% x (40/50)^2 = 2.3%, which leaves about 0.7% for the via stacks and the
-rails. Each feed then serves 1,600 um2, about 3.1 mW or 5 mA per rail, and a
-rail has about 42 feeds. Where the chip's grid cannot place feeds that close,
-each feed is spread over its pad's strap area instead. The power plan derives
-the M8 and M9 pitch and widths for 2 W/mm2 before the grid is built, and the
-IR analysis of the first placed design replaces these estimates. The 3% is
-the block's own share, from its feed points to the cells, and the chip's drop
-to the feed points is outside it.
+feed pitch, so feed points no more than 40 um apart give about 3.6% x
+(40/50)^2 = 2.3%, which leaves about 0.7% for the via stacks and the rails.
+The straps are 1.6 um wide on M8 and M9, with a pitch of 20 um for each supply
+net. Feed points are placed every 40 um along each M9 strap, so the feeds of a
+net lie on a 20 x 40 um grid and each serves about 800 um2, half the area of a
+40 um square pitch. On the outline of run route_3 each net has 18 straps with
+five feed points each, 90 in all, and a feed carries about 1.4 mW or 2.3 mA.
+Where the chip's grid cannot place feeds that close, each feed is spread over
+its pad's strap area instead. The feed points and the SRAM power are written
+into the sign-off settings from the routed DEF (commit 7cf0dd6), and the IR
+analysis replaces these estimates. The 3% is the block's own share, from its
+feed points to the cells, and the chip's drop to the feed points is outside
+it.
 
 Spare cells
 ===========
@@ -683,9 +703,12 @@ um or less in the spine logic and in the port band.
    * - centre of a set-state macro
      - 19.4 um
      - sqrt(8.36^2 + 17.5^2)
-   * - inside a channel
+   * - inside a lane channel
      - 20.2 um
      - sqrt(10^2 + 17.5^2)
+   * - inside the harvest channel
+     - 21.8 um
+     - sqrt(13^2 + 17.5^2)
    * - spine and port band grid
      - 21.2 um
      - 30 / sqrt(2)
@@ -839,12 +862,10 @@ runs in the last column report them.
 
    * - figure
      - replaced by
-   * - 12,000 um2 of standard cells, outline 347 x 193 um, port band 24.6 um
-     - the first synthesis, with scan and spare additions
    * - macro hold 55 ps, read delay 240 ps, SRAM hold margin (typical-only
        views)
      - the first clock-tree run, at SS and FF
-   * - 1.95 W/mm2, 2.3% static drop, 3.3 mW per macro (typical-only views)
+   * - 1.83 W/mm2, 2.3% static drop, 3.3 mW per macro (typical-only views)
      - the IR run on the first placed design
    * - 82 spare groups, 2.1% of cell area
      - the CI floorplan check on the placed design
