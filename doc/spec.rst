@@ -403,12 +403,12 @@ the core edge and its pins face inward. A wing is 4 x 16.72 + 2 x 20 = 106.9 um
 wide, which leaves 143.9 um for the spine.
 
 The four harvest data macros stand in the spine in two columns of two, ``MY``
-west and ``R0`` east, facing one harvest channel of 26 um, on the port band
-(y 20.0 to 114.0 um). The two ``fakeram7_128x64`` macros stand one above the
-other in a column of their own, ``MY``, 10 um east of the east data column,
-so that spare groups reach the back of that column. The group is 2 x 33.25 +
-26 + 10 + 16.72 = 119.2 um wide and is centred in the spine, with 12.4 um of
-logic on each side (x 152.5 to 178.5 um for the channel). The candidate table,
+west and ``R0`` east, facing one harvest channel of 26 um, on the port band (y
+20.0 to 114.0 um). The two ``fakeram7_128x64`` macros stand one above the other
+in a column of their own, ``MY``, 10 um east of the east data column, so that
+spare groups reach the back of that column. The group is 2 x 33.25 + 26 + 10 +
+16.72 = 119.2 um wide and is centred in the spine, with 12.4 um of logic on
+each side, and the channel runs from x 152.5 to 178.5 um. The candidate table,
 the scheduler and the AHB subordinate sit in the spine north of the harvest
 macros, at equal distance from both wings. Placement blockages keep standard
 cells out of the mouths of the harvest channel.
