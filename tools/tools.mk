@@ -53,7 +53,8 @@ EQ_DIR ?= build/eq
 EQ_THREADS := 4
 
 # $(EQ_RUN) NETLIST STAGES WORK proves a netlist of wbh equal to the RTL
-EQ_RUN = DESIGN_JSON=$(DESIGN_JSON) EQ_THREADS=$(EQ_THREADS) EQ_LIBRARIES=$(SYNTH_DIR)/libraries.txt LANES=$(LANES) \
+EQ_LIBRARY_LIST = $(SYNTH_DIR)/libraries.txt
+EQ_RUN = DESIGN_JSON=$(DESIGN_JSON) EQ_THREADS=$(EQ_THREADS) EQ_LIBRARIES=$(EQ_LIBRARY_LIST) LANES=$(LANES) \
 	tools/eqcheck_job.sh
 
 .PHONY: equivalence
