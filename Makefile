@@ -102,7 +102,12 @@ layout-checks: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 # the last netlist of the flow against the RTL
+# Repair takes SLVT cells, which synthesis does not use, so their libraries are added.
+equivalence-final: EQ_LIBRARY_LIST = $(EQ_DIR)/final_libraries.txt
 equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
+	@mkdir -p $(EQ_DIR)
+	{ grep -v fakeram $(SYNTH_DIR)/libraries.txt; grep -v fakeram $(SYNTH_DIR)/libraries.txt | sed -n 's/_LVT_/_SLVT_/p'; \
+	  grep fakeram $(SYNTH_DIR)/libraries.txt; } > $(EQ_LIBRARY_LIST)
 	$(EQ_RUN) $(FLOW_DIR)/final.v $(SYNTH_DIR)/stages $(EQ_DIR)/final
 
 # feed points of the supplies for the power and drop checks (generated, committed with its generator)
