@@ -89,6 +89,7 @@ set tap_distance 20
 set scan_chains 15
 set scan_fab_chain 15
 set enable_fanout 32
+set gate_enable_fanout 4
 set reset_sync_pattern {^u_(core|fab)_reset[./]}
 
 # spares

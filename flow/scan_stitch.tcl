@@ -243,14 +243,37 @@ proc buffer_level {loads fanout master_name level} {
     return $inputs
 }
 
+# The lane clock gates stand in four channels across the die, so they are taken in order of place and
+# only a few share a buffer.
+set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        set iterm [$inst findITerm SE]
+        lappend gates [list $inst {*}[location $inst]]
+    }
+}
+set channels {}
+set channel {}
+set last_x {}
+foreach gate [lsort -real -index 1 $gates] {
+    set x [lindex $gate 1]
+    if {$last_x ne {} && $x - $last_x > $lane_channel / 2} {
+        lappend channels $channel
+        set channel {}
+    }
+    lappend channel $gate
+    set last_x $x
+}
+lappend channels $channel
+set enables {}
+foreach channel $channels {
+    foreach gate [lsort -real -index 2 $channel] {
+        set iterm [[lindex $gate 0] findITerm SE]
         $iterm disconnect
         lappend enables $iterm
     }
 }
-set loads [buffer_level $enables $enable_fanout BUFx4_ASAP7_75t_R 1]
+puts "scan: [llength $gates] clock gates in [llength $channels] channels"
+set loads [buffer_level $enables $gate_enable_fanout BUFx4_ASAP7_75t_R 1]
 set level 1
 while {[llength $loads] > $enable_fanout / 2} {
     incr level
