@@ -49,3 +49,30 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its domain's reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_regbus.request", "u_cdc_regbus.acknowledge"]
+reason = "four-phase request and acknowledge of the register crossing, each taken through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_regbus.held_addr", "u_cdc_regbus.held_wdata", "u_cdc_regbus.held_write"]
+reason = "loaded on fab_clk with the request's rise and held until the acknowledge returns; the core side reads them only while its synchronised request is high and its acknowledge still low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.reg_rdata"]
+reason = "loaded on core_clk with the acknowledge's rise and held while it is high; the fabric side takes it only once its synchronised acknowledge is high"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every access is answered OKAY, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
+         "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[3*]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+         "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]"]
+reason = "registers are 32-bit and word aligned, sequential and non-sequential transfers are served alike, and every writable field is bit 0"
