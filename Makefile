@@ -48,6 +48,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/settings.py
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds
 
+# hand-off views: LEF abstract, Liberty at each corner, netlist, SPEF and SDC
+VIEW_CORNERS = slow fast
+$(FLOW_DIR)/views/wbh_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) VIEW_CORNER=$* \
+	$(PNR_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/wbh_$(corner).lib) $(FLOW_DIR)/final.gds
+
 # pictures of the placed and the routed layout (generated, committed with flow/picture.py)
 define picture
 $(FLOW_DIR)/stamps/picture_$(1).sha256: FORCE | $(2)
