@@ -152,17 +152,25 @@ foreach site $sites {
     lassign $site cx cy
     set x0 [expr {$site_width * round(($cx - $group_width / 2.0) / $site_width)}]
     set y0 [expr {$row_height * round($cy / $row_height)}]
-    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${index}_tie"]
-    set tie_net [odb::dbNet_create $block "spare_${index}_low"]
-    [$tie findITerm L] connect $tie_net
+    # Neighbouring inputs of a gate go to different tie cells, because M1 jumpers between pins of one net
+    # left corner-spacing markers after routing.
+    set tie_nets {}
+    set cells {}
+    foreach side {a b} {
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${index}_tie_$side"]
+        set tie_net [odb::dbNet_create $block "spare_${index}_low_$side"]
+        [$tie findITerm L] connect $tie_net
+        lappend tie_nets $tie_net
+        lappend cells $tie
+    }
     set x $x0
     set y $y0
-    set cells [list $tie]
     foreach {name count} $spare_cells {
         set master [$db findMaster $name]
         for {set k 0} {$k < $count} {incr k} {
             set kind [string tolower [lindex [split $name _] 0]]
             set inst [odb::dbInst_create $block $master "spare_${index}_${kind}_$k"]
+            set input 0
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} {
                     continue
@@ -170,7 +178,8 @@ foreach site $sites {
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                     $iterm connect $clock_net
                 } else {
-                    $iterm connect $tie_net
+                    $iterm connect [lindex $tie_nets [expr {$input % 2}]]
+                    incr input
                 }
             }
             lappend cells $inst
@@ -190,7 +199,9 @@ foreach site $sites {
             set_dont_touch [get_cells [$inst getName]]
         }
     }
-    set_dont_touch [get_nets [$tie_net getName]]
+    foreach tie_net $tie_nets {
+        set_dont_touch [get_nets [$tie_net getName]]
+    }
     incr index
 }
 connect_supplies
