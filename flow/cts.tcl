@@ -104,6 +104,28 @@ foreach entry $registers {
 # Those nets whose driver leads the registers around the SRAM by the offsets at both corners, with the buffer's own
 # delay allowed for, are tried latest first, and the one with the least measured lead that still meets both is kept. A short stub keeps the register tree's
 # balance, which a long wire to a far tap point would upset.
+# A tap's rank: 0 with the margin over both offsets and the slow lead under the ceiling (least slow lead first),
+# 1 with the offsets alone under the ceiling (most fast lead first), 2 with the margin over it and 3 with the
+# offsets alone (least slow lead first). Too much lead costs the SRAM inputs their setup time.
+proc tap_rank {leads} {
+    global sram_offsets sram_offset_margin sram_lead_ceiling
+    lassign $leads slow fast
+    set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
+    set plain [expr {$slow >= [dict get $sram_offsets slow] && $fast >= [dict get $sram_offsets fast]}]
+    set margin [expr {$slow >= [dict get $sram_offsets slow] + $sram_offset_margin &&
+                      $fast >= [dict get $sram_offsets fast] + $sram_offset_margin}]
+    if {$margin && $slow <= $ceiling} {
+        return [list 0 $slow]
+    } elseif {$plain && $slow <= $ceiling} {
+        return [list 1 [expr {-$fast}]]
+    } elseif {$margin} {
+        return [list 2 $slow]
+    } elseif {$plain} {
+        return [list 3 $slow]
+    }
+    return {}
+}
+
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set taps {}
 set index 0
@@ -169,24 +191,21 @@ foreach sram_clock $sram_clocks {
             estimate_parasitics -placement
             incr tried
             incr round
-            set fits 1
             set trial {}
             foreach {corner offset} $sram_offsets {
-                set lead [expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}]
-                lappend trial $lead
-                if {$lead < $offset} {
-                    set fits 0
-                }
+                lappend trial [expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}]
             }
             $input disconnect
-            if {$fits && ($best eq {} || [lindex $trial 0] < [lindex $best 1 0])} {
-                set best [list [lindex $candidate 1] $trial]
+            set rank [tap_rank $trial]
+            if {$rank ne {} && ($best eq {} || [lindex $rank 0] < [lindex $best 2 0] ||
+                                ([lindex $rank 0] == [lindex $best 2 0] && [lindex $rank 1] < [lindex $best 2 1]))} {
+                set best [list [lindex $candidate 1] $trial $rank]
             }
             if {$best ne {} && $round >= $sram_tap_tries} {
                 break
             }
         }
-        set met [expr {$best ne {} && [lindex $best 1 0] <= $sram_lead_ceiling * [dict get $sram_offsets slow]}]
+        set met [expr {$best ne {} && [lindex $best 2 0] == 0}]
     }
     # Where no net in reach gives the lead, the SRAM hangs on the earliest net of the tree.
     if {$best eq {}} {
