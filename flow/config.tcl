@@ -40,6 +40,8 @@ set slvt_share_limit 0.28
 set utilisation 0.62
 set spare_share 0.02
 set aspect 1.8
+# core and die (um), fixed at RTL freeze from the outline that 62% gives on the frozen netlist
+set frozen_outline {357.696 198.720}
 set row_height 0.27
 set width_grid 0.432
 set height_grid 2.16
@@ -129,6 +131,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew 30
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 set sram_offsets {slow 80 fast 40}
+# A tap is chosen with this much more lead (ps), because repair and routing took up to 10 ps of it.
+set sram_offset_margin 15
 set sram_neighbour_radius 30.0
 set sram_tap_radius 15.0
 set sram_buffer_delays {slow 20 fast 12}

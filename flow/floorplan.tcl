@@ -37,6 +37,13 @@ puts [format "outline: cells %.1f um2 (%d flops at scan area) + spares %.1f + ma
 puts [format "outline: core %.1f um2, %.3f x %.3f um, utilisation %.2f%%" [expr {$width * $height}] $width $height \
           [expr {100 * ($cell_area + $spare_area + $macro_area) / ($width * $height)}]]
 
+# The outline is fixed at RTL freeze, and the derivation above is kept as a check on it.
+if {[llength $frozen_outline]} {
+    lassign $frozen_outline width height
+    puts [format "outline: frozen at %.3f x %.3f um, utilisation %.2f%%" $width $height \
+              [expr {100 * ($cell_area + $spare_area + $macro_area) / ($width * $height)}]]
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform/openRoad/make_tracks.tcl
 
