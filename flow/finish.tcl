@@ -23,6 +23,21 @@ report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -
     > $reports/final_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
+
+# hold at every SRAM input pin at the fast corner
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+            lappend sram_inputs [pin_of $iterm]
+        }
+    }
+}
+report_checks -path_delay min -corner fast -to $sram_inputs -group_path_count [llength $sram_inputs] \
+    -endpoint_path_count 1 -format end -digits 1 > $reports/final_sram_hold.rpt
 report_design_area
 
 set summary [open $reports/final_summary.rpt w]
