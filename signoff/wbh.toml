@@ -5,10 +5,11 @@ patience = 3
 [vars]
 synth = "build/synth"
 flow = "build/flow"
+stage = "final"
 
 [files]
 synth = "$synth/wbh.v"
-def = "$flow/final.def"
+def = "$flow/$stage.def"
 gds = "$flow/final.gds"
 
 [[mode]]
