@@ -264,16 +264,18 @@ foreach gate [lsort -real -index 1 $gates] {
     set last_x $x
 }
 lappend channels $channel
-set enables {}
+set gate_enables {}
 foreach channel $channels {
     foreach gate [lsort -real -index 2 $channel] {
         set iterm [[lindex $gate 0] findITerm SE]
         $iterm disconnect
-        lappend enables $iterm
+        lappend gate_enables $iterm
     }
 }
 puts "scan: [llength $gates] clock gates in [llength $channels] channels"
-set loads [buffer_level $enables $gate_enable_fanout BUFx4_ASAP7_75t_R 1]
+set loads [concat [buffer_level $enables $enable_fanout BUFx4_ASAP7_75t_R 1] \
+               [buffer_level $gate_enables $gate_enable_fanout BUFx4_ASAP7_75t_R gate]]
+set enables [concat $enables $gate_enables]
 set level 1
 while {[llength $loads] > $enable_fanout / 2} {
     incr level
