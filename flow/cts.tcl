@@ -105,7 +105,7 @@ foreach entry $registers {
 # delay allowed for, are tried latest first, and the one with the least measured lead that still meets both is kept. A short stub keeps the register tree's
 # balance, which a long wire to a far tap point would upset.
 # A tap's rank: 0 with the margin over both offsets and the slow lead under the ceiling (least slow lead first),
-# 1 with the offsets alone under the ceiling (most fast lead first), 2 with the margin over it and 3 with the
+# 1 with the offsets alone under the ceiling (most lead over the nearer offset first), 2 with the margin over it and 3 with the
 # offsets alone (least slow lead first). Too much lead costs the SRAM inputs their setup time.
 proc tap_rank {leads} {
     global sram_offsets sram_offset_margin sram_lead_ceiling
@@ -117,7 +117,7 @@ proc tap_rank {leads} {
     if {$margin && $slow <= $ceiling} {
         return [list 0 $slow]
     } elseif {$plain && $slow <= $ceiling} {
-        return [list 1 [expr {-$fast}]]
+        return [list 1 [expr {-min($slow - [dict get $sram_offsets slow], $fast - [dict get $sram_offsets fast])}]]
     } elseif {$margin} {
         return [list 2 $slow]
     } elseif {$plain} {
