@@ -3,6 +3,10 @@ open_stage 6_spares
 
 set block [ord::get_db_block]
 
+# port buffers
+# Each signal pin meets one buffer beside it, so the block shows the neighbours a known load and drive.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design
 
