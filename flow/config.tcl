@@ -130,6 +130,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew 30
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_delay_buffer BUFx2_ASAP7_75t_R
+set sram_delay_limit 8
 set sram_offsets {slow 80 fast 40}
 # A tap is chosen with this much more lead (ps), because repair and routing took up to 10 ps of it.
 set sram_offset_margin 15

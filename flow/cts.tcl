@@ -127,6 +127,7 @@ proc tap_rank {leads} {
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
 set taps {}
 set index 0
 foreach sram_clock $sram_clocks {
@@ -222,6 +223,41 @@ foreach sram_clock $sram_clocks {
     }
     $input connect [lindex $best 0]
     set leads [lindex $best 1]
+
+    # Where the tap leads by more than the ceiling, buffers beside the SRAM take up the excess, as long as the
+    # fast corner keeps its offset and margin.
+    set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
+    set floor [expr {[dict get $sram_offsets fast] + $sram_offset_margin}]
+    set delays 0
+    while {[lindex $leads 0] > $ceiling && $delays < $sram_delay_limit} {
+        set feed [$sram_clock getNet]
+        set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$delays"]
+        $delay setLocation [um [expr {$x + $side}]] [um $y]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "sram_clock_${index}_$delays"]
+        $net setSigType CLOCK
+        $sram_clock disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $net
+        $sram_clock connect $net
+        estimate_parasitics -placement
+        set trial [lmap {corner offset} $sram_offsets {
+            expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}
+        }]
+        if {[lindex $trial 1] < $floor} {
+            $sram_clock disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+            $sram_clock connect $feed
+            break
+        }
+        set leads $trial
+        incr delays
+    }
+    if {$delays} {
+        puts [format "cts: %d delay buffers before %s, lead %.1f ps at SS and %.1f ps at FF" $delays \
+                  [[$sram_clock getInst] getName] {*}$leads]
+    }
     lappend taps [list [[$sram_clock getInst] getName] $tried [llength $near] {*}$leads]
     incr index
 }
