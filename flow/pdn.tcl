@@ -36,7 +36,8 @@ define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -ha
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+# Four rows of cuts keep the M6 landing of each stack within the layer's 0.64 um width limit.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 
