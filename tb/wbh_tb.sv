@@ -240,6 +240,10 @@ module wbh_tb;
 
   outcome_t last_outcome [line_address_t];
 
+  // lines whose report the channel reset cut off, by the version handed off
+  int unsigned repeat_allowed [line_address_t];
+  int repeats_after_reset = 0;
+
   // snoops: drive edge and content
   typedef struct {
     longint due;
@@ -717,6 +721,12 @@ module wbh_tb;
 
   // channel reset of the ring stop and the write queue
   function automatic void channel_reset_models();
+    // A line handed off in the last cycles before the outputs fell can lose its
+    // done report to the reset. The LLC then keeps it dirty, and its next
+    // hand-off may repeat the same version.
+    for (int id = 0; id < ENTRIES; id++)
+      if (harvest[id].live && harvest[id].written && !harvest[id].write_poison)
+        repeat_allowed[harvest[id].address] = harvest[id].version;
     for (int id = 0; id < ENTRIES; id++)
       harvest[id].live = 1'b0;
     live_harvests = 0;
@@ -903,16 +913,19 @@ module wbh_tb;
     row = row_of(address);
     column = column_of(address);
     found = -1;
-    // a line the row's word held at the handshake first, then one written after it
-    for (int pass = 0; pass < 2 && found < 0; pass++)
+    // A line the row's word held at the handshake first, then one written after
+    // it. Notifications whose scan may have missed the line under a later
+    // update come after the others, so that an old one of the same row does not
+    // take the probe that a newer one is owed.
+    for (int pass = 0; pass < 3 && found < 0; pass++)
       for (int i = 0; i < notes.size(); i++) begin
         if (notes[i].handshake + 20000 < now)
           continue;
         if (notes[i].voided || notes[i].enable == 0 || notes[i].row != row || notes[i].handshake >= now - 1)
           continue;
-        if (notes[i].probed[column])
+        if (notes[i].probed[column] || (pass == 0 && notes[i].conflict))
           continue;
-        if (!hit_allowed(row, column, way, notes[i].handshake, now - 1, pass == 0))
+        if (!hit_allowed(row, column, way, notes[i].handshake, now - 1, pass < 2))
           continue;
         found = i;
         break;
@@ -1020,8 +1033,13 @@ module wbh_tb;
       memory_version[wq_addr] = memory_poisoned_marker;
     else begin
       if (memory_writes_from_block.exists(wq_addr) && memory_writes_from_block[wq_addr] == harvest[id].version &&
-          memory_of(wq_addr) == harvest[id].version)
-        fail($sformatf("line %h version %0d written twice", wq_addr, harvest[id].version));
+          memory_of(wq_addr) == harvest[id].version) begin
+        if (repeat_allowed.exists(wq_addr) && repeat_allowed[wq_addr] == harvest[id].version)
+          repeats_after_reset++;
+        else
+          fail($sformatf("line %h version %0d written twice", wq_addr, harvest[id].version));
+      end
+      repeat_allowed.delete(wq_addr);
       memory_version[wq_addr] = harvest[id].version;
       memory_writes_from_block[wq_addr] = harvest[id].version;
     end
@@ -1288,6 +1306,29 @@ module wbh_tb;
     end
   endfunction
 
+  // outputs seen at this edge
+  function automatic void observe_outputs();
+    if (orn_ready === 1'b1 && walk_active) begin
+      walk_active = 1'b0;
+      walk_done_seen = 1'b1;
+      walk_done_edge = now;
+      if (replay_after_walk)
+        llc_replay();
+    end
+    if (orn_valid && orn_ready === 1'b1)
+      observe_handshake();
+    if (prb_valid === 1'b1)
+      observe_probe();
+    if (wq_valid === 1'b1)
+      observe_handoff();
+    if (prb_done_valid === 1'b1)
+      observe_done();
+    if (prb_valid === 1'b1 || wq_valid === 1'b1 || prb_done_valid === 1'b1)
+      last_activity_edge = now;
+    if (wq_gap_watch && wq_valid !== 1'b1 && credits_at_block() >= 2)
+      wq_gap_cycles++;
+  endfunction
+
   // core edge: observe, then run the LLC and write queue, then drive
   always @(posedge core_clk) begin : core_side
     now = now + 1;
@@ -1301,9 +1342,18 @@ module wbh_tb;
         reset_assert_edge = now;
         if (core_judged)
           $display("channel reset at edge %0d", now);
-        channel_reset_models();
       end
-      if (now >= reset_assert_edge + 6) begin
+
+      // The pin is sampled at the first edge and the early stage loads at the
+      // next, so the outputs are cleared at reset_assert_edge + 2. Until then
+      // the block still presents transfers, which the ring stop and the write
+      // queue take as in normal operation, and only then are their models reset.
+      if (now <= reset_assert_edge + 2) begin
+        if (core_judged)
+          observe_outputs();
+        if (now == reset_assert_edge + 2)
+          channel_reset_models();
+      end else begin
         core_judged = 1'b1;
         if ($isunknown({orn_ready, prb_valid, prb_done_valid, wq_valid}))
           fail($sformatf("ready or valid output unknown in core reset (orn_ready prb_valid prb_done_valid wq_valid = %b)",
@@ -1334,28 +1384,7 @@ module wbh_tb;
           fail("done fields unknown");
         if (wq_valid && $isunknown({wq_addr, wq_data, wq_ecc, wq_poison}))
           fail("write-queue fields unknown");
-      end
-
-      if (core_judged) begin
-        if (orn_ready === 1'b1 && walk_active) begin
-          walk_active = 1'b0;
-          walk_done_seen = 1'b1;
-          walk_done_edge = now;
-          if (replay_after_walk)
-            llc_replay();
-        end
-        if (orn_valid && orn_ready === 1'b1)
-          observe_handshake();
-        if (prb_valid === 1'b1)
-          observe_probe();
-        if (wq_valid === 1'b1)
-          observe_handoff();
-        if (prb_done_valid === 1'b1)
-          observe_done();
-        if (prb_valid === 1'b1 || wq_valid === 1'b1 || prb_done_valid === 1'b1)
-          last_activity_edge = now;
-        if (wq_gap_watch && wq_valid !== 1'b1 && credits_at_block() >= 2)
-          wq_gap_cycles++;
+        observe_outputs();
       end
 
       run_changes();
@@ -1801,9 +1830,9 @@ module wbh_tb;
       checked++;
       if ((notes[i].expected & ~notes[i].probed) != 0) begin
         missing++;
-        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed", notes[i].row,
+        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed, columns %h missing", notes[i].row,
                        notes[i].handshake, $countones(notes[i].probed & notes[i].expected),
-                       $countones(notes[i].expected)));
+                       $countones(notes[i].expected), notes[i].expected & ~notes[i].probed));
       end
     end
     $display("notifications checked for completeness: %0d of %0d", checked, notes.size());
@@ -3228,6 +3257,8 @@ module wbh_tb;
   end
 
   function automatic void finish_run();
+    if (repeats_after_reset > 0)
+      $display("%0d lines handed off again after a channel reset cut off their done reports", repeats_after_reset);
     $display("%0d core cycles, %0d probes, %0d lines, %0d errors", now, count_probes, count_lines, errors);
     if (errors == 0)
       $display("BENCH PASS");
