@@ -45,3 +45,7 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its domain's reset synchroniser"
+
+[[mutants.keep]]
+module = "wbh_scan_sched"
+reason = "the slot-indexed write of queue_row becomes a part-select of port_row with a negative base in the netlist that Yosys writes, which the simulator reads as zero, so every row but slot 0's is lost; the module runs from its source until that write is decoded by slot"
