@@ -218,6 +218,7 @@ module wbh_tb;
 
   harvest_t harvest [ENTRIES];
   int live_harvests = 0;
+  int live_peak = 0;
   int response_ids [$];
   longint response_due [ENTRIES];
   int response_min_latency = 1;
@@ -356,6 +357,7 @@ module wbh_tb;
   int inject_single_percent = 0;
   int inject_double_percent = 0;
   int stuck_bit = -1;
+  bit codes_disturbed = 1'b0;
 
   // counts kept for the counters
   longint count_rows = 0;
@@ -829,6 +831,8 @@ module wbh_tb;
     harvest[id].double_count = 0;
     for (int w = 0; w < 8; w++) begin
       flips = $countones(data[64*w +: 64] ^ clean_data[64*w +: 64]) + $countones(check[8*w +: 8] ^ clean_check[8*w +: 8]);
+      if (flips > 0)
+        codes_disturbed = 1'b1;
       if (flips == 1)
         harvest[id].single_words++;
       else if (flips >= 2) begin
@@ -967,6 +971,8 @@ module wbh_tb;
     harvest[id].way = prb_way;
     harvest[id].probe_edge = now;
     live_harvests++;
+    if (live_harvests > live_peak)
+      live_peak = live_harvests;
     count_probes++;
     last_probe_edge = now;
     if (outstanding_count.exists(prb_addr))
@@ -1874,7 +1880,8 @@ module wbh_tb;
     ahb_read(REG_DROPS, value);
     if (value < drop_definite || value > drop_definite + drop_possible)
       fail($sformatf("DROPS %0d, expected %0d to %0d", value, drop_definite, drop_definite + drop_possible));
-    if (exact_ecc) begin
+    // with no error sent every check must pass, also for lines read back from the buffer
+    if (exact_ecc || !(codes_disturbed || state_fault_active)) begin
       ahb_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_words), "ECC_CORRECTED");
       ahb_expect(REG_ECC_UNCORRECTABLE, 32'(ecc_uncorrectable_words), "ECC_UNCORRECTABLE");
     end
@@ -2476,6 +2483,37 @@ module wbh_tb;
     response_max_latency = 6;
     case_end();
 
+    // returns held back until all 64 entries are live, so every id is used
+    case_begin("every_entry_live");
+    row = fresh_row();
+    make_dirty(row, '1);
+    settle();
+    response_min_latency = 160;
+    response_max_latency = 160;
+    live_peak = 0;
+    lines_before = count_lines;
+    notify(row);
+    waited = 0;
+    while (live_harvests < ENTRIES && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    probes_before = count_probes;
+    ahb_read(REG_STATUS, value);
+    if (value[19:13] != 7'(ENTRIES))
+      fail($sformatf("STATUS shows %0d live entries, expected %0d", value[19:13], ENTRIES));
+    core_cycles(20);
+    if (live_harvests == ENTRIES && count_probes != probes_before)
+      fail("probe issued with every tracker entry live");
+    response_min_latency = 1;
+    response_max_latency = 40;
+    wait_quiet();
+    if (live_peak != ENTRIES || count_lines != lines_before + COLUMNS)
+      fail($sformatf("%0d entries live at most and %0d lines written for a fully dirty row", live_peak,
+                     count_lines - lines_before));
+    response_max_latency = 6;
+    case_end();
+
     case_begin("ready_low_for_demand");
     row = fresh_row();
     make_dirty(row, random_columns(30));
@@ -2589,6 +2627,40 @@ module wbh_tb;
       fail($sformatf("STATUS shows %0d rows queued, expected 16", value[12:8]));
     ready_mode = 0;
     wait_quiet();
+    case_end();
+
+    // The queue takes the lowest free slot. With k rows of one line queued
+    // ahead, a row of one line per bank lands in slot k and is then picked in
+    // consecutive cycles, one bank after the other.
+    case_begin("every_slot_every_bank");
+    response_min_latency = 2;
+    response_max_latency = 8;
+    for (int slot = 0; slot < 16; slot++) begin
+      logic [127:0] spread;
+      many.delete();
+      for (int i = 0; i <= slot; i++) begin
+        many.push_back(fresh_row());
+        if (i < slot)
+          make_dirty(many[i], random_columns(1));
+      end
+      spread = '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        spread[4 * bank + random_below(4)] = 1'b1;
+      make_dirty(many[slot], spread);
+      settle();
+      ready_mode = 2;
+      foreach (many[i])
+        notify(many[i]);
+      core_cycles(40);
+      ready_mode = 0;
+      wait_quiet();
+      foreach (many[i]) begin
+        int note;
+        note = find_note(many[i]);
+        if (note < 0 || notes[note].conflict || notes[note].expected != notes[note].probed)
+          fail($sformatf("row %0d of %0d queued together not probed exactly", i + 1, slot + 1));
+      end
+    end
     case_end();
 
     case_begin("rows_with_traffic");
@@ -2874,6 +2946,23 @@ module wbh_tb;
       fail($sformatf("CTRL reads %h in the first access after the core reset", value));
     wait_walk();
     wait_quiet();
+    case_end();
+
+    // the crossing still holds the write's fields after it, and the reset must win
+    case_begin("reset_after_enable_write");
+    ahb_write(REG_CTRL, 32'h0);
+    enable_state = 0;
+    channel_reset(16);
+    wait_walk();
+    row = fresh_row();
+    make_dirty(row, random_columns(12));
+    settle();
+    probes_before = count_probes;
+    notify(row);
+    wait_quiet();
+    if (count_probes != probes_before + 12)
+      fail($sformatf("%0d probes after a core reset that followed a write of ENABLE = 0, expected 12",
+                     count_probes - probes_before));
     case_end();
 
     // updates during the walk are dropped: the block must not probe that line
