@@ -86,6 +86,10 @@ ci: function place early check-floorplan test-check-floorplan equivalence
 bench:
 	tests/run_bench.sh
 
+.PHONY: test-bench
+test-bench:
+	tests/check_bench_reset.sh
+
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/function
 

@@ -1,23 +1,26 @@
 #!/usr/bin/env bash
 # Build the testbench once with Verilator and run every plusargs entry of
 # design.json, as sign-off does. With SIM_RUN set (the four-state simulator's
-# run command, from the top Makefile) each run is repeated there too.
+# run command, from the top Makefile) each run is repeated there too. RTL_DIR
+# takes the RTL from another folder, for the bench's bad-input tests.
 set -u
 cd "$(dirname "$0")/.."
 
 out=${BENCH_DIR:-build/bench}
 threads=${BENCH_THREADS:-4}
+rtl_dir=${RTL_DIR:-rtl}
 cell_model=${CELL_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 mkdir -p "$out"
 
 # sources and runs from design.json
-python3 - "$out" <<'EOF'
+python3 - "$out" "$rtl_dir" <<'EOF'
 import json, sys
-out = sys.argv[1]
+out, rtl_dir = sys.argv[1:3]
 design = json.load(open("design.json"))
 bench = design["bench"]
 files = ["macros/%s.sv" % name for name in design.get("macros") or []]
-files += design["files"] + bench["files"]
+files += [rtl_dir + name[3:] if name.startswith("rtl/") else name for name in design["files"]]
+files += bench["files"]
 open(out + "/files.f", "w").write("\n".join(files) + "\n")
 open(out + "/runs.txt", "w").write("\n".join(bench["plusargs"]) + "\n")
 open(out + "/period.txt", "w").write("%s\n" % design["clocks"][0]["period_ns"])
