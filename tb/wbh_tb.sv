@@ -326,6 +326,7 @@ module wbh_tb;
   } note_t;
 
   note_t notes [$];
+  localparam int ROW_SLOTS = 16;
   row_t orn_queue [$];
   int conflict_window = 2000;
   int enable_state = 1;
@@ -347,6 +348,7 @@ module wbh_tb;
   // prb_ready driver
   int ready_mode = 0;
   int ready_low_left = 0;
+  int ready_pulses = 0;
 
   // state fault hook of the address-and-state macro
   bit state_fault_active = 1'b0;
@@ -385,6 +387,8 @@ module wbh_tb;
   longint handshake_edges [$];
   bit record_handshakes = 1'b0;
   int probes_while_watch = 0;
+  bit record_probe_edges = 1'b0;
+  longint probe_edges [$];
   int max_notify_to_probe = 0;
   int measured_notes = 0;
   int excluded_notes = 0;
@@ -876,10 +880,22 @@ module wbh_tb;
 
   // observed outputs
 
+  // a queue entry is freed only once its row's last hit has been probed
+  function automatic int rows_still_owed();
+    int count;
+    count = 0;
+    foreach (notes[i])
+      if (!notes[i].voided && notes[i].enable == 1 && !notes[i].conflict && (notes[i].expected & ~notes[i].probed) != 0)
+        count++;
+    return count;
+  endfunction
+
   function automatic void observe_handshake();
     note_t note;
     logic [63:0] words [BANKS];
     int word;
+    if (enable_state == 1 && rows_still_owed() >= ROW_SLOTS)
+      fail($sformatf("notification accepted while %0d queued rows still wait for probes", rows_still_owed()));
     note.row = orn_row;
     note.handshake = now;
     note.enable = enable_state;
@@ -975,6 +991,8 @@ module wbh_tb;
       live_peak = live_harvests;
     count_probes++;
     last_probe_edge = now;
+    if (record_probe_edges)
+      probe_edges.push_back(now);
     if (outstanding_count.exists(prb_addr))
       outstanding_count[prb_addr]++;
     else
@@ -1294,6 +1312,11 @@ module wbh_tb;
         end else
           next_ready = 1'b1;
       end
+      3: begin
+        next_ready = ready_pulses > 0;
+        if (ready_pulses > 0)
+          ready_pulses--;
+      end
       default: next_ready = 1'b0;
     endcase
   endfunction
@@ -1448,6 +1471,7 @@ module wbh_tb;
   logic [31:0] ahb_result [int];
   longint ahb_start_edge [int];
   longint ahb_end_edge [int];
+  longint ahb_end_core_edge [int];
   int ahb_next_ticket = 1;
   bit address_busy = 1'b0;
   bit data_busy = 1'b0;
@@ -1478,6 +1502,7 @@ module wbh_tb;
     ahb_finished[request.ticket] = 1'b1;
     ahb_aborted[request.ticket] = aborted;
     ahb_end_edge[request.ticket] = fab_now;
+    ahb_end_core_edge[request.ticket] = now;
     if (!aborted && !request.write)
       ahb_result[request.ticket] = ahb_hrdata;
     if (request.write && request.address == REG_CTRL && !request.unselected)
@@ -1608,6 +1633,24 @@ module wbh_tb;
     for (int column = 0; column < COLUMNS; column++)
       if (columns[column])
         queue_change(OP_STORE, {row, 7'(column)}, now + 1);
+  endfunction
+
+  // every line of the row, in a random order inside each set, so any way can hold any column
+  function automatic void make_row_dirty_shuffled(row_t row);
+    int order [4];
+    int other;
+    int swap;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      order = '{0, 1, 2, 3};
+      for (int i = 3; i > 0; i--) begin
+        other = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      foreach (order[i])
+        queue_change(OP_STORE, {row, 7'(4 * bank + order[i])}, now + 1);
+    end
   endfunction
 
   function automatic logic [127:0] random_columns(int count);
@@ -2630,23 +2673,19 @@ module wbh_tb;
     case_end();
 
     // The queue takes the lowest free slot. With k rows of one line queued
-    // ahead, a row of one line per bank lands in slot k and is then picked in
+    // ahead, a fully dirty row lands in slot k and is then picked in
     // consecutive cycles, one bank after the other.
     case_begin("every_slot_every_bank");
     response_min_latency = 2;
     response_max_latency = 8;
-    for (int slot = 0; slot < 16; slot++) begin
-      logic [127:0] spread;
+    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
       many.delete();
       for (int i = 0; i <= slot; i++) begin
         many.push_back(fresh_row());
         if (i < slot)
           make_dirty(many[i], random_columns(1));
       end
-      spread = '0;
-      for (int bank = 0; bank < BANKS; bank++)
-        spread[4 * bank + random_below(4)] = 1'b1;
-      make_dirty(many[slot], spread);
+      make_row_dirty_shuffled(many[slot]);
       settle();
       ready_mode = 2;
       foreach (many[i])
@@ -2661,6 +2700,28 @@ module wbh_tb;
           fail($sformatf("row %0d of %0d queued together not probed exactly", i + 1, slot + 1));
       end
     end
+    case_end();
+
+    // One probe at a time moves each row's last hit through the pick queue
+    // while rows wait for a free entry.
+    case_begin("queue_drained_by_single_probes");
+    many.delete();
+    for (int i = 0; i < 40; i++) begin
+      many.push_back(fresh_row());
+      make_dirty(many[i], random_columns(1));
+    end
+    settle();
+    ready_mode = 2;
+    foreach (many[i])
+      notify(many[i]);
+    core_cycles(60);
+    ready_mode = 3;
+    for (int i = 0; i < 30; i++) begin
+      ready_pulses = 1;
+      core_cycles(24);
+    end
+    ready_mode = 0;
+    wait_quiet();
     case_end();
 
     case_begin("rows_with_traffic");
@@ -3157,6 +3218,18 @@ module wbh_tb;
 
   logic [11:0] unmapped_offsets [4] = '{12'h02C, 12'h030, 12'h100, 12'hFFC};
 
+  function automatic void clear_model_counts();
+    count_rows = 0;
+    count_probes = 0;
+    count_lines = 0;
+    squash_definite = 0;
+    squash_possible = 0;
+    drop_definite = 0;
+    drop_possible = 0;
+    ecc_corrected_words = 0;
+    ecc_uncorrectable_words = 0;
+  endfunction
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] values [4];
@@ -3236,19 +3309,63 @@ module wbh_tb;
     wait_quiet();
     check_counters(1'b1);
     ahb_write(REG_CLEAR, 32'h1);
-    count_rows = 0;
-    count_probes = 0;
-    count_lines = 0;
-    squash_definite = 0;
-    squash_possible = 0;
-    drop_definite = 0;
-    drop_possible = 0;
-    ecc_corrected_words = 0;
-    ecc_uncorrectable_words = 0;
+    clear_model_counts();
     for (int offset = 12'h010; offset <= 12'h028; offset += 4)
       ahb_expect(12'(offset), 32'h0, $sformatf("counter %h after CLEAR", offset));
     ahb_write(REG_CLEAR, 32'h0);
     traffic(800);
+    case_end();
+
+    // The core side takes the CLEAR in one cycle, and its acknowledge then
+    // passes the fabric side's two-flop synchroniser, so the write completes
+    // at least two fabric cycles later. Probes from then on must be counted,
+    // and none from before the write was issued.
+    case_begin("clear_in_mid_harvest");
+    ready_mode = 0;
+    response_min_latency = 1;
+    response_max_latency = 4;
+    set_wq_capacity(64);
+    wait_quiet();
+    row = fresh_row();
+    make_dirty(row, '1);
+    settle();
+    begin
+      longint issued;
+      longint latest_clear;
+      int counted_after;
+      int after_issue;
+      int ticket;
+      logic [31:0] unused;
+      bit aborted;
+      probe_edges.delete();
+      record_probe_edges = 1'b1;
+      probes_before = count_probes;
+      notify(row);
+      while (count_probes < probes_before + 30)
+        core_cycles(1);
+      issued = now;
+      ticket = ahb_issue(1'b1, REG_CLEAR, 32'h1);
+      ahb_wait(ticket, unused, aborted);
+      // one core cycle of margin for the counter's event register
+      latest_clear = ahb_end_core_edge[ticket] - longint'(2.0 * fab_period_ns / core_period_ns) + 1;
+      wait_quiet();
+      record_probe_edges = 1'b0;
+      counted_after = 0;
+      after_issue = 0;
+      foreach (probe_edges[i]) begin
+        if (probe_edges[i] > latest_clear)
+          counted_after++;
+        if (probe_edges[i] > issued)
+          after_issue++;
+      end
+      ahb_read(REG_PROBES, value);
+      $display("PROBES %0d after a CLEAR in mid-harvest: %0d probes after its issue, %0d after its latest core cycle",
+               value, after_issue, counted_after);
+      if (aborted || value < counted_after || value > after_issue || latest_clear - issued < 4)
+        fail($sformatf("PROBES %0d after a CLEAR, expected %0d to %0d", value, counted_after, after_issue));
+    end
+    ahb_write(REG_CLEAR, 32'h1);
+    clear_model_counts();
     case_end();
 
     final_checks();
