@@ -102,6 +102,10 @@ ci: function place early check-floorplan test-check-floorplan equivalence gds la
 bench:
 	tests/run_bench.sh
 
+.PHONY: test-bench
+test-bench:
+	tests/check_bench_reset.sh
+
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(FUNCTION_CHECKS) --out build/signoff/function
 

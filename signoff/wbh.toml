@@ -77,3 +77,7 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
          "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[3*]", "ahb_hwdata[4]", "ahb_hwdata[5]",
          "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]"]
 reason = "registers are 32-bit and word aligned, sequential and non-sequential transfers are served alike, and every writable field is bit 0"
+
+[[mutants.keep]]
+module = "wbh_scan_sched"
+reason = "the slot-indexed write of queue_row becomes a part-select of port_row with a negative base in the netlist that Yosys writes, which the simulator reads as zero, so every row but slot 0's is lost; the module runs from its source until that write is decoded by slot"

@@ -218,6 +218,7 @@ module wbh_tb;
 
   harvest_t harvest [ENTRIES];
   int live_harvests = 0;
+  int live_peak = 0;
   int response_ids [$];
   longint response_due [ENTRIES];
   int response_min_latency = 1;
@@ -239,6 +240,10 @@ module wbh_tb;
   } outcome_t;
 
   outcome_t last_outcome [line_address_t];
+
+  // lines whose report the channel reset cut off, by the version handed off
+  int unsigned repeat_allowed [line_address_t];
+  int repeats_after_reset = 0;
 
   // snoops: drive edge and content
   typedef struct {
@@ -321,6 +326,7 @@ module wbh_tb;
   } note_t;
 
   note_t notes [$];
+  localparam int ROW_SLOTS = 16;
   row_t orn_queue [$];
   int conflict_window = 2000;
   int enable_state = 1;
@@ -342,6 +348,7 @@ module wbh_tb;
   // prb_ready driver
   int ready_mode = 0;
   int ready_low_left = 0;
+  int ready_pulses = 0;
 
   // state fault hook of the address-and-state macro
   bit state_fault_active = 1'b0;
@@ -352,6 +359,7 @@ module wbh_tb;
   int inject_single_percent = 0;
   int inject_double_percent = 0;
   int stuck_bit = -1;
+  bit codes_disturbed = 1'b0;
 
   // counts kept for the counters
   longint count_rows = 0;
@@ -379,6 +387,8 @@ module wbh_tb;
   longint handshake_edges [$];
   bit record_handshakes = 1'b0;
   int probes_while_watch = 0;
+  bit record_probe_edges = 1'b0;
+  longint probe_edges [$];
   int max_notify_to_probe = 0;
   int measured_notes = 0;
   int excluded_notes = 0;
@@ -717,6 +727,12 @@ module wbh_tb;
 
   // channel reset of the ring stop and the write queue
   function automatic void channel_reset_models();
+    // A line handed off in the last cycles before the outputs fell can lose its
+    // done report to the reset. The LLC then keeps it dirty, and its next
+    // hand-off may repeat the same version.
+    for (int id = 0; id < ENTRIES; id++)
+      if (harvest[id].live && harvest[id].written && !harvest[id].write_poison)
+        repeat_allowed[harvest[id].address] = harvest[id].version;
     for (int id = 0; id < ENTRIES; id++)
       harvest[id].live = 1'b0;
     live_harvests = 0;
@@ -819,6 +835,8 @@ module wbh_tb;
     harvest[id].double_count = 0;
     for (int w = 0; w < 8; w++) begin
       flips = $countones(data[64*w +: 64] ^ clean_data[64*w +: 64]) + $countones(check[8*w +: 8] ^ clean_check[8*w +: 8]);
+      if (flips > 0)
+        codes_disturbed = 1'b1;
       if (flips == 1)
         harvest[id].single_words++;
       else if (flips >= 2) begin
@@ -862,10 +880,22 @@ module wbh_tb;
 
   // observed outputs
 
+  // a queue entry is freed only once its row's last hit has been probed
+  function automatic int rows_still_owed();
+    int count;
+    count = 0;
+    foreach (notes[i])
+      if (!notes[i].voided && notes[i].enable == 1 && !notes[i].conflict && (notes[i].expected & ~notes[i].probed) != 0)
+        count++;
+    return count;
+  endfunction
+
   function automatic void observe_handshake();
     note_t note;
     logic [63:0] words [BANKS];
     int word;
+    if (enable_state == 1 && rows_still_owed() >= ROW_SLOTS)
+      fail($sformatf("notification accepted while %0d queued rows still wait for probes", rows_still_owed()));
     note.row = orn_row;
     note.handshake = now;
     note.enable = enable_state;
@@ -903,16 +933,19 @@ module wbh_tb;
     row = row_of(address);
     column = column_of(address);
     found = -1;
-    // a line the row's word held at the handshake first, then one written after it
-    for (int pass = 0; pass < 2 && found < 0; pass++)
+    // A line the row's word held at the handshake first, then one written after
+    // it. Notifications whose scan may have missed the line under a later
+    // update come after the others, so that an old one of the same row does not
+    // take the probe that a newer one is owed.
+    for (int pass = 0; pass < 3 && found < 0; pass++)
       for (int i = 0; i < notes.size(); i++) begin
         if (notes[i].handshake + 20000 < now)
           continue;
         if (notes[i].voided || notes[i].enable == 0 || notes[i].row != row || notes[i].handshake >= now - 1)
           continue;
-        if (notes[i].probed[column])
+        if (notes[i].probed[column] || (pass == 0 && notes[i].conflict))
           continue;
-        if (!hit_allowed(row, column, way, notes[i].handshake, now - 1, pass == 0))
+        if (!hit_allowed(row, column, way, notes[i].handshake, now - 1, pass < 2))
           continue;
         found = i;
         break;
@@ -954,8 +987,12 @@ module wbh_tb;
     harvest[id].way = prb_way;
     harvest[id].probe_edge = now;
     live_harvests++;
+    if (live_harvests > live_peak)
+      live_peak = live_harvests;
     count_probes++;
     last_probe_edge = now;
+    if (record_probe_edges)
+      probe_edges.push_back(now);
     if (outstanding_count.exists(prb_addr))
       outstanding_count[prb_addr]++;
     else
@@ -1020,8 +1057,13 @@ module wbh_tb;
       memory_version[wq_addr] = memory_poisoned_marker;
     else begin
       if (memory_writes_from_block.exists(wq_addr) && memory_writes_from_block[wq_addr] == harvest[id].version &&
-          memory_of(wq_addr) == harvest[id].version)
-        fail($sformatf("line %h version %0d written twice", wq_addr, harvest[id].version));
+          memory_of(wq_addr) == harvest[id].version) begin
+        if (repeat_allowed.exists(wq_addr) && repeat_allowed[wq_addr] == harvest[id].version)
+          repeats_after_reset++;
+        else
+          fail($sformatf("line %h version %0d written twice", wq_addr, harvest[id].version));
+      end
+      repeat_allowed.delete(wq_addr);
       memory_version[wq_addr] = harvest[id].version;
       memory_writes_from_block[wq_addr] = harvest[id].version;
     end
@@ -1270,6 +1312,11 @@ module wbh_tb;
         end else
           next_ready = 1'b1;
       end
+      3: begin
+        next_ready = ready_pulses > 0;
+        if (ready_pulses > 0)
+          ready_pulses--;
+      end
       default: next_ready = 1'b0;
     endcase
   endfunction
@@ -1288,6 +1335,29 @@ module wbh_tb;
     end
   endfunction
 
+  // outputs seen at this edge
+  function automatic void observe_outputs();
+    if (orn_ready === 1'b1 && walk_active) begin
+      walk_active = 1'b0;
+      walk_done_seen = 1'b1;
+      walk_done_edge = now;
+      if (replay_after_walk)
+        llc_replay();
+    end
+    if (orn_valid && orn_ready === 1'b1)
+      observe_handshake();
+    if (prb_valid === 1'b1)
+      observe_probe();
+    if (wq_valid === 1'b1)
+      observe_handoff();
+    if (prb_done_valid === 1'b1)
+      observe_done();
+    if (prb_valid === 1'b1 || wq_valid === 1'b1 || prb_done_valid === 1'b1)
+      last_activity_edge = now;
+    if (wq_gap_watch && wq_valid !== 1'b1 && credits_at_block() >= 2)
+      wq_gap_cycles++;
+  endfunction
+
   // core edge: observe, then run the LLC and write queue, then drive
   always @(posedge core_clk) begin : core_side
     now = now + 1;
@@ -1301,9 +1371,18 @@ module wbh_tb;
         reset_assert_edge = now;
         if (core_judged)
           $display("channel reset at edge %0d", now);
-        channel_reset_models();
       end
-      if (now >= reset_assert_edge + 6) begin
+
+      // The pin is sampled at the first edge and the early stage loads at the
+      // next, so the outputs are cleared at reset_assert_edge + 2. Until then
+      // the block still presents transfers, which the ring stop and the write
+      // queue take as in normal operation, and only then are their models reset.
+      if (now <= reset_assert_edge + 2) begin
+        if (core_judged)
+          observe_outputs();
+        if (now == reset_assert_edge + 2)
+          channel_reset_models();
+      end else begin
         core_judged = 1'b1;
         if ($isunknown({orn_ready, prb_valid, prb_done_valid, wq_valid}))
           fail($sformatf("ready or valid output unknown in core reset (orn_ready prb_valid prb_done_valid wq_valid = %b)",
@@ -1334,28 +1413,7 @@ module wbh_tb;
           fail("done fields unknown");
         if (wq_valid && $isunknown({wq_addr, wq_data, wq_ecc, wq_poison}))
           fail("write-queue fields unknown");
-      end
-
-      if (core_judged) begin
-        if (orn_ready === 1'b1 && walk_active) begin
-          walk_active = 1'b0;
-          walk_done_seen = 1'b1;
-          walk_done_edge = now;
-          if (replay_after_walk)
-            llc_replay();
-        end
-        if (orn_valid && orn_ready === 1'b1)
-          observe_handshake();
-        if (prb_valid === 1'b1)
-          observe_probe();
-        if (wq_valid === 1'b1)
-          observe_handoff();
-        if (prb_done_valid === 1'b1)
-          observe_done();
-        if (prb_valid === 1'b1 || wq_valid === 1'b1 || prb_done_valid === 1'b1)
-          last_activity_edge = now;
-        if (wq_gap_watch && wq_valid !== 1'b1 && credits_at_block() >= 2)
-          wq_gap_cycles++;
+        observe_outputs();
       end
 
       run_changes();
@@ -1413,6 +1471,7 @@ module wbh_tb;
   logic [31:0] ahb_result [int];
   longint ahb_start_edge [int];
   longint ahb_end_edge [int];
+  longint ahb_end_core_edge [int];
   int ahb_next_ticket = 1;
   bit address_busy = 1'b0;
   bit data_busy = 1'b0;
@@ -1443,6 +1502,7 @@ module wbh_tb;
     ahb_finished[request.ticket] = 1'b1;
     ahb_aborted[request.ticket] = aborted;
     ahb_end_edge[request.ticket] = fab_now;
+    ahb_end_core_edge[request.ticket] = now;
     if (!aborted && !request.write)
       ahb_result[request.ticket] = ahb_hrdata;
     if (request.write && request.address == REG_CTRL && !request.unselected)
@@ -1573,6 +1633,24 @@ module wbh_tb;
     for (int column = 0; column < COLUMNS; column++)
       if (columns[column])
         queue_change(OP_STORE, {row, 7'(column)}, now + 1);
+  endfunction
+
+  // every line of the row, in a random order inside each set, so any way can hold any column
+  function automatic void make_row_dirty_shuffled(row_t row);
+    int order [4];
+    int other;
+    int swap;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      order = '{0, 1, 2, 3};
+      for (int i = 3; i > 0; i--) begin
+        other = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      foreach (order[i])
+        queue_change(OP_STORE, {row, 7'(4 * bank + order[i])}, now + 1);
+    end
   endfunction
 
   function automatic logic [127:0] random_columns(int count);
@@ -1801,9 +1879,9 @@ module wbh_tb;
       checked++;
       if ((notes[i].expected & ~notes[i].probed) != 0) begin
         missing++;
-        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed", notes[i].row,
+        fail($sformatf("row %h notified at edge %0d: %0d of %0d dirty lines probed, columns %h missing", notes[i].row,
                        notes[i].handshake, $countones(notes[i].probed & notes[i].expected),
-                       $countones(notes[i].expected)));
+                       $countones(notes[i].expected), notes[i].expected & ~notes[i].probed));
       end
     end
     $display("notifications checked for completeness: %0d of %0d", checked, notes.size());
@@ -1845,7 +1923,8 @@ module wbh_tb;
     ahb_read(REG_DROPS, value);
     if (value < drop_definite || value > drop_definite + drop_possible)
       fail($sformatf("DROPS %0d, expected %0d to %0d", value, drop_definite, drop_definite + drop_possible));
-    if (exact_ecc) begin
+    // with no error sent every check must pass, also for lines read back from the buffer
+    if (exact_ecc || !(codes_disturbed || state_fault_active)) begin
       ahb_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_words), "ECC_CORRECTED");
       ahb_expect(REG_ECC_UNCORRECTABLE, 32'(ecc_uncorrectable_words), "ECC_UNCORRECTABLE");
     end
@@ -2447,6 +2526,37 @@ module wbh_tb;
     response_max_latency = 6;
     case_end();
 
+    // returns held back until all 64 entries are live, so every id is used
+    case_begin("every_entry_live");
+    row = fresh_row();
+    make_dirty(row, '1);
+    settle();
+    response_min_latency = 160;
+    response_max_latency = 160;
+    live_peak = 0;
+    lines_before = count_lines;
+    notify(row);
+    waited = 0;
+    while (live_harvests < ENTRIES && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    probes_before = count_probes;
+    ahb_read(REG_STATUS, value);
+    if (value[19:13] != 7'(ENTRIES))
+      fail($sformatf("STATUS shows %0d live entries, expected %0d", value[19:13], ENTRIES));
+    core_cycles(20);
+    if (live_harvests == ENTRIES && count_probes != probes_before)
+      fail("probe issued with every tracker entry live");
+    response_min_latency = 1;
+    response_max_latency = 40;
+    wait_quiet();
+    if (live_peak != ENTRIES || count_lines != lines_before + COLUMNS)
+      fail($sformatf("%0d entries live at most and %0d lines written for a fully dirty row", live_peak,
+                     count_lines - lines_before));
+    response_max_latency = 6;
+    case_end();
+
     case_begin("ready_low_for_demand");
     row = fresh_row();
     make_dirty(row, random_columns(30));
@@ -2558,6 +2668,58 @@ module wbh_tb;
     ahb_read(REG_STATUS, value);
     if (value[12:8] != 16)
       fail($sformatf("STATUS shows %0d rows queued, expected 16", value[12:8]));
+    ready_mode = 0;
+    wait_quiet();
+    case_end();
+
+    // The queue takes the lowest free slot. With k rows of one line queued
+    // ahead, a fully dirty row lands in slot k and is then picked in
+    // consecutive cycles, one bank after the other.
+    case_begin("every_slot_every_bank");
+    response_min_latency = 2;
+    response_max_latency = 8;
+    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
+      many.delete();
+      for (int i = 0; i <= slot; i++) begin
+        many.push_back(fresh_row());
+        if (i < slot)
+          make_dirty(many[i], random_columns(1));
+      end
+      make_row_dirty_shuffled(many[slot]);
+      settle();
+      ready_mode = 2;
+      foreach (many[i])
+        notify(many[i]);
+      core_cycles(40);
+      ready_mode = 0;
+      wait_quiet();
+      foreach (many[i]) begin
+        int note;
+        note = find_note(many[i]);
+        if (note < 0 || notes[note].conflict || notes[note].expected != notes[note].probed)
+          fail($sformatf("row %0d of %0d queued together not probed exactly", i + 1, slot + 1));
+      end
+    end
+    case_end();
+
+    // One probe at a time moves each row's last hit through the pick queue
+    // while rows wait for a free entry.
+    case_begin("queue_drained_by_single_probes");
+    many.delete();
+    for (int i = 0; i < 40; i++) begin
+      many.push_back(fresh_row());
+      make_dirty(many[i], random_columns(1));
+    end
+    settle();
+    ready_mode = 2;
+    foreach (many[i])
+      notify(many[i]);
+    core_cycles(60);
+    ready_mode = 3;
+    for (int i = 0; i < 30; i++) begin
+      ready_pulses = 1;
+      core_cycles(24);
+    end
     ready_mode = 0;
     wait_quiet();
     case_end();
@@ -2847,6 +3009,23 @@ module wbh_tb;
     wait_quiet();
     case_end();
 
+    // the crossing still holds the write's fields after it, and the reset must win
+    case_begin("reset_after_enable_write");
+    ahb_write(REG_CTRL, 32'h0);
+    enable_state = 0;
+    channel_reset(16);
+    wait_walk();
+    row = fresh_row();
+    make_dirty(row, random_columns(12));
+    settle();
+    probes_before = count_probes;
+    notify(row);
+    wait_quiet();
+    if (count_probes != probes_before + 12)
+      fail($sformatf("%0d probes after a core reset that followed a write of ENABLE = 0, expected 12",
+                     count_probes - probes_before));
+    case_end();
+
     // updates during the walk are dropped: the block must not probe that line
     case_begin("update_during_walk_dropped");
     update_during_walk = 1'b1;
@@ -3039,6 +3218,18 @@ module wbh_tb;
 
   logic [11:0] unmapped_offsets [4] = '{12'h02C, 12'h030, 12'h100, 12'hFFC};
 
+  function automatic void clear_model_counts();
+    count_rows = 0;
+    count_probes = 0;
+    count_lines = 0;
+    squash_definite = 0;
+    squash_possible = 0;
+    drop_definite = 0;
+    drop_possible = 0;
+    ecc_corrected_words = 0;
+    ecc_uncorrectable_words = 0;
+  endfunction
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] values [4];
@@ -3118,19 +3309,63 @@ module wbh_tb;
     wait_quiet();
     check_counters(1'b1);
     ahb_write(REG_CLEAR, 32'h1);
-    count_rows = 0;
-    count_probes = 0;
-    count_lines = 0;
-    squash_definite = 0;
-    squash_possible = 0;
-    drop_definite = 0;
-    drop_possible = 0;
-    ecc_corrected_words = 0;
-    ecc_uncorrectable_words = 0;
+    clear_model_counts();
     for (int offset = 12'h010; offset <= 12'h028; offset += 4)
       ahb_expect(12'(offset), 32'h0, $sformatf("counter %h after CLEAR", offset));
     ahb_write(REG_CLEAR, 32'h0);
     traffic(800);
+    case_end();
+
+    // The core side takes the CLEAR in one cycle, and its acknowledge then
+    // passes the fabric side's two-flop synchroniser, so the write completes
+    // at least two fabric cycles later. Probes from then on must be counted,
+    // and none from before the write was issued.
+    case_begin("clear_in_mid_harvest");
+    ready_mode = 0;
+    response_min_latency = 1;
+    response_max_latency = 4;
+    set_wq_capacity(64);
+    wait_quiet();
+    row = fresh_row();
+    make_dirty(row, '1);
+    settle();
+    begin
+      longint issued;
+      longint latest_clear;
+      int counted_after;
+      int after_issue;
+      int ticket;
+      logic [31:0] unused;
+      bit aborted;
+      probe_edges.delete();
+      record_probe_edges = 1'b1;
+      probes_before = count_probes;
+      notify(row);
+      while (count_probes < probes_before + 30)
+        core_cycles(1);
+      issued = now;
+      ticket = ahb_issue(1'b1, REG_CLEAR, 32'h1);
+      ahb_wait(ticket, unused, aborted);
+      // one core cycle of margin for the counter's event register
+      latest_clear = ahb_end_core_edge[ticket] - longint'(2.0 * fab_period_ns / core_period_ns) + 1;
+      wait_quiet();
+      record_probe_edges = 1'b0;
+      counted_after = 0;
+      after_issue = 0;
+      foreach (probe_edges[i]) begin
+        if (probe_edges[i] > latest_clear)
+          counted_after++;
+        if (probe_edges[i] > issued)
+          after_issue++;
+      end
+      ahb_read(REG_PROBES, value);
+      $display("PROBES %0d after a CLEAR in mid-harvest: %0d probes after its issue, %0d after its latest core cycle",
+               value, after_issue, counted_after);
+      if (aborted || value < counted_after || value > after_issue || latest_clear - issued < 4)
+        fail($sformatf("PROBES %0d after a CLEAR, expected %0d to %0d", value, counted_after, after_issue));
+    end
+    ahb_write(REG_CLEAR, 32'h1);
+    clear_model_counts();
     case_end();
 
     final_checks();
@@ -3228,6 +3463,8 @@ module wbh_tb;
   end
 
   function automatic void finish_run();
+    if (repeats_after_reset > 0)
+      $display("%0d lines handed off again after a channel reset cut off their done reports", repeats_after_reset);
     $display("%0d core cycles, %0d probes, %0d lines, %0d errors", now, count_probes, count_lines, errors);
     if (errors == 0)
       $display("BENCH PASS");
