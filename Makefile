@@ -91,13 +91,14 @@ test-check-floorplan: $(FLOW_DIR)/7_place.odb
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/wbh.toml
 SIGNOFF_VARS = -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
-FUNCTION_CHECKS = lock,design,bench
-# The constraints themselves (sdc, constrained, exceptions) are judged by the early run on the placed layout.
-LAYOUT_CHECKS = placement,macros,grid,routing,slack
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+# The constraints themselves (sdc, constrained, exceptions) are judged by the early run on the placed layout, and
+# the router's violations and open nets stop the detailed routing stage. The whole sign-off adds the rest.
+LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
-    signoff-scripts test-signoff-scripts
+ci: function test-bench place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
+    signoff-scripts test-signoff-scripts views
 
 bench:
 	tests/run_bench.sh
@@ -107,12 +108,12 @@ test-bench:
 	tests/check_bench_reset.sh
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 4 --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
 
-# the routed layout: legality, supplies, routing and slack, with signoff/pending
+# the routed layout: legality, macros, supplies and slack, with signoff/pending
 layout-checks: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(LAYOUT_CHECKS) --out build/signoff/layout
 

@@ -28,4 +28,10 @@ puts $summary "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
 close $summary
 puts "route: $violations violations, [llength $unrouted] unrouted nets"
 
+# A layout with router violations or open nets goes no further.
+if {$violations > 0 || [llength $unrouted] > 0} {
+    write_db $flow_dir/10_detailed_route_failed.odb
+    error "route: $violations violations and [llength $unrouted] unrouted nets, see $reports/route_drc.rpt"
+}
+
 save_stage 10_detailed_route
