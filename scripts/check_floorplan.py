@@ -241,18 +241,20 @@ def main():
     synchronisers = [flop for chain in chains for flop in chain["flops"] if re.search(settings["reset_sync_pattern"], flop)]
     checks.report("scan flops", not placed and not synchronisers,
                   f"{len(placed)} chain flops missing from the layout, {len(synchronisers)} reset synchroniser flops")
-    # a scan input reaches its first flop directly or through buffers of the repair
+    # a scan input reaches its first flop directly or through buffers and inverter pairs of the repair
     net_of = {term: net for net, terms in design["nets"].items() for term in terms}
     masters = {name.replace("\\", ""): item["master"] for name, item in cells.items()}
     heads = 0
     for index, chain in enumerate(chains):
-        terms = design["nets"].get(net_of.get(("PIN", f"scan_in[{index}]")), [])
+        terms = [(term, False) for term in design["nets"].get(net_of.get(("PIN", f"scan_in[{index}]")), [])]
         for _ in range(8):
-            if chain["flops"] and (chain["flops"][0].replace("\\", ""), "SI") in terms:
+            if chain["flops"] and ((chain["flops"][0].replace("\\", ""), "SI"), False) in terms:
                 heads += 1
                 break
-            buffers = [inst for inst, pin in terms if pin == "A" and masters.get(inst, "").startswith("BUF")]
-            terms = [term for inst in buffers for term in design["nets"].get(net_of.get((inst, "Y")), [])]
+            stages = [(inst, inverted ^ masters.get(inst, "").startswith("INV")) for (inst, pin), inverted in terms
+                      if pin == "A" and masters.get(inst, "").startswith(("BUF", "INV"))]
+            terms = [(term, inverted) for inst, inverted in stages
+                     for term in design["nets"].get(net_of.get((inst, "Y")), [])]
     checks.report("scan inputs", heads == len(chains), f"{heads} of {len(chains)} chains start at their scan_in")
 
     # spares
