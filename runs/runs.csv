@@ -10,3 +10,12 @@ route_1,final,-0.080,-0.17,0.004,734,0,42113
 place_3,place,0.007,0,-0.011,not run,not run,45136
 route_2,detailed_route,0.022,0,0.006,229,6,45882
 route_3,final,0.0185,0,0.0072,361,0,46213
+route_4_s5,final,0.0086,0,0.0090,not recorded,0,not recorded
+route_4_s6,final,0.0269,0,0.0090,333,1,not recorded
+route_4_s7,final,-0.0296,-0.240,0.0071,not recorded,0,not recorded
+route_4_s8,final,0.0326,0,0.0088,not recorded,0,not recorded
+route_4_s9,final,0.0164,0,0.0043,455,0,45925
+route_4_s10,final,-0.0152,-0.0195,0.0093,not recorded,0,not recorded
+route_4_s11,final,0.0038,0,0.0098,not recorded,0,not recorded
+route_4_s12,final,0.0482,0,0.0089,230,0,45968
+signoff_1,signoff (s9),0 (slack check passed),0,0 (slack check passed),not run,31 (DRC deck),not recorded
