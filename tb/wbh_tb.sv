@@ -1635,22 +1635,11 @@ module wbh_tb;
         queue_change(OP_STORE, {row, 7'(column)}, now + 1);
   endfunction
 
-  // every line of the row, in a random order inside each set, so any way can hold any column
-  function automatic void make_row_dirty_shuffled(row_t row);
-    int order [4];
-    int other;
-    int swap;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      order = '{0, 1, 2, 3};
-      for (int i = 3; i > 0; i--) begin
-        other = random_below(i + 1);
-        swap = order[i];
-        order[i] = order[other];
-        order[other] = swap;
-      end
-      foreach (order[i])
-        queue_change(OP_STORE, {row, 7'(4 * bank + order[i])}, now + 1);
-    end
+  // every line of the row; the LLC fills the ways of a set in store order
+  function automatic void make_row_dirty_in_order(row_t row, bit reversed);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int i = 0; i < 4; i++)
+        queue_change(OP_STORE, {row, 7'(4 * bank + (reversed ? 3 - i : i))}, now + 1);
   endfunction
 
   function automatic logic [127:0] random_columns(int count);
@@ -2673,19 +2662,30 @@ module wbh_tb;
     case_end();
 
     // The queue takes the lowest free slot. With k rows of one line queued
-    // ahead, a fully dirty row lands in slot k and is then picked in
-    // consecutive cycles, one bank after the other.
+    // ahead, a row with one line in every bank, then a fully dirty row stored
+    // in each order, lands in slot k and is picked in consecutive cycles, one
+    // bank after the other. The two orders give every way both values of each
+    // column bit.
     case_begin("every_slot_every_bank");
     response_min_latency = 2;
     response_max_latency = 8;
-    for (int slot = 0; slot < ROW_SLOTS; slot++) begin
+    for (int round = 0; round < 3 * ROW_SLOTS; round++) begin
+      int slot;
+      slot = round / 3;
       many.delete();
       for (int i = 0; i <= slot; i++) begin
         many.push_back(fresh_row());
         if (i < slot)
           make_dirty(many[i], random_columns(1));
       end
-      make_row_dirty_shuffled(many[slot]);
+      if (round % 3 == 0) begin
+        logic [127:0] spread;
+        spread = '0;
+        for (int bank = 0; bank < BANKS; bank++)
+          spread[4 * bank + random_below(4)] = 1'b1;
+        make_dirty(many[slot], spread);
+      end else
+        make_row_dirty_in_order(many[slot], round % 3 == 2);
       settle();
       ready_mode = 2;
       foreach (many[i])
