@@ -44,7 +44,10 @@ if {[llength $frozen_outline]} {
               [expr {100 * ($cell_area + $spare_area + $macro_area) / ($width * $height)}]]
 }
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The core stops one row short of the die's south and north edges, because the via stacks of a rail on the die
+# edge would stand half outside it and were left out, which cut that rail off the grid.
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # macros by role
@@ -77,7 +80,9 @@ if {[llength $banks] != 32 || [llength $datas] != 4 || $check eq "" || $state eq
 set bank_width [dbu [[[lindex $banks 0 0] getMaster] getWidth]]
 set bank_height [dbu [[[lindex $banks 0 0] getMaster] getHeight]]
 set wing_height [expr {4 * $bank_height + 3 * $stack_gap}]
-set band [expr {$height - $wing_height}]
+# The wings keep their pins on the M4 tracks (0.048 um), one row below the core's north edge.
+set wing_y [expr {0.048 * floor(($height - $row_height - $wing_height) / 0.048)}]
+set band $wing_y
 if {$band < $port_band} {
     error [format "floorplan: %.2f um left under the wings, less than the %.1f um port band" $band $port_band]
 }
@@ -88,7 +93,6 @@ if {$band < $port_band} {
 # Macros sit on the M4 track grid in y, which puts their pins on tracks, and on the manufacturing grid in x.
 # Macros stacked in a column stand a small gap apart, because their end pins lie on the edge and the router cannot
 # reach them beside the obstruction of an abutting macro.
-set wing_y [expr {$height - $wing_height}]
 set wing_width [expr {4 * $bank_width + 2 * $lane_channel}]
 set west_columns [list 0.0 [expr {$bank_width + $lane_channel}] [expr {2 * $bank_width + $lane_channel}] \
                       [expr {3 * $bank_width + 2 * $lane_channel}]]

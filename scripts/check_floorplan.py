@@ -17,7 +17,7 @@ ORIENTATIONS = {"N": "R0", "FN": "MY"}
 SETTINGS = [
     "utilisation", "cell_lefs", "macro_lefs", "signal_layers", "clock_layers", "south_ports", "west_ports",
     "north_west_ports", "north_east_ports", "south_layers", "west_layers", "north_layers", "bank_pattern",
-    "data_pattern", "check_pattern", "state_pattern", "scan_chains", "reset_sync_pattern",
+    "data_pattern", "check_pattern", "state_pattern", "scan_chains", "reset_sync_pattern", "row_height",
 ]
 
 
@@ -173,7 +173,7 @@ def main():
         wing_bottom = min(box(item)[1] for item in banks)
         in_wings = all(box(item)[2] <= wing + 1e-3 or box(item)[0] >= east - 1e-3 for item in banks)
         flush = (min(box(item)[0] for item in banks) <= 1e-3 and max(box(item)[2] for item in banks) >= width - 1e-3
-                 and max(box(item)[3] for item in banks) >= height - 1e-3)
+                 and max(box(item)[3] for item in banks) >= height - float(settings["row_height"]) - 0.048)
         checks.report("bank wings", in_wings and flush,
                       f"west wing to x {wing:.1f}, east wing from x {east:.1f}, outer columns flush: {flush}")
         in_spine = all(wing < box(item)[0] and box(item)[2] < east for item in harvest)
@@ -216,7 +216,9 @@ def main():
         return SIGNAL_LAYERS[SIGNAL_LAYERS.index(low):SIGNAL_LAYERS.index(high) + 1]
 
     layers_ok = span(settings["signal_layers"])[-1] == "M7" and set(span(settings["clock_layers"])) <= set(SIGNAL_LAYERS)
-    pin_layers = {pin["layer"] for pin in pins.values()}
+    pin_layers = {pin["layer"] for name, pin in pins.items() if name not in ("VDD", "VSS")}
+    supply_layers = {pin["layer"] for name, pin in pins.items() if name in ("VDD", "VSS")}
+    checks.report("supply pins", supply_layers == {"M9"}, f"VDD and VSS pins on {sorted(supply_layers)}")
     checks.report("routing layers", layers_ok and pin_layers <= set(SIGNAL_LAYERS),
                   f"signals {settings['signal_layers']}, clocks {settings['clock_layers']}, pins {sorted(pin_layers)}")
 
