@@ -724,6 +724,14 @@ LLC ring stop and the write queue (the channel reset), because the
 valid-only inputs cannot be refused and a harvested line has been made
 harvest-pending in the LLC.
 
+The outputs are cleared two cycles after the pin is sampled low, so the block
+can still present probes, hand-offs and done reports at the first three
+rising edges of ``core_clk`` after ``core_rst_n`` falls. The ring stop and
+the write queue must take every transfer presented before the outputs fall.
+A line handed off at the last of those edges can lose its done report to the
+reset, and the LLC then keeps it dirty, so the same version of the line may
+be harvested once more after the reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 16 34 34

@@ -369,6 +369,13 @@ um and H = 198.71 um, which are rounded to the placement grids (0.432 um in x,
 netlist until RTL freeze, when it is frozen. Each 100 um2 of cells adds 161
 um2 of core and 0.4 um of width.
 
+The RTL is frozen, and the die is fixed at 357.696 x 198.720 um, the outline
+above. The core stops one row (0.27 um) inside the die's south and north
+edges, because a rail on the die's edge gets no via stacks to the straps (they
+would stand half outside the die), and port buffers crowd that row. The
+wings stand one row below the die's north edge, on the M4 track grid, so the
+port band under them is 29.28 um.
+
 Regions
 -------
 
@@ -619,7 +626,12 @@ its synchronous reset from the main stage, because ASAP7 scan flops have no
 asynchronous reset. The ready and valid outputs (``orn_ready``, ``prb_valid``,
 ``prb_done_valid``, ``wq_valid``) are cleared by the early stage, so that no
 transfer is accepted or presented at the edge that clears the logic behind
-it. The minimum lengths and what each reset does to the other domain are
+it. Because the pin is synchronised first, the block still presents probes,
+hand-offs and done reports in the first three cycles after ``core_rst_n``
+falls, and the neighbours, which share the channel reset, must take them
+until the outputs are low. A line handed off in the last of those cycles can
+lose its done report to the reset, so the LLC keeps it dirty and it may be
+harvested once more after the reset. The minimum lengths and what each reset does to the other domain are
 specified in *wbh interfaces and registers*, section Resets.
 
 Power

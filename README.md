@@ -8,30 +8,38 @@ that they join the write burst to the open row. A snoop that takes a line away w
 flight squashes that harvest. It is one flat block in ASAP7 at 1.2 GHz with 32 scan lanes and 38 SRAM
 macros, meant to be signed off with spare cells and respun metal-only twice (ECO A, ECO B).
 
-![placed layout](doc/img/wbh_placed.png)
+![routed layout](doc/img/wbh_routed.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and the layout flow
-through detailed placement stand at full size. The clock tree, routing, GDS and a whole sign-off run are
-not done yet, and placed timing misses the clock (see Status).
+The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
+filled layout, its GDS and the hand-off views. The whole sign-off has been run once on that layout; what
+it failed is listed in signoff/pending and under Status. The two ECOs are not done.
 
 ## Targets and results
 
+Figures from the layout called s13 in runs/route_5.rst, which `make ci` rebuilds exactly from commit 4a61a80 (the
+flow repeats at a fixed thread count), unless the run column says otherwise. Slack and drop figures that involve the
+SRAMs are estimates, since their timing views are typical only and their power is only what Liberty states.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833.3 ps at SS, 5% OCV, 25 ps setup uncertainty | WNS -473 ps, TNS -14.8 ns after placement (ideal clocks, repair_design only) | `make ci` at 3fb2067; the worst path is the one of runs/place_1.rst |
-| hold | 8 ps uncertainty, SS and FF | -6.0 ps at SS after placement; FF not run | `make ci` at 3fb2067 |
-| row scan | one row every 32/LANES free bank cycles | 1 cycle per row without updates; 0.74 rows a cycle under random updates (open) | bench, +test=workload and +test=updates |
-| harvest | one line a cycle | 1.0 cycle per line | bench, +test=workload |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing | flow reports; sign-off slack check passed on s9 (runs/signoff_1.rst) |
+| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing | flow reports; sign-off slack check passed on s9 |
+| row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
+| harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
-| size | about 82,000 cells at 32 lanes | 67,442 cells, 16,689 registers (LANES = 32) | `make ci` at 3fb2067 (runs/synthesis.rst has the first count) |
-| SLVT share | at most 28% of cells | 0% after synthesis (87.4% RVT, 12.6% LVT) | same |
-| utilisation | 62% at the start | 61.7% planned at the floorplan | `make ci` at 3fb2067 |
-| spares | at least 2% of cell area, every point within 25 um | 2.35%, farthest point 23.6 um | `make ci` at 3fb2067 |
-| scan | 16 chains (15 core_clk, 1 fab_clk) | 15 chains of 1,108 to 1,109 flops and 1 of 52 flops, stitched | `make ci` at 3fb2067 |
-| congestion | no overflow | early global route: 577 gcell edges over the adjusted capacity, none full | runs/place_1.rst |
-| static IR drop | at most 3% per rail | not run | |
-| routing, DRC, LVS, antennas | clean | not run | |
-| ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not run | |
+| size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 105,311 standard cells after routing | runs/rtl_freeze.rst, own Vt check |
+| SLVT share | at most 28% of cells | 4.2% (RVT 87.4%, LVT 8.4%) | own Vt check |
+| outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
+| spares | at least 2% of cell area, every point within 25 um | 2.36% in 135 groups, farthest point 23.8 um | floorplan check |
+| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 45.6 ps at FF and 81.9 ps at SS | own clock check |
+| port registers | within 5% of the period (41.7 ps) of their mean arrival | 33.4 ps at SS, 20.8 ps at FF | flow's clock tree report |
+| routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
+| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at b81da0c |
+| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
+| static IR drop | at most 3% per rail | VDD 4.78%, VSS 56.0% (392 mV on the die-edge rail under the port band) | sign-off power and ir checks on s12 (runs/signoff_1.rst) |
+| DRC, LVS | clean | DRC: 1 marker (V0.M1.AUX.3) and 30 M6.W.2 markers on s9, the latter mended in s12 and not yet rerun; LVS passes | runs/signoff_1.rst |
+| ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not done | |
 
 ## Using it
 
@@ -42,15 +50,28 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of the sign-off, synthesis, the layout flow through detailed placement at full size, the early sign-off of the placed layout, the floorplan and scan check (and its negative case), and equivalence of the synthesized netlist with the RTL |
+| `make ci` | the test command, run by `.ci/run` on every landing (see below) |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make synth` | synthesis into build/synth/ |
-| `make place` | the layout stages through detailed placement into build/flow/ |
-| `make picture` | the picture above, from the placed DEF |
+| `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
+| `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make pictures` | the placed and routed pictures in doc/img/ |
+| `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures |
+| `make power-sources` | the supplies' feed points for the power and drop checks (signoff/wbh.power.toml) |
 | `make model` | the two Murphi protocol models (outside continuous integration) |
+
+`make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
+equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
+sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
+the sign-off command's placement, macros, grid, routing and slack checks on the routed layout, the
+equivalence of the routed netlist with the RTL, and the own checks with their negative cases. It fails on
+anything that signoff/pending does not list.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
+
+The design is flat, so the flat timing across levels does not apply.
 
 ## Layout of the repository
 
@@ -63,28 +84,29 @@ content of its inputs changes.
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | layout stages and their settings |
 | tools/ | everything that names the tools, with their versions |
-| scripts/, tests/ | the floorplan check and its test input |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| scripts/, tests/ | the own checks and the inputs and scripts that make them fail once |
+| signoff/ | sign-off configuration, locked limits, power settings and the pending list |
 | runs/ | run table and run records |
 
 ## Status
 
-Closed at this commit: the specification and interface, the design review table (the first review's
-findings and four cases of a second review), both protocol models with their counterexamples repeated in
-the bench, the whole RTL at 32 lanes, the bench with 11 of 12 runs passing, the constraints of both modes
-(early sign-off passes), synthesis with equivalence, and the layout through detailed placement with scan
-chains and spares.
+The RTL is frozen (runs/rtl_freeze.rst). Closed at this commit: the specification and interface, the design
+review table, both protocol models, the RTL at 32 lanes, the bench (all twelve runs, random seeds 1 to 200), the
+mutants and coverage checks, the constraints of both modes, synthesis, the layout at full size through routing,
+fill, GDS and hand-off views, the equivalence of both netlists with the RTL, and the own checks.
 
 Open, each listed in signoff/pending or below:
 
-- `+test=updates` fails: under random set-state updates the lanes stall for one busy bank (the review
-  finding R6), so rows are scanned at 0.74 a cycle against about 0.96 that the free bank cycles allow.
-- `+test=random` passes with seed 1, but other seeds (3, 5 and 6 were seen) fail the scoreboard's
-  "written twice" check after a channel reset. The cause is not found yet.
-- Placed timing misses by 473 ps: the notification port feeds the scheduler's ready logic without a
-  register, and the candidate pick, the harvest buffer's return decode and hand-off paths, and the
-  scheduler's pending count are too deep. These are RTL changes.
-- Mutants are not drawn in continuous integration until every bench run passes. Coverage joins at RTL
-  freeze.
-- Clock tree, routing, GDS, IR drop, a whole sign-off run and both ECOs are not done.
-- The flow is flat, so the flat timing across levels does not apply.
+- Static IR drop misses the 3% limit on both rails (signoff/pending). VSS drops about 2.5 times as much as VDD on
+  a grid that is symmetric between them, most of all on the bottom-edge rail under the spine's port band. The
+  cause is not found.
+- One DRC marker (V0.M1.AUX.3) inside an SLVT OR2x2 cell on the s9 layout, cause not found (signoff/pending).
+- The whole sign-off run on s9 was stopped before its timing audit (sdc, constrained, exceptions), routing,
+  clocks, goals and faults checks had ended (runs/signoff_1.rst). The early run judges the constraints on every
+  landing. No whole run has been made on the s12 layout yet, so the design is not signed off.
+- The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
+  Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
+  negative base, which its simulator reads as zero. The scheduler is covered by the bench alone.
+- The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
+  eight layouts, runs/route_4.rst).
+- Both ECOs are not done.
