@@ -19,3 +19,4 @@ route_4_s10,final,-0.0152,-0.0195,0.0093,not recorded,0,not recorded
 route_4_s11,final,0.0038,0,0.0098,not recorded,0,not recorded
 route_4_s12,final,0.0482,0,0.0089,230,0,45968
 signoff_1,signoff (s9),0 (slack check passed),0,0 (slack check passed),not run,31 (DRC deck),not recorded
+route_5_s13,final,0.0426,0,0.0063,263,0,45872

@@ -37,7 +37,7 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at b81da0c |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 4.78%, VSS 56.0% (392 mV on the die-edge rail under the port band) | sign-off power and ir checks on s12 (runs/signoff_1.rst) |
+| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine | sign-off power and ir checks on s13 (runs/route_5.rst) |
 | DRC, LVS | clean | DRC: 1 marker (V0.M1.AUX.3) and 30 M6.W.2 markers on s9, the latter mended in s12 and not yet rerun; LVS passes | runs/signoff_1.rst |
 | ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not done | |
 
@@ -97,10 +97,10 @@ fill, GDS and hand-off views, the equivalence of both netlists with the RTL, and
 
 Open, each listed in signoff/pending or below:
 
-- Static IR drop misses the 3% limit on both rails (signoff/pending). VSS drops about 2.5 times as much as VDD on
-  a grid that is symmetric between them, most of all on the bottom-edge rail under the spine's port band. The
-  cause is not found.
+- Static IR drop misses the 3% limit on both rails (signoff/pending): 5.00% on VDD and 5.74% on VSS, in the port
+  band under the spine, where the port logic is densest (runs/route_5.rst).
 - One DRC marker (V0.M1.AUX.3) inside an SLVT OR2x2 cell on the s9 layout, cause not found (signoff/pending).
+  The DRC deck has not been run on s13.
 - The whole sign-off run on s9 was stopped before its timing audit (sdc, constrained, exceptions), routing,
   clocks, goals and faults checks had ended (runs/signoff_1.rst). The early run judges the constraints on every
   landing. No whole run has been made on the s12 layout yet, so the design is not signed off.
