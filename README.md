@@ -11,8 +11,9 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 ![routed layout](doc/img/wbh_routed.png)
 
 The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
-filled layout, its GDS and the hand-off views. The whole sign-off has been run once on that layout; what
-it failed is listed in signoff/pending and under Status. The two ECOs are not done.
+filled layout, its GDS and the hand-off views. The whole sign-off has been run once, on an earlier layout
+(s9, runs/signoff_1.rst), and was stopped before its last checks ended. What is still open is listed in
+signoff/pending and under Status. The two ECOs are not done.
 
 ## Targets and results
 
