@@ -36,7 +36,7 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 45.6 ps at FF and 81.9 ps at SS | own clock check |
 | port registers | within 5% of the period (41.7 ps) of their mean arrival | 33.4 ps at SS, 20.8 ps at FF | flow's clock tree report |
 | routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
-| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at b81da0c |
+| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at 4a61a80 |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
 | static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine | sign-off power and ir checks on s13 (runs/route_5.rst) |
 | DRC, LVS | clean | DRC: 1 marker (V0.M1.AUX.3) and 30 M6.W.2 markers on s9, the latter mended in s12 and not yet rerun; LVS passes | runs/signoff_1.rst |
@@ -68,6 +68,8 @@ sign-off of the placed layout (constraints and taps), the floorplan and scan che
 the sign-off command's placement, macros, grid, routing and slack checks on the routed layout, the
 equivalence of the routed netlist with the RTL, and the own checks with their negative cases. It fails on
 anything that signoff/pending does not list.
+
+At commit 4a61a80 `make ci` passed in a fresh clone with an empty HOME in 56 minutes on 15 cores.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
