@@ -82,6 +82,8 @@ set rail_width 0.018
 set strap_width 1.6
 set feed_width 0.544
 set strap_pitch 20.0
+set mesh_pitch 10.0
+set feed_pitch 10.0
 set macro_strap_width 0.216
 set macro_strap_pitch 4.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -139,6 +141,7 @@ set sram_neighbour_radius 30.0
 set sram_tap_radius 15.0
 set sram_buffer_delays {slow 20 fast 12}
 set sram_tap_tries 4
+set sram_taps_per_net 3
 set sram_lead_ceiling 1.5
 set port_spread_share 0.05
 

@@ -129,6 +129,8 @@ proc tap_rank {leads} {
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
 set taps {}
+# Each SRAM buffer on a tree net slows the net for the SRAMs tapped before it, so a net takes only a few.
+set tap_count [dict create]
 set index 0
 foreach sram_clock $sram_clocks {
     lassign [location_of $sram_clock] x y
@@ -164,6 +166,9 @@ foreach sram_clock $sram_clocks {
         set candidates {}
         dict for {name entry} $tree_nets {
             lassign $entry net driver places
+            if {[dict exists $tap_count $name] && [dict get $tap_count $name] >= $sram_taps_per_net} {
+                continue
+            }
             set reach 1e9
             foreach place $places {
                 set reach [expr {min($reach, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
@@ -222,6 +227,7 @@ foreach sram_clock $sram_clocks {
         puts "cts: no tree net in reach gives [[$sram_clock getInst] getName] its lead"
     }
     $input connect [lindex $best 0]
+    dict incr tap_count [[lindex $best 0] getName]
     set leads [lindex $best 1]
 
     # Where the tap leads by more than the ceiling, buffers beside the SRAM take up the excess, as long as the

@@ -11,20 +11,20 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Straps of 1.6 um at a pitch of 20 um on M8 and M9 hold the mesh drop near 10 mV at 2 W/mm2
-# with feed points 40 um apart, and the rails add about 1 mV between straps.
-# Rails climb to M7 straps under the M9 ones, because a horizontal M8 strap of one net shadows the rails
+# M9 straps of 1.6 um at 20 um for each net carry the feed points. M7 and M8 straps at 10 um put a via stack
+# within 5 um of every rail point and an M8 crossing within 5 um of every stack, because at 20 um the drop sat
+# in the rails and the M7 runs between stacks, not in the M9 mesh (runs/ir_1.rst).
+# Rails climb to vertical M7 straps rather than M8, because a horizontal M8 strap of one net shadows the rails
 # of the other net along their whole length.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
-set strap_offset [expr {$strap_pitch / 4.0 - $strap_width / 2.0}]
-set feed_spacing [expr {$strap_pitch / 2.0 - $feed_width}]
-set feed_offset [expr {$strap_pitch / 4.0 - $feed_width / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width $feed_width -spacing $feed_spacing -pitch $strap_pitch -offset $feed_offset
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M7 -width $feed_width -spacing [expr {$feed_pitch / 2.0 - $feed_width}] \
+    -pitch $feed_pitch -offset [expr {$feed_pitch / 4.0 - $feed_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2.0 - $strap_width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0 - $strap_width / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 4.0 - $strap_width / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 # V6 and V8 cuts of a plain array break the spacing rules of the kit, hence the pitches.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2

@@ -7,6 +7,23 @@ set block [ord::get_db_block]
 # Each signal pin meets one buffer beside it, so the block shows the neighbours a known load and drive.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Setup repair removed the buffer of prb_ready on s13, so the port buffers are kept out of repair.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers port buffers kept out of repair"
+
 estimate_parasitics -placement
 repair_design
 
