@@ -141,7 +141,6 @@ set sram_neighbour_radius 30.0
 set sram_tap_radius 15.0
 set sram_buffer_delays {slow 20 fast 12}
 set sram_tap_tries 4
-set sram_taps_per_net 3
 set sram_lead_ceiling 1.5
 set port_spread_share 0.05
 

@@ -126,38 +126,9 @@ proc tap_rank {leads} {
     return {}
 }
 
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
-set taps {}
-# Each SRAM buffer on a tree net slows the net for the SRAMs tapped before it, so a net takes only a few.
-set tap_count [dict create]
-set index 0
-foreach sram_clock $sram_clocks {
-    lassign [location_of $sram_clock] x y
-    set near {}
-    foreach entry $registers {
-        lassign $entry iterm gated chain register_x register_y
-        if {hypot($register_x - $x, $register_y - $y) <= $sram_neighbour_radius} {
-            lappend near $iterm
-        }
-    }
-    set means [dict create]
-    foreach {corner offset} $sram_offsets {
-        dict set means $corner [mean [lmap iterm $near {clock_arrival [pin_of $iterm] $corner}]]
-    }
-
-    set box [[$sram_clock getInst] getBBox]
-    set side [expr {$x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.0 : 1.0}]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    $buffer setLocation [um [expr {$x + $side}]] [um $y]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "sram_clock_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $sram_clock connect $output
-    set input [$buffer findITerm A]
-
-    # The radius doubles while no net near by gives the lead, or gives only far more than the slow corner's offset.
+# The radius doubles while no net near by gives the lead, or gives only far more than the slow corner's offset.
+proc find_tap {sram_clock input x y means} {
+    global tree_nets sram_offsets sram_buffer_delays sram_tap_radius sram_tap_tries
     set tried 0
     set met 0
     set best {}
@@ -166,9 +137,6 @@ foreach sram_clock $sram_clocks {
         set candidates {}
         dict for {name entry} $tree_nets {
             lassign $entry net driver places
-            if {[dict exists $tap_count $name] && [dict get $tap_count $name] >= $sram_taps_per_net} {
-                continue
-            }
             set reach 1e9
             foreach place $places {
                 set reach [expr {min($reach, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
@@ -226,9 +194,42 @@ foreach sram_clock $sram_clocks {
         $input disconnect
         puts "cts: no tree net in reach gives [[$sram_clock getInst] getName] its lead"
     }
-    $input connect [lindex $best 0]
-    dict incr tap_count [[lindex $best 0] getName]
-    set leads [lindex $best 1]
+    return [list [lindex $best 0] [lindex $best 1] $tried]
+}
+
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+set taps {}
+set tapped {}
+set index 0
+foreach sram_clock $sram_clocks {
+    lassign [location_of $sram_clock] x y
+    set near {}
+    foreach entry $registers {
+        lassign $entry iterm gated chain register_x register_y
+        if {hypot($register_x - $x, $register_y - $y) <= $sram_neighbour_radius} {
+            lappend near $iterm
+        }
+    }
+    set means [dict create]
+    foreach {corner offset} $sram_offsets {
+        dict set means $corner [mean [lmap iterm $near {clock_arrival [pin_of $iterm] $corner}]]
+    }
+
+    set box [[$sram_clock getInst] getBBox]
+    set side [expr {$x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.0 : 1.0}]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    $buffer setLocation [um [expr {$x + $side}]] [um $y]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "sram_clock_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $sram_clock connect $output
+    set input [$buffer findITerm A]
+
+    lassign [find_tap $sram_clock $input $x $y $means] tap leads tried
+    $input connect $tap
+    lappend tapped [list $sram_clock $input $x $y $means]
 
     # Where the tap leads by more than the ceiling, buffers beside the SRAM take up the excess, as long as the
     # fast corner keeps its offset and margin.
@@ -266,6 +267,33 @@ foreach sram_clock $sram_clocks {
     }
     lappend taps [list [[$sram_clock getInst] getName] $tried [llength $near] {*}$leads]
     incr index
+}
+
+# second look
+# Each buffer added to a tree net slows that net for the SRAMs tapped on it before, so every lead is measured
+# again once all buffers hang on the tree, and an SRAM short of its offsets looks for its tap again. Two passes.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set retapped 0
+    foreach entry $tapped {
+        lassign $entry sram_clock input x y means
+        set leads [lmap {corner offset} $sram_offsets {
+            expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}
+        }]
+        if {[tap_rank $leads] ne {}} {
+            continue
+        }
+        $input disconnect
+        lassign [find_tap $sram_clock $input $x $y $means] tap leads tried
+        $input connect $tap
+        estimate_parasitics -placement
+        incr retapped
+        puts [format "cts: pass %d taps %s again, lead %.1f ps at SS and %.1f ps at FF" $pass \
+                  [[$sram_clock getInst] getName] {*}$leads]
+    }
+    if {$retapped == 0} {
+        break
+    }
 }
 connect_supplies
 puts "cts: [llength $taps] SRAM clock buffers tapped into the register tree"
