@@ -182,6 +182,7 @@ proc find_tap {sram_clock input x y means} {
         set met [expr {$best ne {} && [lindex $best 2 0] == 0}]
     }
     # Where no net in reach gives the lead, the SRAM hangs on the earliest net of the tree.
+    set found [expr {$best ne {}}]
     if {$best eq {}} {
         set earliest [lindex [lsort -real -index 0 [lmap {name entry} $tree_nets {
             list [clock_arrival [pin_of [lindex $entry 1]] slow] [lindex $entry 0]
@@ -194,7 +195,7 @@ proc find_tap {sram_clock input x y means} {
         $input disconnect
         puts "cts: no tree net in reach gives [[$sram_clock getInst] getName] its lead"
     }
-    return [list [lindex $best 0] [lindex $best 1] $tried]
+    return [list [lindex $best 0] [lindex $best 1] $tried $found]
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -227,7 +228,7 @@ foreach sram_clock $sram_clocks {
     $sram_clock connect $output
     set input [$buffer findITerm A]
 
-    lassign [find_tap $sram_clock $input $x $y $means] tap leads tried
+    lassign [find_tap $sram_clock $input $x $y $means] tap leads tried found
     $input connect $tap
     lappend tapped [list $sram_clock $input $x $y $means]
 
@@ -283,13 +284,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         if {[tap_rank $leads] ne {}} {
             continue
         }
+        set old [$input getNet]
         $input disconnect
-        lassign [find_tap $sram_clock $input $x $y $means] tap leads tried
+        lassign [find_tap $sram_clock $input $x $y $means] tap trial tried found
+        # A far net's long stub breaks the clock slew limit, so only a net in reach that leads by more is taken.
+        if {!$found || min([lindex $trial 0] - [lindex $leads 0], [lindex $trial 1] - [lindex $leads 1]) <= 0} {
+            $input connect $old
+            continue
+        }
         $input connect $tap
         estimate_parasitics -placement
         incr retapped
         puts [format "cts: pass %d taps %s again, lead %.1f ps at SS and %.1f ps at FF" $pass \
-                  [[$sram_clock getInst] getName] {*}$leads]
+                  [[$sram_clock getInst] getName] {*}$trial]
     }
     if {$retapped == 0} {
         break

@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 # Each signal pin meets one buffer beside it, so the block shows the neighbours a known load and drive.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# Setup repair removed the buffer of prb_ready on s13, so the port buffers are kept out of repair.
+# Setup repair removed the buffer of prb_ready on s13, which timing-driven global placement had put there before
+# this stage, so every buffer that meets a port is kept out of repair.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -16,7 +17,7 @@ foreach bterm [$block getBTerms] {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
             incr port_buffers
         }
