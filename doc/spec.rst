@@ -661,33 +661,46 @@ M7. Decap fills the spine's part of the port band first.
    * - over the 71,081 um2 core of run route_3
      - 1.83 W/mm2
      - estimate
-   * - static drop limit per rail, 3% of 0.63 V
-     - 18.9 mV
+   * - static drop limit per rail, 3% of 0.7 V
+     - 21 mV
      - limit
 
-For the power and IR checks each SRAM is taken at its Liberty power plus 3 mW,
-so that no macro counts less than the budget's 3 mW however often the workload
-gates its clock. A macro's Liberty gives about 3.3 mW at 1.2 GHz when its
-clock runs every cycle (typical view, estimate), so a macro clocked in every
-cycle is counted at about 6.3 mW, and the checks err on the high side of the
-budget.
+For the power and IR checks each SRAM is taken at its Liberty power under the
+workload, with ``power.macro_mw`` at zero. The workload clocks every macro in
+every cycle, so each counts 3.35 to 3.36 mW, above the budget's 3 mW floor
+(run route_5). A change that gates the macros' clocks must set
+``power.macro_mw`` to make up the difference.
 
 A mesh of this kind at 1.6 W/mm2, fed at points 50 um apart, showed 2.7% plus
 0.2% of the block's own drop. Scaled to 2.0 W/mm2 that is about 3.6%, over
 the limit. The drop between point feeds in a mesh grows with the square of the
 feed pitch, so feed points no more than 40 um apart give about 3.6% x
 (40/50)^2 = 2.3%, which leaves about 0.7% for the via stacks and the rails.
-The straps are 1.6 um wide on M8 and M9, with a pitch of 20 um for each supply
-net. Feed points are placed every 40 um along each M9 strap, so the feeds of a
-net lie on a 20 x 40 um grid and each serves about 800 um2, half the area of a
-40 um square pitch. On the outline of run route_3 each net has 18 straps with
-five feed points each, 90 in all, and a feed carries about 1.4 mW or 2.3 mA.
-Where the chip's grid cannot place feeds that close, each feed is spread over
-its pad's strap area instead. The feed points and the SRAM power are written
-into the sign-off settings from the routed DEF (commit 7cf0dd6), and the IR
-analysis replaces these estimates. The 3% is the block's own share, from its
-feed points to the cells, and the chip's drop to the feed points is outside
-it.
+Feed points are placed every 40 um along each M9 strap. The M9 straps are
+1.6 um wide with a pitch of 20 um for each supply net, so the feeds of a net
+lie on a 20 x 40 um grid and each serves about 800 um2. Each net has 18
+straps with five feed points each, 90 in all, and a feed carries about 2.8 mA
+at the measured 174 mW. Where the chip's grid cannot place feeds that close,
+each feed is spread over its pad's strap area instead.
+
+The M8 straps (1.6 um) and the M7 feed straps (0.544 um) have the same pitch
+of 20 um for each net. The rails climb to the M7 straps through via stacks at
+every crossing, so a rail point can lie 10 um from its nearest stack. The
+feed points and the SRAM power are written into the sign-off settings from
+the routed DEF by ``make power-sources``, and the sign-off command's power and
+ir checks give the measured figures. The 3% is the block's own share, from
+its feed points to the cells, and the chip's drop to the feed points is
+outside it. The check takes it against the nominal 0.7 V, so 3% is 21 mV.
+
+The measured drop misses the limit (5.00% on VDD and 5.74% on VSS, run
+route_5). Most of it lies along the rails and the M7 runs between via stacks,
+in the port band under the spine and between the spine's macros, and not in
+the M9 mesh, whose feeds the estimate above covers. Halving the M7 and M8
+pitch to 10 um halves those runs. On a trial layout with that grid the
+sign-off command's ir check gave 2.29% on VDD and 2.78% on VSS
+(runs/ir_1.rst). The extra M7 straps take 11% of that layer's tracks and move
+the placement and the clock tree, so they wait for the next layout, together
+with the SRAM tap changes that the trial showed they need.
 
 Spare cells
 ===========

@@ -97,3 +97,22 @@ length did not change (1.043 m). The limit of three taps a net made the leads wo
 nets that lead by less. The s13 layout therefore stays, and the drop stays open in signoff/pending with this
 cause. The next layout needs a tap pass that measures every SRAM's lead again once all buffers hang on the tree,
 before the grid at 10 um can land.
+
+A third trial (s16, not landed) kept the grid at 10 um and the port buffers out of repair, dropped the limit of
+taps a net, and measured every SRAM's lead again once all buffers hung on the tree, tapping those short of their
+offsets again in up to two passes. Its routed layout gave setup +18.6 ps at SS and hold +10.2 ps at FF in the
+flow, no router violation, and SRAM leads of at least 115.2 ps at SS and 81.4 ps at FF. The sign-off command's
+checks on it (power, ir, electrical, grid, placement, macros) gave:
+
+.. code-block:: text
+
+   ir  VDD  Worstcase IR drop: 1.61e-02 V  Percentage drop: 2.29 %
+   ir  VSS  Worstcase IR drop: 1.95e-02 V  Percentage drop: 2.78 %
+   fail slew/func/SS: 27 pins over; worst sram_clock_buffer_19/A 0.4184 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: prb_ready
+
+The grid at 10 um meets the drop limit on a routed layout. The second pass tapped SRAMs onto nets far up the
+tree, whose long stubs break the clock slew limit, and ``prb_ready`` still met logic: timing-driven global
+placement buffers that port first (rebuffer8446 on s13 and s16), so the port buffer stage adds none there, and
+the do-not-touch mark, given only to the buffers that stage adds, missed it. s13 stays.
+
