@@ -107,6 +107,14 @@ bench:
 test-bench:
 	tests/check_bench_reset.sh
 
+# own mutants of the scan scheduler, which the sign-off mutants check keeps
+.PHONY: sched-mutants test-sched-mutants
+sched-mutants:
+	tests/check_sched_mutants.sh
+
+test-sched-mutants:
+	tests/check_sched_mutants_bad.sh
+
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
 
