@@ -54,6 +54,7 @@ each step.
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
 | `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks |
 | `make bench` | the twelve testbench runs in Verilator |
+| `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ (outside continuous integration) |
 | `make synth` | synthesis into build/synth/ |
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
@@ -109,7 +110,10 @@ Open, each listed in signoff/pending or below:
   landing. No whole run has been made on the s12 layout yet, so the design is not signed off.
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
-  negative base, which its simulator reads as zero. The scheduler is covered by the bench alone.
+  negative base, which its simulator reads as zero. Eleven own mutants of the scheduler stand in, built from the
+  RTL source (`make sched-mutants`, about 10 minutes). The bench kills ten. It misses a clearing walk that starts
+  at word 1, which leaves word 0 uncleared and ends one cycle early, because the bench's rows use words 128 to 255
+  and its walk length check, counted from its own reset release, still sees at least 256 cycles.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
 - Both ECOs are not done.
