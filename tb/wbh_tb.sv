@@ -1711,6 +1711,7 @@ module wbh_tb;
 
   task automatic wait_walk();
     int waited;
+    longint walk_cycles;
     waited = 0;
     while (!walk_done_seen) begin
       core_cycles(1);
@@ -1720,8 +1721,34 @@ module wbh_tb;
         return;
       end
     end
-    if (walk_done_edge - reset_release_edge < 256)
-      fail($sformatf("orn_ready rose %0d cycles after reset, before a 256-cycle walk", walk_done_edge - reset_release_edge));
+
+    // The main reset stage falls two edges after the pin is sampled high, and
+    // the walk clears one word per cycle from there. orn_ready is loaded one
+    // edge after the last word, so it is first sampled high two edges later.
+    walk_cycles = walk_done_edge - (reset_release_edge + 2) - 2;
+    if (walk_cycles != WORDS)
+      fail($sformatf("orn_ready rose after a clearing walk of %0d cycles from the main reset stage, expected %0d",
+                     walk_cycles, WORDS));
+  endtask
+
+  // A row with no hit leaves no trace at the ports, so the rows are known to
+  // be scanned only once STATUS shows none queued. The count includes a row
+  // two edges after its handshake.
+  task automatic wait_rows_freed();
+    logic [31:0] value;
+    int reads;
+    while (orn_queue.size() > 0)
+      core_cycles(1);
+    core_cycles(4);
+    reads = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      reads++;
+      if (reads > 200) begin
+        fail($sformatf("STATUS still shows %0d rows queued", value[12:8]));
+        return;
+      end
+    end while (value[12:8] != 0);
   endtask
 
   task automatic wait_credits(int count);
@@ -2940,6 +2967,7 @@ module wbh_tb;
     int ticket;
     int stale;
     row_t row;
+    row_t end_rows [2];
     line_address_t address;
     longint probes_before;
 
@@ -3039,6 +3067,7 @@ module wbh_tb;
     settle();
     probes_before = count_probes;
     notify(row);
+    wait_rows_freed();
     wait_quiet();
     if (count_probes != probes_before)
       fail("a line updated during the walk was probed");
@@ -3048,6 +3077,38 @@ module wbh_tb;
     settle();
     notify(row);
     wait_quiet();
+    case_end();
+
+    // state left in the first and last word of every bank must not outlive the walk
+    case_begin("walk_clears_end_words");
+    end_rows[0] = row_for_word(0, 12'hA21);
+    end_rows[1] = row_for_word(WORDS - 1, 12'hA22);
+    foreach (end_rows[i])
+      make_dirty(end_rows[i], '1);
+    settle();
+    replay_after_walk = 1'b0;
+    channel_reset(16);
+    wait_walk();
+    probes_before = count_probes;
+    foreach (end_rows[i])
+      notify(end_rows[i]);
+    wait_rows_freed();
+    wait_quiet();
+    if (count_probes != probes_before)
+      fail($sformatf("%0d probes of the rows in words 0 and %0d after the walk, from state written before the reset",
+                     count_probes - probes_before, WORDS - 1));
+
+    // once the LLC resends the words, both rows are harvested whole
+    replay_after_walk = 1'b1;
+    llc_replay();
+    settle();
+    probes_before = count_probes;
+    foreach (end_rows[i])
+      notify(end_rows[i]);
+    wait_quiet();
+    if (count_probes != probes_before + 2 * COLUMNS)
+      fail($sformatf("%0d probes of the rows in words 0 and %0d after the resend, expected %0d",
+                     count_probes - probes_before, WORDS - 1, 2 * COLUMNS));
     case_end();
 
     // a channel reset in each cycle of a register transfer
