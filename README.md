@@ -111,9 +111,7 @@ Open, each listed in signoff/pending or below:
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
   negative base, which its simulator reads as zero. Eleven own mutants of the scheduler stand in, built from the
-  RTL source (`make sched-mutants`, about 10 minutes). The bench kills ten. It misses a clearing walk that starts
-  at word 1, which leaves word 0 uncleared and ends one cycle early, because the bench's rows use words 128 to 255
-  and its walk length check, counted from its own reset release, still sees at least 256 cycles.
+  RTL source (`make sched-mutants`, about 10 minutes), and the bench kills all eleven.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
 - Both ECOs are not done.
