@@ -97,7 +97,7 @@ FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function test-bench place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
+ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
     signoff-scripts test-signoff-scripts views
 
 bench:
