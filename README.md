@@ -11,9 +11,9 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 ![routed layout](doc/img/wbh_routed.png)
 
 The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
-filled layout, its GDS and the hand-off views. The whole sign-off has been run once, on an earlier layout
-(s9, runs/signoff_1.rst), and was stopped before its last checks ended. What is still open is listed in
-signoff/pending and under Status. The two ECOs are not done.
+filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13,
+runs/signoff_2.rst): it fails on one unbuffered port and is open on the static drop and one DRC rule. What is
+still open is listed in signoff/pending and under Status. The two ECOs are not done.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ SRAMs are estimates, since their timing views are typical only and their power i
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing | flow reports; sign-off slack check passed on s9 (runs/signoff_1.rst) |
-| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing | flow reports; sign-off slack check passed on s9 |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing; +43.7 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_2.rst) |
+| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing; +8.8 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_2.rst) |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
@@ -36,10 +36,11 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 45.6 ps at FF and 81.9 ps at SS | own clock check |
 | port registers | within 5% of the period (41.7 ps) of their mean arrival | 33.4 ps at SS, 20.8 ps at FF | flow's clock tree report |
 | routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
+| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port but `prb_ready` buffered; no slew or capacitance over its limit | sign-off electrical check on s13 (runs/signoff_2.rst) |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at 4a61a80 |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine | sign-off power and ir checks on s13 (runs/route_5.rst) |
-| DRC, LVS | clean | DRC: 1 marker (V0.M1.AUX.3) and 30 M6.W.2 markers on s9, the latter mended in s12 and not yet rerun; LVS passes | runs/signoff_1.rst |
+| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_2.rst) and on the trial (runs/ir_1.rst) |
+| DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_2.rst) |
 | ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not done | |
 
 ## Using it
@@ -54,7 +55,7 @@ each step.
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
 | `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ (outside continuous integration) |
+| `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make synth` | synthesis into build/synth/ |
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
@@ -66,9 +67,10 @@ each step.
 `make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
-the sign-off command's placement, macros, grid, routing and slack checks on the routed layout, the
-equivalence of the routed netlist with the RTL, and the own checks with their negative cases. It fails on
-anything that signoff/pending does not list.
+the sign-off command's placement, macros, grid and slack checks on the routed layout, the
+equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, and the own checks with
+their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
+violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
 At commit 4a61a80 `make ci` passed in a fresh clone with an empty HOME in 56 minutes on 15 cores.
 
@@ -101,17 +103,22 @@ fill, GDS and hand-off views, the equivalence of both netlists with the RTL, and
 
 Open, each listed in signoff/pending or below:
 
-- Static IR drop misses the 3% limit on both rails (signoff/pending): 5.00% on VDD and 5.74% on VSS, in the port
-  band under the spine, where the port logic is densest (runs/route_5.rst).
-- One DRC marker (V0.M1.AUX.3) inside an SLVT OR2x2 cell on the s9 layout, cause not found (signoff/pending).
-  The DRC deck has not been run on s13.
-- The whole sign-off run on s9 was stopped before its timing audit (sdc, constrained, exceptions), routing,
-  clocks, goals and faults checks had ended (runs/signoff_1.rst). The early run judges the constraints on every
-  landing. No whole run has been made on the s12 layout yet, so the design is not signed off.
+- Static IR drop misses the 3% limit on both rails: 5.00% on VDD and 5.74% on VSS. It sits in the 18 nm rails and
+  the M7 runs between via stacks 20 um apart (runs/ir_1.rst). A grid with M7 and M8 at 10 um met it on a trial
+  layout (2.29% and 2.78%), which also needs the SRAM clock taps to be chosen again once all hang on the tree, so
+  it waits for the next layout.
+- The port `prb_ready` meets an AND2x2 with no buffer, because timing-driven global placement buffered it before
+  the port buffer stage and setup repair removed that buffer (runs/signoff_2.rst).
+- Three DRC markers of rule V0.M1.AUX.3 on s13, on input pins near the left edge of two OR2x2 and one AO22x1
+  cells, cause not confirmed (runs/signoff_2.rst).
+- The whole sign-off run of runs/signoff_2.rst was made without `--record`, so its record check failed. A
+  second whole run with it is recorded in runs/signoff_3.rst.
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
-  negative base, which its simulator reads as zero. Eleven own mutants of the scheduler stand in, built from the
-  RTL source (`make sched-mutants`, about 10 minutes), and the bench kills all eleven.
+  negative base, which its simulator reads as zero. This was tried again with the command's version 1.6d.
+  Eleven own mutants of the scheduler stand in, built from the RTL source (`make sched-mutants`, in `make ci`).
+  The bench kills all eleven, the last one (a clearing walk that starts at word 1) by the core reset run's check
+  of words 0 and 255 and of the walk's exact length.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
 - Both ECOs are not done.
