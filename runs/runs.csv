@@ -20,3 +20,7 @@ route_4_s11,final,0.0038,0,0.0098,not recorded,0,not recorded
 route_4_s12,final,0.0482,0,0.0089,230,0,45968
 signoff_1,signoff (s9),0 (slack check passed),0,0 (slack check passed),not run,31 (DRC deck),not recorded
 route_5_s13,final,0.0426,0,0.0063,263,0,45872
+ir_1_s14,final,-0.0467,-0.1196,0.0024,not recorded,0 (after two router rounds),not recorded
+ir_1_s15,final,0.0052,0,0.0098,not recorded,0,not recorded
+ir_1_s16,final,0.0186,0,0.0102,not recorded,0,not recorded
+signoff_2,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
