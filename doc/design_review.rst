@@ -112,9 +112,13 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Feed points every 40 um along each M9 strap, on straps 20 um apart
        (90 per supply net), or spread over the pad's strap area. Straps sized
-       for 2 W/mm2. Each SRAM counted at its Liberty power plus 3 mW.
-     - sign-off ``power`` and ``ir`` checks on the first placed design,
-       recorded in runs/
+       for 2 W/mm2. Each SRAM counted at no less than 3 mW (3.35 mW from its
+       Liberty under the workload). Still open: 5.00% and 5.74% on s13, with
+       the cause in the rails and M7 runs between stacks. M7 and M8 at 10 um
+       gave 2.29% and 2.78% on a trial layout.
+     - sign-off ``power`` and ``ir`` checks on the placed and the routed s13
+       layout (runs/ir_1.rst, runs/signoff_2.rst) and on the trial layout
+       (runs/ir_1.rst)
    * - R13
      - Each lane queues two rows, one of them under read, so the scheduler's
        mirror of the lane has no slack. A read lost to an update on any of the
