@@ -116,3 +116,17 @@ tree, whose long stubs break the clock slew limit, and ``prb_ready`` still met l
 placement buffers that port first (rebuffer8446 on s13 and s16), so the port buffer stage adds none there, and
 the do-not-touch mark, given only to the buffers that stage adds, missed it. s13 stays.
 
+Before routing
+--------------
+
+The specification asks for an IR run on the placed design before routing. The sign-off command's power and ir
+checks were run on the placed s13 design (``-D stage=7_place``, ``--only power,ir``) and stopped before judging:
+
+.. code-block:: text
+
+   ERROR power  error run: extraction found no routed net; see .../parasitics/SS.log
+   ERROR ir     error run: extraction found no routed net; see .../parasitics/SS.log
+   [WARNING RCX-0107] Nothing is extracted out of 102406 nets!
+
+Both checks need a routed layout, so the drop is judged on routed layouts only (s9, s12, s13 and the s16 trial).
+

@@ -107,6 +107,9 @@ Open, each listed in signoff/pending or below:
   the M7 runs between via stacks 20 um apart (runs/ir_1.rst). A grid with M7 and M8 at 10 um met it on a trial
   layout (2.29% and 2.78%), which also needs the SRAM clock taps to be chosen again once all hang on the tree, so
   it waits for the next layout.
+- The IR run on the placed design before routing, which the design review's R12 asks for, could not be made: the
+  sign-off command's power and ir checks stop with "extraction found no routed net" on a placed layout
+  (runs/ir_1.rst). The drop has been judged on routed layouts only.
 - The port `prb_ready` meets an AND2x2 with no buffer, because timing-driven global placement buffered it before
   the port buffer stage and setup repair removed that buffer (runs/signoff_2.rst).
 - Three DRC markers of rule V0.M1.AUX.3 on s13, on input pins near the left edge of two OR2x2 and one AO22x1
