@@ -24,3 +24,4 @@ ir_1_s14,final,-0.0467,-0.1196,0.0024,not recorded,0 (after two router rounds),n
 ir_1_s15,final,0.0052,0,0.0098,not recorded,0,not recorded
 ir_1_s16,final,0.0186,0,0.0102,not recorded,0,not recorded
 signoff_2,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
+signoff_3,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)

@@ -11,20 +11,20 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 ![routed layout](doc/img/wbh_routed.png)
 
 The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
-filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13,
-runs/signoff_2.rst): it fails on one unbuffered port and is open on the static drop and one DRC rule. What is
-still open is listed in signoff/pending and under Status. The two ECOs are not done.
+filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13) and
+its figures are recorded in runs/signoff.csv: the verdict is OPEN, with the static drop, one DRC rule and one
+unbuffered port listed in signoff/pending (runs/signoff_3.rst). The two ECOs are not done.
 
 ## Targets and results
 
-Figures from the layout called s13 in runs/route_5.rst, which `make ci` rebuilds exactly from commit 4a61a80 (the
+Figures from the layout called s13 in runs/route_5.rst, which `make ci` rebuilds exactly from commit 5e80a42 (the
 flow repeats at a fixed thread count), unless the run column says otherwise. Slack and drop figures that involve the
 SRAMs are estimates, since their timing views are typical only and their power is only what Liberty states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing; +43.7 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_2.rst) |
-| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing; +8.8 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_2.rst) |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing; +43.7 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_3.rst) |
+| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing; +8.8 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_3.rst) |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
@@ -36,11 +36,11 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 45.6 ps at FF and 81.9 ps at SS | own clock check |
 | port registers | within 5% of the period (41.7 ps) of their mean arrival | 33.4 ps at SS, 20.8 ps at FF | flow's clock tree report |
 | routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
-| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port but `prb_ready` buffered; no slew or capacitance over its limit | sign-off electrical check on s13 (runs/signoff_2.rst) |
-| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at 4a61a80 |
+| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port but `prb_ready` buffered; no slew or capacitance over its limit | sign-off electrical check on s13 (runs/signoff_3.rst) |
+| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at 5e80a42 |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_2.rst) and on the trial (runs/ir_1.rst) |
-| DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_2.rst) |
+| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_3.rst) and on the trial (runs/ir_1.rst) |
+| DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_3.rst) |
 | ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not done | |
 
 ## Using it
@@ -72,7 +72,8 @@ equivalence of the routed netlist with the RTL, the own mutants of the scan sche
 their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
 violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
-At commit 4a61a80 `make ci` passed in a fresh clone with an empty HOME in 56 minutes on 15 cores.
+At commit 5e80a42 `make ci` passed in a fresh clone with an empty HOME in 78 minutes on 15 cores, beside a whole
+sign-off run; it rebuilt the s13 netlist and routed DEF byte for byte.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
@@ -114,8 +115,8 @@ Open, each listed in signoff/pending or below:
   the port buffer stage and setup repair removed that buffer (runs/signoff_2.rst).
 - Three DRC markers of rule V0.M1.AUX.3 on s13, on input pins near the left edge of two OR2x2 and one AO22x1
   cells, cause not confirmed (runs/signoff_2.rst).
-- The whole sign-off run of runs/signoff_2.rst was made without `--record`, so its record check failed. A
-  second whole run with it is recorded in runs/signoff_3.rst.
+- The first complete whole run (runs/signoff_2.rst) was made without `--record` and failed its record check.
+  The second (runs/signoff_3.rst) wrote runs/signoff.csv and ended OPEN.
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
   negative base, which its simulator reads as zero. This was tried again with the command's version 1.6d.
