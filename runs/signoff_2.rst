@@ -45,7 +45,7 @@ Misses and causes
 
 The mutants check keeps ``wbh_scan_sched`` out of its draw ([[mutants.keep]]). Without that entry the check still
 stops before drawing any mutant, since the workload run fails on the RTL as the command reads it (tried again with
-the command's version 1.6d in this session). Hand-made mutants of the module stand in (tests/check_sched_mutants.sh).
+the command's version 1.6d, beside this run). Hand-made mutants of the module stand in (tests/check_sched_mutants.sh).
 
 Not judged in this run: the project's own checks, which ``make signoff`` runs after the command. On this layout
 they passed in continuous integration at commit 4a61a80.
