@@ -97,7 +97,7 @@ FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function test-bench place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
+ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
     signoff-scripts test-signoff-scripts views
 
 bench:
@@ -106,6 +106,14 @@ bench:
 .PHONY: test-bench
 test-bench:
 	tests/check_bench_reset.sh
+
+# own mutants of the scan scheduler, which the sign-off mutants check keeps
+.PHONY: sched-mutants test-sched-mutants
+sched-mutants:
+	tests/check_sched_mutants.sh
+
+test-sched-mutants:
+	tests/check_sched_mutants_bad.sh
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
