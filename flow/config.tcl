@@ -29,7 +29,7 @@ set macro_cells {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 set macro_lefs [lmap cell $macro_cells {string cat $platform/lef/$cell.lef}]
 set macro_libs [lmap cell $macro_cells {string cat $platform/lib/NLDM/$cell.lib}]
 set site asap7sc7p5t
-set signal_layers M1-M7
+set signal_layers M2-M7
 set clock_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # SLVT cells are kept for timing repair, which may take them up to this share of the cells
@@ -125,9 +125,9 @@ set route_adjustments {M1 0.5 M2 0.45 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set filler_cells [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # clock tree
-# The SRAMs are clocked from a buffer tapped ahead of the register leaves, at least these offsets (ps) before the
-# registers within the radius (um) of their clock pin. The tap is a tree net within the tap radius, and the buffer's
-# delay is first taken at the given values (ps).
+# The SRAMs are clocked ahead of the register leaves, at least these offsets (ps) before the registers within the
+# radius (um) of their clock pin, with the margin (ps) on top, because repair and routing took up to 10 ps of it.
+# Lead past the ceiling (times the slow offset) costs the SRAM inputs their setup time.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew 30
@@ -135,12 +135,8 @@ set sram_clock_buffer BUFx4f_ASAP7_75t_L
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set sram_delay_limit 8
 set sram_offsets {slow 80 fast 40}
-# A tap is chosen with this much more lead (ps), because repair and routing took up to 10 ps of it.
 set sram_offset_margin 15
 set sram_neighbour_radius 30.0
-set sram_tap_radius 15.0
-set sram_buffer_delays {slow 20 fast 12}
-set sram_tap_tries 4
 set sram_lead_ceiling 1.5
 set port_spread_share 0.05
 

@@ -4,20 +4,11 @@ open_stage 7_place
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 set period [get_property [get_clocks core_clk] period]
-
-# SRAM clock pins
-# They are taken off the register tree, so that the builder balances registers alone, and tapped back in below.
 set clock_net [[$block findBTerm core_clk] getNet]
-set sram_clocks {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_clocks $iterm
-        $iterm disconnect
-    }
-}
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off core_clk"
 
 # trees
+# The builder balances the SRAM clock pins with the registers and gives each its own leaf buffer, which the taps
+# below move up the tree.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -47,200 +38,130 @@ proc location_of {iterm} {
     return [list [dbu [$box xCenter]] [dbu [$box yCenter]]]
 }
 
-# register clock pins of core_clk and the chain of tree nets above each
-# A chain that passes a clock gate is marked gated, since an SRAM must never hang below a gate.
+# register clock pins of core_clk
 set registers {}
+set sram_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(ICG|BUF|INV)} [$master getName]]} {
+    if {[regexp {^(ICG|BUF|INV)} [$master getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set chain {}
-        set gated 0
+        if {[$master isBlock]} {
+            lappend sram_clocks $iterm
+            continue
+        }
         set net [$iterm getNet]
-        while {$net ne "NULL"} {
-            lappend chain $net
+        while {$net ne "NULL" && $net ne $clock_net} {
             set driver [driver_iterm $net]
             if {$driver eq ""} {
-                break
-            }
-            set name [[[$driver getInst] getMaster] getName]
-            if {[string match ICG* $name]} {
-                set gated 1
+                set net NULL
+            } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
                 set net [[[$driver getInst] findITerm CLK] getNet]
-            } elseif {[string match BUF* $name]} {
-                set net [[[$driver getInst] findITerm A] getNet]
             } else {
-                break
+                set net [[[$driver getInst] findITerm A] getNet]
             }
         }
-        if {[lindex $chain end] eq $clock_net} {
-            lappend registers [list $iterm $gated $chain {*}[location_of $iterm]]
-        }
-    }
-}
-puts "cts: [llength $registers] register clock pins on core_clk"
-
-# ungated tree nets of core_clk with the places of their pins
-set tree_nets [dict create]
-foreach entry $registers {
-    if {[lindex $entry 1]} {
-        continue
-    }
-    foreach net [lrange [lindex $entry 2] 1 end-1] {
-        if {![dict exists $tree_nets [$net getName]]} {
-            set places [lmap iterm [$net getITerms] {location_of $iterm}]
-            dict set tree_nets [$net getName] [list $net [driver_iterm $net] $places]
+        if {$net eq $clock_net} {
+            lappend registers [list $iterm {*}[location_of $iterm]]
         }
     }
 }
+puts "cts: [llength $registers] register clock pins and [llength $sram_clocks] SRAM clock pins on core_clk"
 
-# SRAM clock taps
-# Each SRAM gets a buffer beside its clock pin, fed from a net of the register tree that passes within the radius.
-# Those nets whose driver leads the registers around the SRAM by the offsets at both corners, with the buffer's own
-# delay allowed for, are tried latest first, and the one with the least measured lead that still meets both is kept. A short stub keeps the register tree's
-# balance, which a long wire to a far tap point would upset.
-# A tap's rank: 0 with the margin over both offsets and the slow lead under the ceiling (least slow lead first),
-# 1 with the offsets alone under the ceiling (most lead over the nearer offset first), 2 with the margin over it and 3 with the
-# offsets alone (least slow lead first). Too much lead costs the SRAM inputs their setup time.
-proc tap_rank {leads} {
-    global sram_offsets sram_offset_margin sram_lead_ceiling
-    lassign $leads slow fast
-    set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
-    set plain [expr {$slow >= [dict get $sram_offsets slow] && $fast >= [dict get $sram_offsets fast]}]
-    set margin [expr {$slow >= [dict get $sram_offsets slow] + $sram_offset_margin &&
-                      $fast >= [dict get $sram_offsets fast] + $sram_offset_margin}]
-    if {$margin && $slow <= $ceiling} {
-        return [list 0 $slow]
-    } elseif {$plain && $slow <= $ceiling} {
-        return [list 1 [expr {-min($slow - [dict get $sram_offsets slow], $fast - [dict get $sram_offsets fast])}]]
-    } elseif {$margin} {
-        return [list 2 $slow]
-    } elseif {$plain} {
-        return [list 3 $slow]
-    }
-    return {}
-}
-
-# The radius doubles while no net near by gives the lead, or gives only far more than the slow corner's offset.
-proc find_tap {sram_clock input x y means} {
-    global tree_nets sram_offsets sram_buffer_delays sram_tap_radius sram_tap_tries
-    set tried 0
-    set met 0
-    set best {}
-    set seen [dict create]
-    for {set radius $sram_tap_radius} {!$met && $radius <= 8 * $sram_tap_radius} {set radius [expr {2 * $radius}]} {
-        set candidates {}
-        dict for {name entry} $tree_nets {
-            lassign $entry net driver places
-            set reach 1e9
-            foreach place $places {
-                set reach [expr {min($reach, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
-            }
-            if {$reach > $radius} {
-                continue
-            }
-            set fits 1
-            foreach {corner offset} $sram_offsets {
-                set lead [expr {[dict get $means $corner] - [clock_arrival [pin_of $driver] $corner] - [dict get $sram_buffer_delays $corner]}]
-                if {$lead < $offset} {
-                    set fits 0
-                }
-            }
-            if {$fits} {
-                lappend candidates [list [clock_arrival [pin_of $driver] slow] $net]
-            }
-        }
-        set round 0
-        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-            if {[dict exists $seen [lindex $candidate 1]]} {
-                continue
-            }
-            dict set seen [lindex $candidate 1] 1
-            $input connect [lindex $candidate 1]
-            estimate_parasitics -placement
-            incr tried
-            incr round
-            set trial {}
-            foreach {corner offset} $sram_offsets {
-                lappend trial [expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}]
-            }
-            $input disconnect
-            set rank [tap_rank $trial]
-            if {$rank ne {} && ($best eq {} || [lindex $rank 0] < [lindex $best 2 0] ||
-                                ([lindex $rank 0] == [lindex $best 2 0] && [lindex $rank 1] < [lindex $best 2 1]))} {
-                set best [list [lindex $candidate 1] $trial $rank]
-            }
-            if {$best ne {} && $round >= $sram_tap_tries} {
-                break
-            }
-        }
-        set met [expr {$best ne {} && [lindex $best 2 0] == 0}]
-    }
-    # Where no net in reach gives the lead, the SRAM hangs on the earliest net of the tree.
-    set found [expr {$best ne {}}]
-    if {$best eq {}} {
-        set earliest [lindex [lsort -real -index 0 [lmap {name entry} $tree_nets {
-            list [clock_arrival [pin_of [lindex $entry 1]] slow] [lindex $entry 0]
-        }]] 0 1]
-        $input connect $earliest
-        estimate_parasitics -placement
-        set best [list $earliest [lmap {corner offset} $sram_offsets {
-            expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}
-        }]]
-        $input disconnect
-        puts "cts: no tree net in reach gives [[$sram_clock getInst] getName] its lead"
-    }
-    return [list [lindex $best 0] [lindex $best 1] $tried $found]
-}
-
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
-set taps {}
-set tapped {}
-set index 0
-foreach sram_clock $sram_clocks {
-    lassign [location_of $sram_clock] x y
+proc neighbours {x y} {
+    global registers sram_neighbour_radius
     set near {}
     foreach entry $registers {
-        lassign $entry iterm gated chain register_x register_y
+        lassign $entry iterm register_x register_y
         if {hypot($register_x - $x, $register_y - $y) <= $sram_neighbour_radius} {
             lappend near $iterm
         }
     }
-    set means [dict create]
-    foreach {corner offset} $sram_offsets {
-        dict set means $corner [mean [lmap iterm $near {clock_arrival [pin_of $iterm] $corner}]]
+    return $near
+}
+
+# lead of an SRAM clock pin over the mean of its neighbours, slow and fast
+proc sram_leads {sram_clock near} {
+    global sram_offsets
+    return [lmap corner [dict keys $sram_offsets] {
+        expr {[mean [lmap iterm $near {clock_arrival [pin_of $iterm] $corner}]] - [clock_arrival [pin_of $sram_clock] $corner]}
+    }]
+}
+
+proc leads_met {leads margin} {
+    global sram_offsets
+    foreach lead $leads offset [dict values $sram_offsets] {
+        if {$lead < $offset + $margin} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# SRAM clock taps
+# Each SRAM's leaf buffer is fed from its own branch one level further up at a time, until the lead meets both
+# offsets with the margin. A tap on the SRAM's own branch loads a net above the registers around it, so it shifts
+# their clock with its stub rather than skewing them. Lead past the ceiling goes into delay buffers beside the
+# SRAM, as long as the fast corner keeps its offset and margin.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
+set floor [expr {[dict get $sram_offsets fast] + $sram_offset_margin}]
+set taps {}
+set index 0
+foreach sram_clock $sram_clocks {
+    lassign [location_of $sram_clock] x y
+    set near [neighbours $x $y]
+    set leaf [$sram_clock getNet]
+    if {[llength [$leaf getITerms]] > 2 || ![string match BUF* [[[[driver_iterm $leaf] getInst] getMaster] getName]]} {
+        set box [[$sram_clock getInst] getBBox]
+        set side [expr {$x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.0 : 1.0}]
+        set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+        $buffer setLocation [um [expr {$x + $side}]] [um $y]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "sram_clock_$index"]
+        $output setSigType CLOCK
+        $sram_clock disconnect
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $output
+        $sram_clock connect $output
+        estimate_parasitics -placement
+    }
+    set input [[[driver_iterm [$sram_clock getNet]] getInst] findITerm A]
+
+    set branch {}
+    set net [$input getNet]
+    while {$net ne "NULL" && $net ne $clock_net} {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend branch $net
+    }
+    set leads [sram_leads $sram_clock $near]
+    set level 0
+    foreach net $branch {
+        if {[leads_met $leads $sram_offset_margin]} {
+            break
+        }
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set leads [sram_leads $sram_clock $near]
+        incr level
     }
 
-    set box [[$sram_clock getInst] getBBox]
-    set side [expr {$x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.0 : 1.0}]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    $buffer setLocation [um [expr {$x + $side}]] [um $y]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "sram_clock_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $sram_clock connect $output
-    set input [$buffer findITerm A]
-
-    lassign [find_tap $sram_clock $input $x $y $means] tap leads tried found
-    $input connect $tap
-    lappend tapped [list $sram_clock $input $x $y $means]
-
-    # Where the tap leads by more than the ceiling, buffers beside the SRAM take up the excess, as long as the
-    # fast corner keeps its offset and margin.
-    set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
-    set floor [expr {[dict get $sram_offsets fast] + $sram_offset_margin}]
     set delays 0
     while {[lindex $leads 0] > $ceiling && $delays < $sram_delay_limit} {
         set feed [$sram_clock getNet]
         set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$delays"]
-        $delay setLocation [um [expr {$x + $side}]] [um $y]
+        set box [[$sram_clock getInst] getBBox]
+        $delay setLocation [um [expr {$x + ($x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.5 : 1.5)}]] [um $y]
         $delay setPlacementStatus PLACED
         set net [odb::dbNet_create $block "sram_clock_${index}_$delays"]
         $net setSigType CLOCK
@@ -249,61 +170,43 @@ foreach sram_clock $sram_clocks {
         [$delay findITerm Y] connect $net
         $sram_clock connect $net
         estimate_parasitics -placement
-        set trial [lmap {corner offset} $sram_offsets {
-            expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}
-        }]
+        set trial [sram_leads $sram_clock $near]
         if {[lindex $trial 1] < $floor} {
             $sram_clock disconnect
             odb::dbInst_destroy $delay
             odb::dbNet_destroy $net
             $sram_clock connect $feed
+            estimate_parasitics -placement
             break
         }
         set leads $trial
         incr delays
     }
-    if {$delays} {
-        puts [format "cts: %d delay buffers before %s, lead %.1f ps at SS and %.1f ps at FF" $delays \
-                  [[$sram_clock getInst] getName] {*}$leads]
-    }
-    lappend taps [list [[$sram_clock getInst] getName] $tried [llength $near] {*}$leads]
+    puts [format "cts: %s tapped %d levels up with %d delay buffers, lead %.1f ps at SS and %.1f ps at FF" \
+              [[$sram_clock getInst] getName] $level $delays {*}$leads]
+    lappend taps [list $sram_clock $input $branch $level $near]
     incr index
 }
 
 # second look
-# Each buffer added to a tree net slows that net for the SRAMs tapped on it before, so every lead is measured
-# again once all buffers hang on the tree, and an SRAM short of its offsets looks for its tap again. Two passes.
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Later taps load the nets above earlier ones, so every lead is measured again, and an SRAM short of its offsets
+# and margin moves one more level up.
+set moved 0
+foreach tap $taps {
+    lassign $tap sram_clock input branch level near
+    set leads [sram_leads $sram_clock $near]
+    if {[leads_met $leads $sram_offset_margin] || $level >= [llength $branch]} {
+        continue
+    }
+    $input disconnect
+    $input connect [lindex $branch $level]
     estimate_parasitics -placement
-    set retapped 0
-    foreach entry $tapped {
-        lassign $entry sram_clock input x y means
-        set leads [lmap {corner offset} $sram_offsets {
-            expr {[dict get $means $corner] - [clock_arrival [pin_of $sram_clock] $corner]}
-        }]
-        if {[tap_rank $leads] ne {}} {
-            continue
-        }
-        set old [$input getNet]
-        $input disconnect
-        lassign [find_tap $sram_clock $input $x $y $means] tap trial tried found
-        # A far net's long stub breaks the clock slew limit, so only a net in reach that leads by more is taken.
-        if {!$found || min([lindex $trial 0] - [lindex $leads 0], [lindex $trial 1] - [lindex $leads 1]) <= 0} {
-            $input connect $old
-            continue
-        }
-        $input connect $tap
-        estimate_parasitics -placement
-        incr retapped
-        puts [format "cts: pass %d taps %s again, lead %.1f ps at SS and %.1f ps at FF" $pass \
-                  [[$sram_clock getInst] getName] {*}$trial]
-    }
-    if {$retapped == 0} {
-        break
-    }
+    incr moved
+    puts [format "cts: %s tapped one more level up, lead %.1f ps at SS and %.1f ps at FF" \
+              [[$sram_clock getInst] getName] {*}[sram_leads $sram_clock $near]]
 }
+puts "cts: $moved SRAM taps moved in the second look"
 connect_supplies
-puts "cts: [llength $taps] SRAM clock buffers tapped into the register tree"
 
 # repairs
 estimate_parasitics -placement
@@ -314,25 +217,15 @@ estimate_parasitics -placement
 
 # SRAM clock offsets, measured again after the repairs
 set offsets [open $reports/cts_sram_offsets.rpt w]
-puts $offsets [format "%-48s %5s %5s %9s %9s" sram tries near "lead_ss" "lead_ff"]
+puts $offsets [format "%-48s %5s %5s %9s %9s" sram levels near "lead_ss" "lead_ff"]
 set least [dict create slow 1e9 fast 1e9]
-foreach tap $taps sram_clock $sram_clocks {
-    lassign $tap name tries count
-    set near {}
-    lassign [location_of $sram_clock] x y
-    foreach entry $registers {
-        lassign $entry iterm gated chain register_x register_y
-        if {hypot($register_x - $x, $register_y - $y) <= $sram_neighbour_radius} {
-            lappend near $iterm
-        }
-    }
-    set leads {}
-    foreach {corner offset} $sram_offsets {
-        set lead [expr {[mean [lmap iterm $near {clock_arrival [pin_of $iterm] $corner}]] - [clock_arrival [pin_of $sram_clock] $corner]}]
-        lappend leads $lead
+foreach tap $taps {
+    lassign $tap sram_clock input branch level near
+    set leads [sram_leads $sram_clock $near]
+    foreach corner [dict keys $sram_offsets] lead $leads {
         dict set least $corner [expr {min([dict get $least $corner], $lead)}]
     }
-    puts $offsets [format "%-48s %5d %5d %9.1f %9.1f" $name $tries $count {*}$leads]
+    puts $offsets [format "%-48s %5d %5d %9.1f %9.1f" [[$sram_clock getInst] getName] $level [llength $near] {*}$leads]
 }
 close $offsets
 
