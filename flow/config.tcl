@@ -125,19 +125,15 @@ set route_adjustments {M1 0.5 M2 0.45 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set filler_cells [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # clock tree
-# The SRAMs are clocked ahead of the register leaves, at least these offsets (ps) before the registers within the
-# radius (um) of their clock pin, with the margin (ps) on top, because repair and routing took up to 10 ps of it.
-# Lead past the ceiling (times the slow offset) costs the SRAM inputs their setup time.
+# The SRAMs must be clocked at least these offsets (ps) before the registers within the radius (um) of their clock
+# pin, at the slow and the fast corner. The tree is asked for the lead (ps) at the slow corner, and the fast corner
+# then gets about 0.55 of it, which leaves the fast offset about 15 ps of margin for repair and routing.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew 30
-set sram_clock_buffer BUFx4f_ASAP7_75t_L
-set sram_delay_buffer BUFx2_ASAP7_75t_R
-set sram_delay_limit 8
 set sram_offsets {slow 80 fast 40}
-set sram_offset_margin 15
 set sram_neighbour_radius 30.0
-set sram_lead_ceiling 1.5
+set sram_clock_lead 120
 set port_spread_share 0.05
 
 # repair

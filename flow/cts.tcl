@@ -7,10 +7,12 @@ set period [get_property [get_clocks core_clk] period]
 set clock_net [[$block findBTerm core_clk] getNet]
 
 # trees
-# The builder balances the SRAM clock pins with the registers and gives each its own leaf buffer, which the taps
-# below move up the tree.
+# The SRAM clock pins are asked for a negative latency, which the builder builds into the tree as skew and then
+# removes, so that each SRAM leads the registers around it.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_clock_latency -$sram_clock_lead [sram_clock_pins]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    {*}$clock_tree_tool_options
 
 # constraints again, with port delays now counted from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -92,120 +94,13 @@ proc sram_leads {sram_clock near} {
     }]
 }
 
-proc leads_met {leads margin} {
-    global sram_offsets
-    foreach lead $leads offset [dict values $sram_offsets] {
-        if {$lead < $offset + $margin} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# SRAM clock taps
-# Each SRAM's leaf buffer is fed from its own branch one level further up at a time, until the lead meets both
-# offsets with the margin. A tap on the SRAM's own branch loads a net above the registers around it, so it shifts
-# their clock with its stub rather than skewing them. Lead past the ceiling goes into delay buffers beside the
-# SRAM, as long as the fast corner keeps its offset and margin.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
-set ceiling [expr {$sram_lead_ceiling * [dict get $sram_offsets slow]}]
-set floor [expr {[dict get $sram_offsets fast] + $sram_offset_margin}]
 set taps {}
-set index 0
 foreach sram_clock $sram_clocks {
-    lassign [location_of $sram_clock] x y
-    set near [neighbours $x $y]
-    set leaf [$sram_clock getNet]
-    if {[llength [$leaf getITerms]] > 2 || ![string match BUF* [[[[driver_iterm $leaf] getInst] getMaster] getName]]} {
-        set box [[$sram_clock getInst] getBBox]
-        set side [expr {$x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.0 : 1.0}]
-        set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-        $buffer setLocation [um [expr {$x + $side}]] [um $y]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "sram_clock_$index"]
-        $output setSigType CLOCK
-        $sram_clock disconnect
-        [$buffer findITerm A] connect $leaf
-        [$buffer findITerm Y] connect $output
-        $sram_clock connect $output
-        estimate_parasitics -placement
-    }
-    set input [[[driver_iterm [$sram_clock getNet]] getInst] findITerm A]
-
-    set branch {}
-    set net [$input getNet]
-    while {$net ne "NULL" && $net ne $clock_net} {
-        set driver [driver_iterm $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        lappend branch $net
-    }
+    set near [neighbours {*}[location_of $sram_clock]]
     set leads [sram_leads $sram_clock $near]
-    set level 0
-    foreach net $branch {
-        if {[leads_met $leads $sram_offset_margin]} {
-            break
-        }
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set leads [sram_leads $sram_clock $near]
-        incr level
-    }
-
-    set delays 0
-    while {[lindex $leads 0] > $ceiling && $delays < $sram_delay_limit} {
-        set feed [$sram_clock getNet]
-        set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$delays"]
-        set box [[$sram_clock getInst] getBBox]
-        $delay setLocation [um [expr {$x + ($x - [dbu [$box xMin]] < [dbu [$box xMax]] - $x ? -1.5 : 1.5)}]] [um $y]
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "sram_clock_${index}_$delays"]
-        $net setSigType CLOCK
-        $sram_clock disconnect
-        [$delay findITerm A] connect $feed
-        [$delay findITerm Y] connect $net
-        $sram_clock connect $net
-        estimate_parasitics -placement
-        set trial [sram_leads $sram_clock $near]
-        if {[lindex $trial 1] < $floor} {
-            $sram_clock disconnect
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $net
-            $sram_clock connect $feed
-            estimate_parasitics -placement
-            break
-        }
-        set leads $trial
-        incr delays
-    }
-    puts [format "cts: %s tapped %d levels up with %d delay buffers, lead %.1f ps at SS and %.1f ps at FF" \
-              [[$sram_clock getInst] getName] $level $delays {*}$leads]
-    lappend taps [list $sram_clock $input $branch $level $near]
-    incr index
+    puts [format "cts: %s leads by %.1f ps at SS and %.1f ps at FF" [[$sram_clock getInst] getName] {*}$leads]
+    lappend taps [list $sram_clock $near]
 }
-
-# second look
-# Later taps load the nets above earlier ones, so every lead is measured again, and an SRAM short of its offsets
-# and margin moves one more level up.
-set moved 0
-foreach tap $taps {
-    lassign $tap sram_clock input branch level near
-    set leads [sram_leads $sram_clock $near]
-    if {[leads_met $leads $sram_offset_margin] || $level >= [llength $branch]} {
-        continue
-    }
-    $input disconnect
-    $input connect [lindex $branch $level]
-    estimate_parasitics -placement
-    incr moved
-    puts [format "cts: %s tapped one more level up, lead %.1f ps at SS and %.1f ps at FF" \
-              [[$sram_clock getInst] getName] {*}[sram_leads $sram_clock $near]]
-}
-puts "cts: $moved SRAM taps moved in the second look"
 connect_supplies
 
 # repairs
@@ -217,15 +112,15 @@ estimate_parasitics -placement
 
 # SRAM clock offsets, measured again after the repairs
 set offsets [open $reports/cts_sram_offsets.rpt w]
-puts $offsets [format "%-48s %5s %5s %9s %9s" sram levels near "lead_ss" "lead_ff"]
+puts $offsets [format "%-48s %5s %9s %9s" sram near "lead_ss" "lead_ff"]
 set least [dict create slow 1e9 fast 1e9]
 foreach tap $taps {
-    lassign $tap sram_clock input branch level near
+    lassign $tap sram_clock near
     set leads [sram_leads $sram_clock $near]
     foreach corner [dict keys $sram_offsets] lead $leads {
         dict set least $corner [expr {min([dict get $least $corner], $lead)}]
     }
-    puts $offsets [format "%-48s %5d %5d %9.1f %9.1f" [[$sram_clock getInst] getName] $level [llength $near] {*}$leads]
+    puts $offsets [format "%-48s %5d %9.1f %9.1f" [[$sram_clock getInst] getName] [llength $near] {*}$leads]
 }
 close $offsets
 
