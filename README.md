@@ -60,7 +60,8 @@ each step.
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make pictures` | the placed and routed pictures in doc/img/ |
-| `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures |
+| `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures, static drop of the placed layout |
+| `make ir-placed` | the static drop of the placed layout against the drop limit, before routing (report in build/scripts/ir_placed/) |
 | `make power-sources` | the supplies' feed points for the power and drop checks (signoff/wbh.power.toml) |
 | `make model` | the two Murphi protocol models (outside continuous integration) |
 
