@@ -14,9 +14,28 @@ $(PNR_RUN) -log $(1:.rpt=.log) flow/clock_report.tcl > /dev/null || \
     { tail -n 20 $(1:.rpt=.log); echo "FAIL clock report: the layout tool stopped"; }
 endef
 
+# static drop of the placed layout, written into IR_PLACED_DIR; a failed run leaves no report, which the check fails
+IR_PLACED_DIR ?= $(SCRIPTS_DIR)/ir_placed
+IR_PLACED_REPORT = $(IR_PLACED_DIR)/ir_placed.rpt
+
+$(IR_PLACED_REPORT): PNR_THREADS = $(SCRIPTS_THREADS)
+
+$(IR_PLACED_REPORT): $(FLOW_DIR)/7_place.odb flow/ir_placed.tcl scripts/power_sources.py signoff/wbh.power.toml \
+    $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@rm -f $@; \
+	FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(SCRIPTS_THREADS) PNR_SETUP=$(PNR_SETUP) IR_PLACED_DIR=$(@D) \
+	$(PNR_RUN) -log $(@D)/ir_placed.log flow/ir_placed.tcl > /dev/null || \
+	    { tail -n 20 $(@D)/ir_placed.log; echo "FAIL ir placed: the layout tool stopped"; }
+
+.PHONY: ir-placed
+ir-placed: $(IR_PLACED_REPORT)
+	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT)
+
 .PHONY: signoff-scripts test-signoff-scripts
 
 signoff-scripts test-signoff-scripts: PNR_THREADS = $(SCRIPTS_THREADS)
+signoff-scripts test-signoff-scripts: $(IR_PLACED_REPORT)
 
 signoff-scripts:
 	@mkdir -p $(SCRIPTS_DIR)
@@ -30,6 +49,7 @@ signoff-scripts:
 	python3 scripts/check_vt_share.py --def $(FLOW_DIR)/final.def || status=1; \
 	$(call clock_report,$(SCRIPTS_DIR)/clock_tree.rpt); \
 	python3 scripts/check_clock_tree.py --report $(SCRIPTS_DIR)/clock_tree.rpt --sdc $(SCRIPTS_SDC) || status=1; \
+	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT) || status=1; \
 	exit $$status
 
 test-signoff-scripts:
@@ -41,4 +61,5 @@ test-signoff-scripts:
 	tests/check_vt_share.sh $(FLOW_DIR) $(SCRIPTS_DIR)/tests || status=1; \
 	$(call clock_report,$(SCRIPTS_DIR)/tests/clock_tree.rpt); \
 	tests/check_clock_tree.sh $(SCRIPTS_DIR)/tests/clock_tree.rpt $(SCRIPTS_DIR)/tests || status=1; \
+	tests/check_ir_placed.sh $(IR_PLACED_REPORT) $(SCRIPTS_DIR)/tests || status=1; \
 	exit $$status
