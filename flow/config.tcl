@@ -84,8 +84,8 @@ set feed_width 0.544
 set strap_pitch 20.0
 set mesh_pitch 10.0
 set feed_pitch 10.0
-# a core strap ending this close (um) to a macro edge is taken as cut at that edge
-set strap_cut_reach 3.0
+# rows end this far (um) from a macro's top and bottom edges
+set row_cut_y 2.0
 set macro_strap_width 0.216
 set macro_strap_pitch 4.0
 set tap_cell TAPCELL_ASAP7_75t_R
