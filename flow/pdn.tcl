@@ -3,11 +3,8 @@ open_stage 1_floorplan
 
 # taps
 # Endcaps are taps too, so the short rows of the lane channels get a tap at each end.
-# The core's M7 straps stop about 1.5 um short of a macro's top and bottom edges, so the rows are cut back
-# further there. The rails of rows in that gap met no via stack along the macro, and their cells drew current
-# in from its sides (3.18% on the placed s19 trial, runs/ir_2.rst).
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $row_cut_y
+    -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # supplies
 connect_supplies
