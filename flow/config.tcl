@@ -46,8 +46,6 @@ set row_height 0.27
 set width_grid 0.432
 set height_grid 2.16
 set macro_halo 1.0
-# deeper at the top and bottom edges, where the M7 straps stop short of the macro
-set macro_halo_y 2.0
 set stack_gap 0.384
 set lane_channel 20.0
 set harvest_channel 26.0
@@ -86,6 +84,8 @@ set feed_width 0.544
 set strap_pitch 20.0
 set mesh_pitch 10.0
 set feed_pitch 10.0
+# a core strap ending this close (um) to a macro edge is taken as cut at that edge
+set strap_cut_reach 3.0
 set macro_strap_width 0.216
 set macro_strap_pitch 4.0
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -61,15 +61,12 @@ proc find_macros {pattern} {
     return $found
 }
 
-# The halo is deeper at the top and bottom edges, where the core's M7 straps stop short of the macro and the rails
-# of rows there would meet no via stack along it (3.18% drop on the placed s19 trial, runs/ir_2.rst).
 proc place_at {inst x y orient} {
-    global macro_halo macro_halo_y
+    global macro_halo
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set halo [um $macro_halo]
-    set halo_y [um $macro_halo_y]
-    odb::dbBox_create $inst $halo $halo_y $halo $halo_y
+    odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
 set banks [find_macros $bank_pattern]

@@ -4,7 +4,7 @@ open_stage 1_floorplan
 # taps
 # Endcaps are taps too, so the short rows of the lane channels get a tap at each end.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo_y
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # supplies
 connect_supplies
@@ -40,6 +40,61 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
+
+# rows at the cut ends of the M7 straps
+# The core straps stop about 1.5 um short of a macro's top and bottom edges, so the rails of the rows in between
+# meet no via stack along the macro and carry their cells' current in from its sides (3.18% on the placed s19
+# trial, runs/ir_2.rst). Global placement keeps those rows, and one more, clear. The blockages are soft, because
+# the taps stand in them, so the detailed placer may still put a cell there.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend straps [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set reach [um $strap_cut_reach]
+set halo [um $macro_halo]
+set core [$block getCoreArea]
+set blockages 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set above [dict create VDD [expr {[$box yMax] + $reach}] VSS [expr {[$box yMax] + $reach}]]
+    set below [dict create VDD [expr {[$box yMin] - $reach}] VSS [expr {[$box yMin] - $reach}]]
+    foreach strap $straps {
+        lassign $strap net x0 y0 x1 y1
+        if {$x1 < [$box xMin] || $x0 > [$box xMax]} {
+            continue
+        }
+        if {$y0 >= [$box yMax] && $y0 < [dict get $above $net]} {
+            dict set above $net $y0
+        }
+        if {$y1 <= [$box yMin] && $y1 > [dict get $below $net]} {
+            dict set below $net $y1
+        }
+    }
+    set x0 [expr {max([$core xMin], [$box xMin] - $halo)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $halo)}]
+    set top [tcl::mathfunc::max {*}[dict values $above]]
+    set bottom [tcl::mathfunc::min {*}[dict values $below]]
+    if {$top < [$box yMax] + $reach} {
+        [odb::dbBlockage_create $block $x0 [$box yMax] $x1 [expr {$top + $row_height}]] setSoft
+        incr blockages
+    }
+    if {$bottom > [$box yMin] - $reach} {
+        [odb::dbBlockage_create $block $x0 [expr {$bottom - $row_height}] $x1 [$box yMin]] setSoft
+        incr blockages
+    }
+}
+puts "pdn: $blockages placement blockages at the cut ends of the M7 straps"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $flow_dir/reports/pdn_$net.rpt
