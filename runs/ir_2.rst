@@ -90,6 +90,38 @@ reads 13.3 mV at ``rebuffer2784`` and at most 13.8 mV on VSS within 3 um of the 
 band has no clock tree or hold buffers yet and its power is the estimate's. A placed reading under 3% is therefore
 no assurance for the routed layout. Where it is within about 1 point of the limit, the routed check decides.
 
+Rows at the cut ends of the M7 straps
+-------------------------------------
+
+The s19 trial (same grid, the clock tree of runs/cts_2.rst and signals off M1) failed the placed run on VDD:
+
+.. code-block:: text
+
+   FAIL ir placed VDD: 22.3 mV, 3.18% of 0.70 V (limit 3%), worst at (197.9640, 115.0200) rebuffer11476/VDD
+   PASS ir placed VSS: 16.6 mV, 2.37% of 0.70 V (limit 3%), worst at (177.3900, 66.1500) PHY_EDGE_ROW_243_6_Right_8098/VSS
+
+The worst fourteen pins all lie on the row at y = 115.02 um, just above the top edge of the spine's data SRAM
+``u_harvest_buf.g_pair[1].g_half[1]`` (114.0 um), where timing repair had put a cluster of buffers. The core's M7
+straps stop 1.5 um beyond the top and bottom edges of every macro (at 115.533 um there), so the rails of the first
+two rows above the halo meet no via stack along the macro's 33 um width and are fed only from the straps beside
+it. Two ways of moving the rows or the strap ends failed. A halo of 2 um at the top and bottom edges cut the rows
+back, but the grid builder then ended the straps at the new halo too (116.073 um on VDD, 116.17 um on VSS, with the
+first row at 116.1 um). Hard placement blockages over those rows stopped placement, because the taps stand in
+them.
+
+The pdn stage now puts a soft placement blockage over the rows between each macro's top or bottom edge and the
+nearest end of a cut strap of either net, one row further, 14 in all. Global placement keeps standard cells out of
+them, but the detailed placer does not heed a soft blockage, and on s20 the final layout has 250 cells in these
+and the two soft blockages of the harvest channel's mouths, most of them inverters and buffers of repair and 8
+clock buffers. s20 is s19 with these blockages:
+
+.. code-block:: text
+
+   PASS ir placed VDD: 12.7 mV, 1.81% of 0.70 V (limit 3%), worst at (230.0980, 30.8160) u_harvest_buf.u_check.u_ram/VDD
+   PASS ir placed VSS: 14.8 mV, 2.12% of 0.70 V (limit 3%), worst at (177.0120, 55.3500) rebuffer11355/VSS
+
+The routed s20 layout is judged by the sign-off command's power and ir checks in runs/signoff_4.rst.
+
 Left out
 --------
 
