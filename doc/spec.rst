@@ -435,8 +435,12 @@ The port band under the wings is the core height less the wing height,
 core shorter than 189.2 um re-derives the floorplan before the outline is
 frozen.
 
-Signals route on M1 to M7 and may cross the macros on M5 to M7, which block
-M1 to M4 only. The 128 hit bits and the row broadcast cross the wings there.
+Signals route on M2 to M7 and may cross the macros on M5 to M7, which block
+M1 to M4 only. M1 holds the cells' own wiring and the rails, and the router
+reaches the cells' M1 pins through V1. With M1 open to the router (layout
+s13, 2,840 um of signal wire on M1), the DRC deck found V0.M1.AUX.3 markers
+where router wires joined input pins on M1. Layout s20 has no signal wire on
+M1. The 128 hit bits and the row broadcast cross the wings there.
 Macros are placed ``R0`` or ``MY`` only, never rotated.
 
 Pins
@@ -516,12 +520,23 @@ the AHB subordinate and the fabric side of the crossing are placed.
 SRAM clock offset
 -----------------
 
-The SRAM clock pins are tapped from a point of the tree ahead of the register
-leaves, so that the macros' hold is met by skew rather than by delay buffers
-on 3,570 macro input pins, and the read paths gain the same time. The offset
-is a difference of buffer delays and shrinks at the fast corner. It is set to
-at least 40 ps at FF, which is about 80 ps at SS. Hold buffers cover any pin
-that the offset leaves short.
+The SRAM clock pins are clocked ahead of the register leaves around them, so
+that the macros' hold is met by skew rather than by delay buffers on 3,568
+macro input pins, and the read paths gain the same time. The offset is a
+difference of buffer delays and shrinks at the fast corner. It is set to at
+least 40 ps at FF, which is about 80 ps at SS. Hold buffers cover any pin that
+the offset leaves short.
+
+The offset is built with the tree. Before the tree is built the SRAM clock
+pins are given a clock latency of -120 ps, which the tree builder turns into
+skew and then removes, so that the pins are timed with the tree's own
+arrival. The fast corner gets about 0.55 of the slow corner's lead, so 120 ps
+at SS leaves the 40 ps at FF some 15 ps of margin for repair and routing. On
+layout s20 the least lead after the clock-tree stage was 108.9 ps at SS and
+59.0 ps at FF against the mean of the registers within 30 um, with a register
+skew of 13.8 ps at SS (run cts_2). Taps chosen on the finished register tree,
+the earlier way, slowed the nets that they loaded and fell short of the
+offsets once the grid moved the placement.
 
 .. list-table::
    :header-rows: 1
@@ -683,9 +698,13 @@ straps with five feed points each, 90 in all, and a feed carries about 2.8 mA
 at the measured 174 mW. Where the chip's grid cannot place feeds that close,
 each feed is spread over its pad's strap area instead.
 
-The M8 straps (1.6 um) and the M7 feed straps (0.544 um) have the same pitch
-of 20 um for each net. The rails climb to the M7 straps through via stacks at
-every crossing, so a rail point can lie 10 um from its nearest stack. The
+The M8 straps (1.6 um) and the M7 feed straps (0.544 um) have a pitch of
+10 um for each net, half that of the M9 straps. The rails climb to the M7
+straps through via stacks at every crossing, so a rail point lies at most
+5 um from its nearest stack, and a stack at most 5 um from an M8 strap. The
+M7 straps stop about 1.5 um beyond a macro's top and bottom edges, so the
+rails of the rows in that gap meet no stack along the macro. Soft placement
+blockages keep global placement out of those rows (run ir_2). The
 feed points and the SRAM power are written into the sign-off settings from
 the routed DEF by ``make power-sources``, and the sign-off command's power and
 ir checks give the measured figures. The 3% is the block's own share, from
