@@ -25,3 +25,7 @@ ir_1_s15,final,0.0052,0,0.0098,not recorded,0,not recorded
 ir_1_s16,final,0.0186,0,0.0102,not recorded,0,not recorded
 signoff_2,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
 signoff_3,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
+cts_2_s17,final,-0.0268,-0.1305,0.0085,675,0,46248
+cts_2_s18,final,0.0443,0,0.0091,373,0,46106
+cts_2_s19,final,0.0338,0,0.0092,350,0,46080
+route_6_s20,final,0.0228,0,0.0095,392,0,46046
