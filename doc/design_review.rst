@@ -87,10 +87,12 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
      - An early SRAM clock tap of 40 to 60 ps at SS is 20 to 30 ps at FF and
        misses the 63 ps hold by up to 15 ps on 3,570 macro pins.
      - medium
-     - The offset is at least 40 ps at FF (about 80 ps at SS). Hold buffers
-       cover any short pin.
-     - first clock-tree run's report: offset at SS and FF, hold slack of
-       every macro input pin at FF
+     - The offset is at least 40 ps at FF (about 80 ps at SS). The tree
+       builder is asked for 120 ps at SS, which gives 108.9 ps at SS and
+       59.0 ps at FF on s20. Hold buffers cover any short pin.
+     - clock-tree stage's reports (offset at SS and FF, hold slack of every
+       macro input pin at FF, least 54.2 ps on s20, runs/cts_2.rst) and the
+       own clock check on the routed layout
    * - R10
      - An outline sized on the synthesized netlist ends at 63.6% after the
        scan swap (+833 um2) and the spares (+240 um2).
