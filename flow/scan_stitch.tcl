@@ -281,9 +281,20 @@ while {[llength $loads] > $enable_fanout / 2} {
     incr level
     set loads [buffer_level $loads [expr {$enable_fanout / 2}] BUFx8_ASAP7_75t_R $level]
 }
+# One root buffer stands beside the port. scan_en is a constant under both modes' case analysis, so repair never
+# sizes or buffers its nets, and a port net that spread to the top buffers across the die broke the slew limit
+# (s20: 0.37 ns at scan_en_buffer_3_2/A against 0.32 ns).
+incr level
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "scan_en_buffer_root"]
+set root_net [odb::dbNet_create $block "scan_en_root"]
+[$root findITerm Y] connect $root_net
 foreach iterm $loads {
-    $iterm connect $scan_en
+    $iterm connect $root_net
 }
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
+$root setLocation $pin_x [expr {$pin_y - [um 2.0]}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $scan_en
 puts "scan: scan_en reaches [llength $enables] pins through $level levels of buffers"
 connect_supplies
 
