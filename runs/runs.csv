@@ -29,3 +29,4 @@ cts_2_s17,final,-0.0268,-0.1305,0.0085,675,0,46248
 cts_2_s18,final,0.0443,0,0.0091,373,0,46106
 cts_2_s19,final,0.0338,0,0.0092,350,0,46080
 route_6_s20,final,0.0228,0,0.0095,392,0,46046
+route_6_s21,final,0.0240,0,0.0067,347,0,46073
