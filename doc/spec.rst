@@ -436,12 +436,13 @@ core shorter than 189.2 um re-derives the floorplan before the outline is
 frozen.
 
 Signals route on M2 to M7 and may cross the macros on M5 to M7, which block
-M1 to M4 only. M1 holds the cells' own wiring and the rails, and the router
-reaches the cells' M1 pins through V1. With M1 open to the router (layout
-s13, 2,840 um of signal wire on M1), the DRC deck found V0.M1.AUX.3 markers
-where router wires joined input pins on M1. Layouts s20 and s21 have no
-signal wire on M1, and the deck found no marker on s20. The 128 hit bits and
-the row broadcast cross the wings there.
+M1 to M4 only. The 128 hit bits and the row broadcast cross the wings there.
+M1 holds the cells' own wiring and the rails, and the router reaches the
+cells' M1 pins through V1. With M1 open to the router (layout s13, 2,840 um
+of signal wire on M1), the DRC deck found V0.M1.AUX.3 markers where router
+wires joined input pins on M1. Layouts s20 and s21 have no signal wire on
+M1, and the deck found no marker on s20.
+
 Macros are placed ``R0`` or ``MY`` only, never rotated.
 
 Pins
