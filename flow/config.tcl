@@ -139,6 +139,9 @@ set sram_clock_lead 120
 set port_spread_share 0.05
 
 # repair
+# percent of each slew and capacitance limit held back at placement
+set drv_slew_margin 15
+set drv_cap_margin 10
 set hold_margin 5
 # hold uncertainty at the SRAM clock pins while hold is repaired, 15 ps over the clock's 8 ps
 set sram_hold_uncertainty 23

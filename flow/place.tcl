@@ -25,8 +25,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers kept out of repair"
 
+# Slew and capacitance are repaired here only, and nets under case analysis (the scan enable tree) get no later
+# repair, so part of each limit is held back. The extracted slews of s21 read up to 5% over this estimate
+# (0.336 ns at the scan enable tree's inverters against 0.32 ns).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $drv_slew_margin -cap_margin $drv_cap_margin
 
 # setup repair
 # Hold waits for the clock tree, and so do the scan inputs, whose port timing counts from the tree's mean arrival.
