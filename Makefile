@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/config.mk
 include scripts/signoff.mk
+include eco/eco.mk
 
 .PHONY: all FORCE
 all: synth place picture check-floorplan

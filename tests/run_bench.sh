@@ -2,7 +2,8 @@
 # Build the testbench once with Verilator and run every plusargs entry of
 # design.json, as sign-off does. With SIM_RUN set (the four-state simulator's
 # run command, from the top Makefile) each run is repeated there too. RTL_DIR
-# takes the RTL from another folder, for the bench's bad-input tests.
+# takes the RTL from another folder, for the bench's bad-input tests, and
+# DESIGN_JSON another design file, such as the patched copy of a revision.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,10 +14,10 @@ cell_model=${CELL_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/st
 mkdir -p "$out"
 
 # sources and runs from design.json
-python3 - "$out" "$rtl_dir" <<'EOF'
+python3 - "$out" "$rtl_dir" "${DESIGN_JSON:-design.json}" <<'EOF'
 import json, sys
-out, rtl_dir = sys.argv[1:3]
-design = json.load(open("design.json"))
+out, rtl_dir, design_json = sys.argv[1:4]
+design = json.load(open(design_json))
 bench = design["bench"]
 files = ["macros/%s.sv" % name for name in design.get("macros") or []]
 files += [rtl_dir + name[3:] if name.startswith("rtl/") else name for name in design["files"]]
