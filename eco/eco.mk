@@ -1,13 +1,16 @@
 # metal-only revisions of the routed base layout $(FLOW_DIR)/final.odb, each in its own folder under ECO_DIR
 
 ECO_DIR ?= build/eco
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_SPARE_LIMIT = 30
 
 # ECO A: probe issue threshold of 12 free credits
 ECO_A_DIR = $(ECO_DIR)/eco_a
 ECO_A_SRC = $(ECO_A_DIR)/src
 ECO_A_DESIGN = $(ECO_A_SRC)/design.json
 
-.PHONY: eco-a-bench test-eco-a-bench eco-a-synth
+.PHONY: eco-a eco-a-bench test-eco-a-bench eco-a-synth eco-a-checks eco-a-def eco-a-xor eco-a-equivalence \
+    test-eco-a-checks
 
 # patched copy of the RTL, model and testbench
 $(ECO_A_DESIGN): eco/eco_a.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv scripts/eco_design.py
@@ -26,3 +29,43 @@ test-eco-a-bench: $(ECO_A_DESIGN)
 # the patched RTL synthesized, which sign-off's equiv compares with the revision's netlist
 eco-a-synth: $(ECO_A_DESIGN)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_A_DESIGN) SYNTH_DIR=$(ECO_A_DIR)/synth
+
+# the change on a copy of the base database
+$(ECO_A_DIR)/final.odb: PNR_THREADS = 4
+$(ECO_A_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco_a.tcl flow/eco_common.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_A_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_A_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
+	$(PNR_RUN) -log $(ECO_A_DIR)/logs/eco_a.log flow/eco_a.tcl > /dev/null || { tail -n 20 $(ECO_A_DIR)/logs/eco_a.log; exit 1; }
+	@cat $(ECO_A_DIR)/reports/eco_summary.rpt
+
+$(ECO_A_DIR)/final.def $(ECO_A_DIR)/final.v $(ECO_A_DIR)/final.spef: $(ECO_A_DIR)/final.odb ;
+
+$(ECO_A_DIR)/final.gds: $(ECO_A_DIR)/final.odb flow/stream.py flow/settings.py
+	python3 flow/stream.py --def $(ECO_A_DIR)/final.def --settings flow/config.tcl --out $@ \
+	    > $(ECO_A_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(ECO_A_DIR)/logs/stream.log; exit 1; }
+
+eco-a: $(ECO_A_DIR)/final.gds
+
+# placement, spare use and the layers below M1 against the base, and the netlist against the patched RTL
+eco-a-checks: eco-a-def eco-a-xor eco-a-equivalence
+
+eco-a-def: $(ECO_A_DIR)/final.odb
+	python3 scripts/check_eco_def.py --base $(FLOW_DIR)/final.def --eco $(ECO_A_DIR)/final.def \
+	    --max-spares $(ECO_SPARE_LIMIT) --report $(ECO_A_DIR)/reports/eco_def.rpt
+
+eco-a-xor: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
+	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_A_DIR)/final.gds \
+	    --report $(ECO_A_DIR)/reports/eco_xor.rpt
+
+# The patched RTL's synthesis guides the proof. With the base synthesis as guide the check ended without an
+# answer. The router's repair takes SLVT cells, which synthesis does not use, so their libraries are added.
+eco-a-equivalence: EQ_LIBRARY_LIST = $(ECO_A_DIR)/eq_libraries.txt
+eco-a-equivalence: EQ_DESIGN = $(ECO_A_DESIGN)
+eco-a-equivalence: $(ECO_A_DIR)/final.odb eco-a-synth
+	{ grep -v fakeram $(ECO_A_DIR)/synth/libraries.txt; grep -v fakeram $(ECO_A_DIR)/synth/libraries.txt | \
+	  sed -n 's/_LVT_/_SLVT_/p'; grep fakeram $(ECO_A_DIR)/synth/libraries.txt; } > $(EQ_LIBRARY_LIST)
+	$(EQ_RUN) $(ECO_A_DIR)/final.v $(ECO_A_DIR)/synth/stages $(ECO_A_DIR)/equivalence
+
+test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
+	tests/check_eco_def.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
+	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
