@@ -3,6 +3,7 @@
 ECO_DIR ?= build/eco
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_SPARE_LIMIT = 30
+ECO_SIGNOFF_CHECKS = frozen,equiv,bench,goals
 
 # ECO A: probe issue threshold of 12 free credits
 ECO_A_DIR = $(ECO_DIR)/eco_a
@@ -10,7 +11,7 @@ ECO_A_SRC = $(ECO_A_DIR)/src
 ECO_A_DESIGN = $(ECO_A_SRC)/design.json
 
 .PHONY: eco-a eco-a-bench test-eco-a-bench eco-a-synth eco-a-checks eco-a-def eco-a-xor eco-a-equivalence \
-    test-eco-a-checks
+    test-eco-a-checks signoff-eco-a
 
 # patched copy of the RTL, model and testbench
 $(ECO_A_DESIGN): eco/eco_a.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv scripts/eco_design.py
@@ -69,3 +70,8 @@ eco-a-equivalence: $(ECO_A_DIR)/final.odb eco-a-synth
 test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 	tests/check_eco_def.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
 	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
+
+# sign-off of the revision in the checks that its change bears on
+signoff-eco-a: $(ECO_A_DIR)/final.gds eco-a-synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_a -D design=$(ECO_A_DESIGN) -D synth=$(ECO_A_DIR)/synth \
+	    -D flow=$(ECO_A_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_a

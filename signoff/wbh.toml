@@ -1,8 +1,11 @@
-include = ["signoff/wbh.limits.toml", "signoff/wbh.power.toml"]
-design = "design.json"
+include = ["signoff/wbh.limits.toml", "signoff/wbh.power.toml", "signoff/wbh.$rev.toml"]
+design = "$design"
 patience = 3
 
 [vars]
+rev = "base"
+base = "build/flow"
+design = "design.json"
 synth = "build/synth"
 flow = "build/flow"
 stage = "final"

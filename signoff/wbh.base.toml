@@ -1,0 +1,1 @@
+# the base revision adds no targets to the limits
