@@ -12,15 +12,14 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/, model/ and tb/")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--base-rtl", action="store_true", help="keep the base RTL under the patched testbench")
+    parser.add_argument("--rtl-from", help="folder whose rtl/ goes under the patched testbench, such as the base's")
     arguments = parser.parse_args()
 
-    def moved(path):
-        return f"{arguments.copy}/{path}" if path.startswith(COPIED) else path
+    def moved(path, folder=arguments.copy):
+        return path if not path.startswith(COPIED) or folder == "." else f"{folder}/{path}"
 
     design = json.load(open(arguments.design))
-    if not arguments.base_rtl:
-        design["files"] = [moved(path) for path in design["files"]]
+    design["files"] = [moved(path, arguments.rtl_from or arguments.copy) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     with open(arguments.out, "w") as handle:
