@@ -865,15 +865,89 @@ Each change must keep to these limits:
 * no instance added, removed, moved or resized,
 * every layer below M1 XOR-clean against the base GDS.
 
-Each change is a script on the base routed database. It disconnects the
-cone's output, wires the chosen spares in place of the tie connections,
-removes the wires of the touched nets and routes them again incrementally. The
-RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, and
-the base RTL and scripts stay as they are, so that make can rebuild the base
-database. Each revision is proved equal to its patched RTL, its GDS is
-compared by XOR with the base GDS on every layer below M1, the spare use is
-reported by change, and the revision is signed off again with the same
-limits, a ``[frozen]`` table and targets of its own.
+Each change is a script on a routed database, and make builds it from the
+committed files. The base RTL, flow and database stay as they are, so make
+still rebuilds the base. A revision lives in its own folder under
+``build/eco/`` with the files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``eco/eco_a.patch``
+     - the change to the RTL, the reference model and the testbench, applied
+       by make to a copy of ``rtl/``, ``model/`` and ``tb/`` in ``src/``
+   * - ``flow/eco_a.tcl``
+     - the layout change, with the procedures of ``flow/eco_common.tcl``
+   * - ``eco/eco.mk``
+     - the make rules of the copy, its synthesis, the layout change, its GDS
+       and the checks
+   * - ``signoff/wbh.eco_a.toml``
+     - the revision's ``[frozen]`` table and targets, included by
+       ``signoff/wbh.toml`` with ``-D rev=eco_a`` only
+
+The layout script reads the database, finds the changed logic by query from
+the registers that feed it, and takes the nearest free spare gates of the kinds
+it needs. A spare is free while every input sits on its group's tie nets and
+its output is open. The script moves the load pin of the old logic to the new
+net and leaves the old gates placed, still driving their other loads. Every
+touched net (the register outputs, the old net, the spares' tie nets and the
+new nets) loses its wires, and the global router updates those nets
+incrementally before the detailed router routes them. Any router violation or
+open net stops the script. It then writes ``final.odb``, ``final.def`` and
+``final.v``, extracts the parasitics as the finish stage does, reports setup
+and hold at SS and FF, including the worst paths through the changed logic,
+and the GDS is streamed with the base's ``flow/stream.py``.
+
+ECO A
+-----
+
+Synthesis builds ``credits >= 4`` from the inverted register outputs as
+``~credits[7:4] & ~credits[3:2]``, with one AND2 for ``~credits[3] &
+~credits[2]`` that also feeds the zero test of the counter. For 12 that term
+becomes ``~(credits[3] & credits[2])``, which a spare NOR2 of the two inverted
+outputs and a spare inverter give. The new net takes the term's pin in the
+issue logic of ``u_probe_arb``, and the AND2 keeps its other load.
+
+Checks
+------
+
+Each check below fails on a bad input kept in ``tests/`` (``make
+test-eco-a-checks``, ``make test-eco-a-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - command
+     - passes when
+   * - testbench
+     - ``make eco-a-bench``, the twelve runs on the patched copy
+     - every run passes. The base RTL must fail the credit cases at 4 to 11
+       free credits.
+   * - equivalence
+     - ``make eco-a-equivalence``, the revision's netlist against the patched
+       RTL, guided by the patched RTL's synthesis
+     - the checker exits 0
+   * - placement and spares
+     - ``make eco-a-def`` (``scripts/check_eco_def.py``), the revision's DEF
+       against the base DEF
+     - no cell is added, removed, resized or moved, pins, supply nets and die
+       are unchanged, and at most 30 spare gates are used
+   * - layers below M1
+     - ``make eco-a-xor`` (``scripts/check_eco_xor.py``), the revision's GDS
+       against the base GDS
+     - the XOR is empty on every layer of either file that the kit does not
+       name as M1 or above (metals, V1 and up)
+   * - sign-off
+     - ``make signoff-eco-a``, the checks frozen, equiv and goals of
+       ``signoff/wbh.toml -D rev=eco_a``
+     - ``[frozen]`` keeps ports, clock tree, placement, base layers, pins,
+       pin order, outline and the M8 and M9 layers, and no cell is added,
+       removed, resized or moved
 
 Estimates
 =========

@@ -1,0 +1,120 @@
+eco_a: probe threshold of 12 free credits on the base routed database
+======================================================================
+
+ECO A was made by ``make eco-a`` on the routed database of the flow at this
+branch's base commit (s20, synthesis s3), copied to ``build/eco/base``, with
+``FLOW_DIR=build/eco/base SYNTH_DIR=build/s3_synth`` and ``-o`` on the base
+files so that make took them as built.
+
+Change
+------
+
+Synthesis built ``credits >= 4`` in the issue logic of ``u_probe_arb`` from the
+inverted outputs of ``u_harvest_buf.credit_count``, as an AND2 (``_109739_``)
+of ``~credits[3]`` and ``~credits[2]`` and an AND4 (``_109740_``) of
+``~credits[7:4]``, both read by the AO21 ``remap22696``. The AND2 also feeds the
+counter's zero test. The script found the AND2 as the one gate of the probe
+valid register's fan-in cone whose inputs are exactly those two register
+outputs, took the two nearest free spares of group 94 (3 to 5 um away) and
+moved ``remap22696/A1`` to their output.
+
+.. code-block:: text
+
+   eco_a: term _044510_ of _109739_ into remap22696/A1
+   spare_gates 2 spare_94_nor2x2_1 spare_94_invx4_1
+   nets_rerouted 7 _001013_ _001014_ _044510_ spare_94_low_a spare_94_low_b eco_a_credits_both eco_a_credits_below_12
+   router_violations 0
+   unrouted_nets 0
+
+Results
+-------
+
+Timing is the flow's extraction at SS (setup) and FF (hold), as in the finish
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO A
+   * - setup WNS at SS, whole design (ps)
+     - +22.8
+     - +22.8
+   * - hold WNS at FF, whole design (ps)
+     - +9.5
+     - +9.5
+   * - setup slack at SS through ``remap22696`` (ps)
+     - +119.5
+     - +86.4
+   * - hold slack at FF through ``remap22696`` (ps)
+     - +97.4
+     - +97.4
+   * - router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - spare gates used (limit 30)
+     -
+     - 2
+   * - nets rerouted
+     -
+     - 7
+
+The own checks passed: ``make eco-a-def`` (no cell added, removed, resized or
+moved, 2 spare gates, PINS, SPECIALNETS and DIEAREA unchanged) and ``make
+eco-a-xor`` (18 layers below M1, every XOR empty). Each failed on its bad input
+(``make test-eco-a-checks``): a copy of the DEF with ``remap22696`` one site
+east, a spare limit of 1, and a copy of the GDS with one gate shape of
+``INVx4_ASAP7_75t_R`` 24 nm east (2,694 XOR shapes on layer 7/0).
+
+The twelve bench runs passed on the patched copy (``make eco-a-bench``). With
+the base RTL under the patched testbench the credits, ECC, core reset and
+random runs failed (``make test-eco-a-bench``), the new case with
+``8 probes with N free credits`` for every N from 4 to 11.
+
+Equivalence
+-----------
+
+``make eco-a-equivalence`` proved the revision's netlist equal to the patched
+RTL (exit 0, 38 macros compared at their pins, ``scan_en`` at 0). The first
+try gave the base synthesis's stages as hints and ended after 16 minutes with
+no answer (exit 2), its diagnosis pointing at the AND4 of the compare. With the
+patched RTL synthesized (``make eco-a-synth``, 86,560 cells, 28 s) and its
+stages as hints, the proof took under two minutes, and the rule now uses them.
+As a control, the revision's netlist against the base RTL gave NOT-EQUIVALENT
+(exit 1).
+
+Sign-off
+--------
+
+``make signoff-eco-a`` runs ``signoff/wbh.toml -D rev=eco_a`` with the
+patched copy's design file and synthesis. A first run with ``--only
+frozen,equiv,goals`` gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  frozen       9 of 9 items passed, 412 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=7
+   ERROR goals        5 of 8 items passed, 0 s
+           error row_scan_ratio: this run measured no figure bench_row_scan_cycles
+
+The locked goals need the bench's figures, so the target now runs ``bench``
+with them, and the second run passed all four:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  bench        16 of 16 items passed, 309 s
+   PASS  frozen       9 of 9 items passed, 409 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PARTIAL wbh (not signed off): 4 passed
+
+Its report gives cells_added, cells_removed, cells_resized and cells_moved 0
+and nets_rerouted 7, as the own DEF check counted.
+
+Not run: the whole sign-off of the revision and its slack and electrical
+checks, which share the machine with a whole sign-off run of the base.

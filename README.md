@@ -13,7 +13,9 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
 filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13) and
 its figures are recorded in runs/signoff.csv: the verdict is OPEN, with the static drop, one DRC rule and one
-unbuffered port listed in signoff/pending (runs/signoff_3.rst). The two ECOs are not done.
+unbuffered port listed in signoff/pending (runs/signoff_3.rst). ECO A is made on the routed database and
+checked as the specification's section Metal-only respin asks, with a partial sign-off of the revision
+(runs/eco_a.rst).
 
 ## Targets and results
 
@@ -41,7 +43,8 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
 | static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_3.rst) and on the trial (runs/ir_1.rst) |
 | DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_3.rst) |
-| ECO A, ECO B | within 30 spare gates each, XOR-clean below M1 | not done | |
+| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup WNS +22.8 ps at SS and hold +9.5 ps at FF, as the base (on s20) | runs/eco_a.rst |
+| ECO B | within 30 spare gates, on ECO A's database | not done | |
 
 ## Using it
 
@@ -64,6 +67,11 @@ each step.
 | `make ir-placed` | the static drop of the placed layout against the drop limit, before routing (report in build/scripts/ir_placed/) |
 | `make power-sources` | the supplies' feed points for the power and drop checks (signoff/wbh.power.toml) |
 | `make model` | the two Murphi protocol models (outside continuous integration) |
+| `make eco-a` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS |
+| `make eco-a-bench` | the twelve testbench runs on the copy patched with eco/eco_a.patch |
+| `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, equivalence with the patched RTL |
+| `make signoff-eco-a` | the sign-off command's frozen, equiv, bench and goals checks on ECO A (`-D rev=eco_a`) |
+| `make test-eco-a-checks`, `make test-eco-a-bench` | the bad inputs on which those checks and the patched testbench must fail |
 
 `make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
@@ -93,6 +101,7 @@ The design is flat, so the flat timing across levels does not apply.
 | flow/ | layout stages and their settings |
 | tools/ | everything that names the tools, with their versions |
 | scripts/, tests/ | the own checks and the inputs and scripts that make them fail once |
+| eco/ | the RTL and testbench patches of the metal-only revisions, and their make rules |
 | signoff/ | sign-off configuration, locked limits, power settings and the pending list |
 | runs/ | run table and run records |
 
@@ -126,4 +135,5 @@ Open, each listed in signoff/pending or below:
   of words 0 and 255 and of the walk's exact length.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
-- Both ECOs are not done.
+- ECO A has had only the frozen, equiv, bench and goals checks of the sign-off command, not a whole run
+  (runs/eco_a.rst). ECO B is not done.
