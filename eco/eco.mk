@@ -75,3 +75,72 @@ test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 signoff-eco-a: $(ECO_A_DIR)/final.gds eco-a-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_a -D design=$(ECO_A_DESIGN) -D synth=$(ECO_A_DIR)/synth \
 	    -D flow=$(ECO_A_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_a
+
+# ECO B: a read-for-ownership snoop squashes as an invalidation does, on the database that ECO A leaves
+ECO_B_DIR = $(ECO_DIR)/eco_b
+ECO_B_SRC = $(ECO_B_DIR)/src
+ECO_B_DESIGN = $(ECO_B_SRC)/design.json
+
+.PHONY: eco-b eco-b-bench test-eco-b-bench eco-b-synth eco-b-checks eco-b-def eco-b-xor eco-b-equivalence \
+    test-eco-b-checks signoff-eco-b
+
+$(ECO_B_DESIGN): eco/eco_a.patch eco/eco_b.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv \
+    scripts/eco_design.py
+	rm -rf $(ECO_B_SRC)
+	mkdir -p $(ECO_B_SRC)
+	cp -r rtl model tb $(ECO_B_SRC)/
+	patch -p1 -s -d $(ECO_B_SRC) < eco/eco_a.patch
+	patch -p1 -s -d $(ECO_B_SRC) < eco/eco_b.patch
+	python3 scripts/eco_design.py --copy $(ECO_B_SRC) --out $@
+
+eco-b-bench: $(ECO_B_DESIGN)
+	DESIGN_JSON=$(ECO_B_DESIGN) BENCH_DIR=$(ECO_B_DIR)/bench tests/run_bench.sh
+
+test-eco-b-bench: $(ECO_B_DESIGN) $(ECO_A_DESIGN)
+	tests/check_eco_b_bench.sh $(ECO_B_SRC) $(ECO_A_SRC) $(ECO_B_DIR)/tests
+
+eco-b-synth: $(ECO_B_DESIGN)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_B_DESIGN) SYNTH_DIR=$(ECO_B_DIR)/synth
+
+$(ECO_B_DIR)/final.odb: PNR_THREADS = 4
+$(ECO_B_DIR)/final.odb: $(ECO_A_DIR)/final.odb flow/eco_b.tcl flow/eco_common.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_B_DIR)/logs
+	FLOW_DIR=$(ECO_A_DIR) ECO_DIR=$(ECO_B_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
+	$(PNR_RUN) -log $(ECO_B_DIR)/logs/eco_b.log flow/eco_b.tcl > /dev/null || { tail -n 20 $(ECO_B_DIR)/logs/eco_b.log; exit 1; }
+	@cat $(ECO_B_DIR)/reports/eco_summary.rpt
+
+$(ECO_B_DIR)/final.def $(ECO_B_DIR)/final.v $(ECO_B_DIR)/final.spef: $(ECO_B_DIR)/final.odb ;
+
+$(ECO_B_DIR)/final.gds: $(ECO_B_DIR)/final.odb flow/stream.py flow/settings.py
+	python3 flow/stream.py --def $(ECO_B_DIR)/final.def --settings flow/config.tcl --out $@ \
+	    > $(ECO_B_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(ECO_B_DIR)/logs/stream.log; exit 1; }
+
+eco-b: $(ECO_B_DIR)/final.gds
+
+eco-b-checks: eco-b-def eco-b-xor eco-b-equivalence
+
+# the change alone against ECO A, then both changes against the base, which may use the spares of both
+eco-b-def: $(ECO_B_DIR)/final.odb
+	python3 scripts/check_eco_def.py --base $(ECO_A_DIR)/final.def --eco $(ECO_B_DIR)/final.def \
+	    --max-spares $(ECO_SPARE_LIMIT) --report $(ECO_B_DIR)/reports/eco_def.rpt
+	python3 scripts/check_eco_def.py --base $(FLOW_DIR)/final.def --eco $(ECO_B_DIR)/final.def \
+	    --max-spares $$(( 2 * $(ECO_SPARE_LIMIT) )) --report $(ECO_B_DIR)/reports/eco_def_base.rpt
+
+eco-b-xor: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
+	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_B_DIR)/final.gds \
+	    --report $(ECO_B_DIR)/reports/eco_xor.rpt
+
+eco-b-equivalence: EQ_LIBRARY_LIST = $(ECO_B_DIR)/eq_libraries.txt
+eco-b-equivalence: EQ_DESIGN = $(ECO_B_DESIGN)
+eco-b-equivalence: $(ECO_B_DIR)/final.odb eco-b-synth
+	{ grep -v fakeram $(ECO_B_DIR)/synth/libraries.txt; grep -v fakeram $(ECO_B_DIR)/synth/libraries.txt | \
+	  sed -n 's/_LVT_/_SLVT_/p'; grep fakeram $(ECO_B_DIR)/synth/libraries.txt; } > $(EQ_LIBRARY_LIST)
+	$(EQ_RUN) $(ECO_B_DIR)/final.v $(ECO_B_DIR)/synth/stages $(ECO_B_DIR)/equivalence
+
+test-eco-b-checks: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
+	tests/check_eco_def.sh $(ECO_A_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
+	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
+
+signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) -D synth=$(ECO_B_DIR)/synth \
+	    -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_b
