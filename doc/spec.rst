@@ -876,19 +876,21 @@ still rebuilds the base. A revision lives in its own folder under
 
    * - file
      - content
-   * - ``eco/eco_a.patch``
+   * - ``eco/eco_a.patch``, ``eco/eco_b.patch``
      - the change to the RTL, the reference model and the testbench, applied
        by make to a copy of ``rtl/``, ``model/`` and ``tb/`` in ``src/``
-   * - ``flow/eco_a.tcl``
+       (ECO B's on top of ECO A's)
+   * - ``flow/eco_a.tcl``, ``flow/eco_b.tcl``
      - the layout change, with the procedures of ``flow/eco_common.tcl``
    * - ``eco/eco.mk``
      - the make rules of the copy, its synthesis, the layout change, its GDS
        and the checks
-   * - ``signoff/wbh.eco_a.toml``
+   * - ``signoff/wbh.eco_a.toml``, ``signoff/wbh.eco_b.toml``
      - the revision's ``[frozen]`` table and targets, included by
-       ``signoff/wbh.toml`` with ``-D rev=eco_a`` only
+       ``signoff/wbh.toml`` with ``-D rev=eco_a`` or ``-D rev=eco_b`` only
 
-The layout script reads the database, finds the changed logic by query from
+ECO A starts from the base database ``$(FLOW_DIR)/final.odb`` and ECO B from
+the database that ECO A leaves. The layout script reads the database, finds the changed logic by query from
 the registers that feed it, and takes the nearest free spare gates of the kinds
 it needs. A spare is free while every input sits on its group's tie nets and
 its output is open. The script moves the load pin of the old logic to the new
@@ -911,11 +913,27 @@ becomes ``~(credits[3] & credits[2])``, which a spare NOR2 of the two inverted
 outputs and a spare inverter give. The new net takes the term's pin in the
 issue logic of ``u_probe_arb``, and the AND2 keeps its other load.
 
+ECO B
+-----
+
+The decode of type 2 alone is one OR3 of ``~snoop_valid``, ``~snoop_type[1]``
+and ``snoop_type[0]`` (through an INVx1), which gives the inverted squash
+enable. Types 1 and 2 are the two whose bits differ, so the OR3's type pins
+take ``snoop_type[1] & snoop_type[0]`` and ``~snoop_type[1] &
+~snoop_type[0]`` from two spare NOR2s, and ``~snoop_valid`` stays on its pin.
+Both type bits are inverted again by spare INVx4s in the group, because the
+INVx1 that drove the wire to the group missed setup at SS by 15.8 ps on the
+comparator paths. It is left in place with no load. Four spares are used.
+
 Checks
 ------
 
 Each check below fails on a bad input kept in ``tests/`` (``make
-test-eco-a-checks``, ``make test-eco-a-bench``).
+test-eco-a-checks``, ``make test-eco-a-bench`` and the same for ECO B). ECO B's
+targets are named ``eco-b-...``. Its DEF is checked against ECO A's, for its
+own 30 spare gates, and against the base, for 60 over both changes. Its GDS
+and its ``[frozen]`` table are held to the base, and its testbench must fail
+the RTL of ECO A.
 
 .. list-table::
    :header-rows: 1

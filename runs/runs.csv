@@ -26,3 +26,4 @@ ir_1_s16,final,0.0186,0,0.0102,not recorded,0,not recorded
 signoff_2,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
 signoff_3,signoff (s13),0.0437,0,0.0088,not run,3 (DRC deck),16150 (standard cells only)
 eco_a,eco on s20,0.0228,0,0.0095,not run,0 (router),46046
+eco_b,eco on eco_a,0.0149,0,0.0095,not run,0 (router),46046

@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is frozen, and the flow takes it at fu
 filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13) and
 its figures are recorded in runs/signoff.csv: the verdict is OPEN, with the static drop, one DRC rule and one
 unbuffered port listed in signoff/pending (runs/signoff_3.rst). ECO A is made on the routed database and
-checked as the specification's section Metal-only respin asks, with a partial sign-off of the revision
-(runs/eco_a.rst).
+ECO B on ECO A's, each checked as the specification's section Metal-only respin asks, with a partial sign-off
+of the revision (runs/eco_a.rst, runs/eco_b.rst).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ SRAMs are estimates, since their timing views are typical only and their power i
 | static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_3.rst) and on the trial (runs/ir_1.rst) |
 | DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_3.rst) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup WNS +22.8 ps at SS and hold +9.5 ps at FF, as the base (on s20) | runs/eco_a.rst |
-| ECO B | within 30 spare gates, on ECO A's database | not done | |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 17 nets rerouted against the base, 0 router violations; every XOR of the 18 layers below M1 empty against the base; proved equal; setup WNS +14.9 ps at SS, now on the snoop decode, and hold +9.5 ps at FF | runs/eco_b.rst |
 
 ## Using it
 
@@ -67,7 +67,7 @@ each step.
 | `make ir-placed` | the static drop of the placed layout against the drop limit, before routing (report in build/scripts/ir_placed/) |
 | `make power-sources` | the supplies' feed points for the power and drop checks (signoff/wbh.power.toml) |
 | `make model` | the two Murphi protocol models (outside continuous integration) |
-| `make eco-a` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS |
+| `make eco-a`, `make eco-b` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS, and ECO B on ECO A's into build/eco/eco_b/; each target below has its `eco-b` twin |
 | `make eco-a-bench` | the twelve testbench runs on the copy patched with eco/eco_a.patch |
 | `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, equivalence with the patched RTL |
 | `make signoff-eco-a` | the sign-off command's frozen, equiv, bench and goals checks on ECO A (`-D rev=eco_a`) |
@@ -135,5 +135,6 @@ Open, each listed in signoff/pending or below:
   of words 0 and 255 and of the walk's exact length.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
-- ECO A has had only the frozen, equiv, bench and goals checks of the sign-off command, not a whole run
-  (runs/eco_a.rst). ECO B is not done.
+- ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command, not a
+  whole run (runs/eco_a.rst, runs/eco_b.rst). ECO B leaves 14.9 ps of setup slack at SS on the snoop decode,
+  by the flow's extraction.
