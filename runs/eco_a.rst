@@ -116,5 +116,25 @@ with them, and the second run passed all four:
 Its report gives cells_added, cells_removed, cells_resized and cells_moved 0
 and nets_rerouted 7, as the own DEF check counted.
 
-Not run: the whole sign-off of the revision and its slack and electrical
-checks, which share the machine with a whole sign-off run of the base.
+The slack and electrical checks ran on their own, with the same variables and
+``--only slack,electrical --out build/eco/signoff_a_timing`` (29 minutes
+beside a whole sign-off run of the base):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1728 s
+   FAIL  electrical   11 of 13 items passed, 1725 s
+           fail slew/func/SS: 26 pins over; worst scan_en_buffer_3_2/A 0.3737 ns (at most 0.32), scan_en_buffer_3_0/A 0.3591 ns (at most 0.32)
+           fail slew/shift/SS: 26 pins over; worst scan_en_buffer_3_2/A 0.3737 ns (at most 0.32), scan_en_buffer_3_0/A 0.3591 ns (at most 0.32)
+   figures: period_ns=0.8333 setup_slack_ns=0.029801 hold_slack_ns=0.00937
+
+Setup is +29.8 ps at SS and hold +9.4 ps at FF. The slew misses lie on the
+``scan_en`` port and its buffer tree (``scan_en_buffer_3_*``, ``rebuffer1``,
+``rebuffer2`` and the inverters ``rebuffer14440`` to ``rebuffer14464``), none
+of which the change touched. The base carries them too: the finish stage's
+report of the base, ``final_drv.rpt``, lists the same six worst pins and is
+identical to the revision's. They belong to the base layout, and the base's own
+whole run is the place to list them. The electrical check was not run on the
+base here.
+
+Not run: the whole sign-off of the revision.
