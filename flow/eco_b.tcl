@@ -18,7 +18,7 @@ set type1_low [snoop_register {snoop_type\\?\[1\\?\]}]
 
 # squash-enable decode
 # The decode of type 2 alone is one OR3 of ~snoop_valid, ~snoop_type[1] and snoop_type[0], which gives the inverted
-# squash enable. Types 1 and 2 differ in both bits from types 0 and 3, so its two type inputs become
+# squash enable. Types 1 and 2 are the two whose bits differ, so its two type inputs become
 # snoop_type[1] & snoop_type[0] and ~snoop_type[1] & ~snoop_type[0], and ~snoop_valid stays on its pin.
 set decode {}
 foreach iterm [$valid_low getITerms] {
