@@ -82,8 +82,13 @@ The own checks passed: ``make eco-b-def`` (against ECO A: no cell added,
 removed, resized or moved, 4 spare gates, 10 nets rerouted; against the base: 6
 spare gates of the limit of 60, 17 nets) and ``make eco-b-xor`` (18 layers
 below M1, every XOR empty against the base GDS). ``make eco-b-equivalence``
-proved the netlist equal to the RTL patched with both changes (exit 0). The
-twelve bench runs passed on that copy.
+proved the netlist equal to the RTL patched with both changes (exit 0, about a
+minute). The twelve bench runs passed on that copy.
+
+As a control, the netlist of ECO B against the RTL of ECO A gave no answer
+(exit 2) with the stages of either ECO's synthesis as hints, after 16 and 13
+minutes. That is no proof of a difference, so the difference rests on the
+testbench run below.
 With the RTL of ECO A under ECO B's testbench (``make test-eco-b-bench``), nine
 of the twelve runs failed, among them the cases ``snoop_type_1_pass_through``,
 ``rfo_before_return_eco_b`` and ``rfo_writeback_while_pending`` of the races
