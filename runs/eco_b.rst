@@ -111,5 +111,20 @@ to the base DEF):
 Its report gives no cell added, removed, resized or moved and nets_rerouted 17
 against the base, as the own DEF check counted.
 
-Not run: the whole sign-off of the revision and its slack and electrical
-checks. The flow's own timing above is the only slack figure of ECO B.
+The slack and electrical checks ran on their own (``--only slack,electrical
+--out build/eco/signoff_b_timing``, 34 minutes beside a whole sign-off run of
+the base):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2008 s
+   FAIL  electrical   11 of 13 items passed, 2004 s
+           fail slew/func/SS: 26 pins over; worst scan_en_buffer_3_2/A 0.3737 ns (at most 0.32), scan_en_buffer_3_0/A 0.3591 ns (at most 0.32)
+   figures: period_ns=0.8333 setup_slack_ns=0.026868 hold_slack_ns=0.00937
+
+Setup is +26.9 ps at SS by the sign-off extraction, against +29.8 ps for ECO A,
+and hold is +9.4 ps at FF for both. The slew misses are the same 26 pins of
+the ``scan_en`` buffer tree as in ECO A, which the base carries too
+(runs/eco_a.rst).
+
+Not run: the whole sign-off of the revision.

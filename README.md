@@ -135,8 +135,8 @@ Open, each listed in signoff/pending or below:
   of words 0 and 255 and of the walk's exact length.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight layouts, runs/route_4.rst).
-- ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command, and ECO A
-  its slack and electrical checks, not a whole run (runs/eco_a.rst, runs/eco_b.rst). The electrical check fails
-  on ECO A with 26 pins over the slew limit at SS on the `scan_en` buffer tree, which the change does not touch
-  and which the base's own finish report shows as well (s20). ECO B leaves 14.9 ps of setup slack at SS on the snoop decode,
+- ECO A and ECO B have had only the frozen, equiv, bench, goals, slack and electrical checks of the sign-off
+  command, not a whole run (runs/eco_a.rst, runs/eco_b.rst). Slack passes on both (setup +29.8 and +26.9 ps at
+  SS). The electrical check fails on both with 26 pins over the slew limit at SS on the `scan_en` buffer tree,
+  which neither change touches and which the base's own finish report shows as well (s20). ECO B leaves 14.9 ps of setup slack at SS on the snoop decode,
   by the flow's extraction.
