@@ -143,7 +143,12 @@ power-sources: $(FLOW_DIR)/final.odb
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --out build/signoff/wbh; \
-	status=$$?; $(MAKE) signoff-scripts || status=1; exit $$status
+	status=$$?; $(MAKE) signoff-scripts || status=1; $(MAKE) signoff-ecos || status=1; exit $$status
+
+# both metal-only revisions on the routed layout, their own checks and their sign-off
+.PHONY: signoff-ecos
+signoff-ecos: eco-a eco-a-checks test-eco-a-checks test-eco-a-bench signoff-eco-a \
+    eco-b eco-b-checks test-eco-b-checks test-eco-b-bench signoff-eco-b
 
 # protocol models, outside continuous integration
 model:
