@@ -776,34 +776,34 @@ ASAP7 has no multiplexer cell, so AO22 and AOI22 stand in for it.
      - count
      - area (um2)
      - subtotal (um2)
-   * - ``NAND2x1_ASAP7_75t_R``
-     - 4
-     - 0.0875
-     - 0.350
-   * - ``NOR2x1_ASAP7_75t_R``
-     - 4
-     - 0.0875
-     - 0.350
-   * - ``AOI22xp5_ASAP7_75t_R``
-     - 4
-     - 0.0875
-     - 0.350
-   * - ``OAI22xp5_ASAP7_75t_R``
-     - 4
-     - 0.0875
-     - 0.350
-   * - ``AO22x1_ASAP7_75t_R``
-     - 4
-     - 0.1312
-     - 0.525
-   * - ``INVx2_ASAP7_75t_R``
-     - 4
-     - 0.0583
-     - 0.233
-   * - ``BUFx2_ASAP7_75t_R``
+   * - ``NAND2x2_ASAP7_75t_R``
      - 2
-     - 0.0729
-     - 0.146
+     - 0.1458
+     - 0.292
+   * - ``NOR2x2_ASAP7_75t_R``
+     - 2
+     - 0.1458
+     - 0.292
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - 0.1458
+     - 0.292
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - 0.1458
+     - 0.292
+   * - ``AO22x2_ASAP7_75t_R``
+     - 2
+     - 0.1458
+     - 0.292
+   * - ``INVx4_ASAP7_75t_R``
+     - 2
+     - 0.0875
+     - 0.175
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 0.1021
+     - 0.204
    * - ``SDFHx1_ASAP7_75t_R`` on the nearest clock leaf
      - 2
      - 0.3645
@@ -813,17 +813,17 @@ ASAP7 has no multiplexer cell, so AO22 and AOI22 stand in for it.
      - 0.0437
      - 0.044
    * - group
-     - 29
+     - 17
      -
-     - 3.08
+     - 2.61
 
-With 5 groups on each of the eight lane-channel edges, 16 along the harvest
-macros, about 14 in the spine grid and 12 in the port band, the block holds
-about 82 groups, 252 um2 or 2.1% of the standard-cell area (estimate). The
-requirement is at least 2%, measured by the CI floorplan check on the placed
-design, and every group gets more gates where the measured share falls
-short. A group holds 26 gates, so either change of the respin fits
-in the groups nearest its cone. The spare flops are not stitched into the
+The flow places 135 groups (77 on macro edges, 26 on the grid and 32 that
+fill in where the distance map needs one), 346.4 um2 or 2.30% of the
+standard-cell area, with the farthest core point 23.6 um from a group (run
+route_6). The requirement is at least 2%, measured by the CI floorplan check
+on the placed design. A group holds 16 gates, so either change of the respin
+fits in the groups nearest its cone (ECO A took 2 gates of one group and ECO B
+4 of another, runs eco_a and eco_b). The spare flops are not stitched into the
 scan chains, so using one leaves the chains unchanged.
 
 Scan and modes
