@@ -20,8 +20,12 @@ if {$antennas} {
 puts "antennas: $antennas nets break the rules"
 
 # repairs on the global routes
+# Slew and capacitance are repaired again on the routes' parasitics, because nets under case analysis (the scan
+# enable tree) get no other repair, and on s22 the extracted slew of ten scan enable inverters read 0.3227 ns
+# against 0.32 ns after the placement's repair with its margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $drv_slew_margin -cap_margin $drv_cap_margin
 repair_setup_and_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
