@@ -1,7 +1,8 @@
-route_6: layouts s20 and s21, the grid at 10 um
-===============================================
+route_6: layouts s20 to s23, the grid at 10 um
+==============================================
 
-s20 and s21 are the layouts that follow s13 (route_5), and s21 is the one kept. It takes the frozen netlist (build/s3_synth) through every stage at 8
+s20 to s23 are the layouts that follow s13 (route_5), and s23 is the one kept. Each takes the frozen netlist
+(build/s3_synth) through every stage at 8
 threads with the changes that the whole sign-off run on s13 called for (runs/signoff_3.rst):
 
 - M7 feed straps and M8 straps at 10 um for each net, with M9 at 20 um as before, for the static drop
@@ -14,8 +15,10 @@ threads with the changes that the whole sign-off run on s13 called for (runs/sig
   ``prb_ready`` stays;
 - signals routed on M2 to M7, since the V0.M1.AUX.3 markers of s13 sat where router wires on M1 joined input pins;
 - a last round of the router that mirrors a cell holding a violation on one of its own nets and routes only that
-  cell's nets again (it was not needed on s20 or s21);
-- on s21 only, a root buffer (BUFx12f) beside the ``scan_en`` port at the top of the scan enable tree.
+  cell's nets again (it was not needed on s20 to s23);
+- from s21 on, a root buffer (BUFx12f) beside the ``scan_en`` port at the top of the scan enable tree;
+- from s22 on, slew and capacitance repaired at placement with 15% and 10% of each limit held back;
+- on s23, slew and capacitance repaired again on the global routes' parasitics, with the same margins.
 
 The whole sign-off run on s20 was stopped once its timing and layout checks had reported, because its electrical
 check failed on the slew of the ``scan_en`` port net:
@@ -35,6 +38,14 @@ pins from global route on. s21 hangs the tree on one root buffer 2 um from the p
 reports list no slew, capacitance or fanout violation. The V0.M1.AUX.3 markers of s13 did not come back on s20,
 whose router wires keep off M1.
 
+The sign-off electrical check on s21 (in a whole run that was then stopped) still found 10 pins over the limit, by
+up to 15.6 ps (rebuffer13761/A, 0.3356 ns). They sit behind an INVx1 that repair had put into the scan enable tree
+at placement to drive nine inverters, and whose slew the placement estimate had under the limit. s22 holds 15% of
+each slew limit back in that repair. Its whole sign-off run (runs/signoff_4.rst) still found 10 pins over, by
+2.7 ps (rebuffer14085/A, 0.3227 ns, behind rebuffer14084). Nets under case analysis get no repair from the
+timing stages after placement, so s23 repairs slew and capacitance once more on the global routes' parasitics
+(8 slew violations found at the margin, 6 cells resized, 2 buffers put in).
+
 Results
 -------
 
@@ -43,72 +54,82 @@ Results
 
    * - figure
      - s13
-     - s20
      - s21
+     - s22
+     - s23
    * - setup WNS at SS after placement, ideal clocks (ps)
      - -23.8
-     - -34.6
      - -27.0
+     - -25.7
+     - -25.7
    * - setup WNS at SS after the clock tree (ps)
      - -54.0
-     - -53.2
      - -61.6
+     - -62.1
+     - -62.1
    * - setup WNS at SS after global route (ps)
      - +30.4
-     - +17.1
      - +12.5
+     - +23.4
+     - +21.0
    * - setup WNS at SS after routing (ps)
      - +42.6
-     - +22.8
      - +24.0
+     - +32.9
+     - +35.0
    * - hold WNS at FF after routing (ps)
      - +6.3
-     - +9.5
      - +6.7
+     - +8.9
+     - +8.8
    * - least SRAM lead after the tree, SS / FF (ps)
      - 84.3 / 46.2
-     - 108.9 / 59.0
      - 105.7 / 57.1
+     - 107.7 / 56.5
+     - 107.7 / 56.5
    * - least hold slack at an SRAM input at FF (ps)
      - not recorded
-     - 54.2
      - 48.9
-   * - gcell edges over the adjusted capacity
+     - 49.1
+     - 49.1
+   * - gcell edges over the adjusted capacity (none over the real one)
      - 329
-     - 392
-     - 347 (none over the real one)
+     - 347
+     - 319
+     - 319
    * - wire length (m), of it on M1 (um)
      - 1.035, 2,840
-     - 1.048, 0
      - 1.054, 0
+     - 1.045, 0
+     - 1.044, 0
    * - router violations, unrouted nets
      - 0, 0
      - 0, 0
      - 0, 0
-   * - slew, capacitance or fanout violations in the final report
-     - 0
-     - 6 (``scan_en``)
-     - 0
+     - 0, 0
    * - standard cells after routing, SLVT share
      - 104,996, 4.2%
-     - 106,835, 2.7%
      - 107,079, 3.3%
+     - 106,543, 4.6%
+     - 106,525, 4.4%
    * - cell area after routing (um2), utilisation
      - 45,872, 65%
-     - 46,046, 65%
      - 46,073, 65%
-   * - spares
-     - 135 groups, 2.30%, 23.6 um
-     - 135 groups, 2.30%, 23.6 um
-     - 135 groups, 2.30%, 23.6 um
+     - 46,003, 65%
+     - 46,011, 65%
    * - static drop of the placed layout, VDD / VSS (own check)
      - 4.70% / 3.48%
-     - 1.81% / 2.12%
      - 1.81% / 2.11%
+     - 1.81% / 2.12%
+     - 1.81% / 2.12%
    * - flow time, all stages (s)
      - 402
-     - 254
      - 352
+     - 242
+     - 349
 
-The placed setup WNS stays within 5% of the period (41.7 ps). The whole sign-off run on s21 is recorded in
+Every layout from s20 on has 135 spare groups (2.30% of the standard-cell area, farthest core point 23.6 um).
+s22 and s23 are the same up to global route.
+
+The placed setup WNS stays within 5% of the period (41.7 ps). The whole sign-off run on s22 and the partial run on s23 are recorded in
 runs/signoff_4.rst.
