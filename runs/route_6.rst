@@ -2,8 +2,7 @@ route_6: layouts s20 to s23, the grid at 10 um
 ==============================================
 
 s20 to s23 are the layouts that follow s13 (route_5), and s23 is the one kept. Each takes the frozen netlist
-(build/s3_synth) through every stage at 8
-threads with the changes that the whole sign-off run on s13 called for (runs/signoff_3.rst):
+(build/s3_synth) through every stage at 8 threads with the changes that the whole sign-off run on s13 called for (runs/signoff_3.rst):
 
 - M7 feed straps and M8 straps at 10 um for each net, with M9 at 20 um as before, for the static drop
   (runs/ir_1.rst);
