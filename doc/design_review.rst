@@ -88,10 +88,10 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
        misses the 63 ps hold by up to 15 ps on 3,570 macro pins.
      - medium
      - The offset is at least 40 ps at FF (about 80 ps at SS). The tree
-       builder is asked for 120 ps at SS, which gives 105.7 ps at SS and
-       57.1 ps at FF on s21. Hold buffers cover any short pin.
+       builder is asked for 120 ps at SS, which gives 107.7 ps at SS and
+       56.5 ps at FF on s23. Hold buffers cover any short pin.
      - clock-tree stage's reports (offset at SS and FF, hold slack of every
-       macro input pin at FF, least 48.9 ps on s21, runs/cts_2.rst) and the
+       macro input pin at FF, least 49.1 ps on s23, runs/route_6.rst) and the
        own clock check on the routed layout
    * - R10
      - An outline sized on the synthesized netlist ends at 63.6% after the

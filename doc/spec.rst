@@ -440,7 +440,7 @@ M1 to M4 only. The 128 hit bits and the row broadcast cross the wings there.
 M1 holds the cells' own wiring and the rails, and the router reaches the
 cells' M1 pins through V1. With M1 open to the router (layout s13, 2,840 um
 of signal wire on M1), the DRC deck found V0.M1.AUX.3 markers where router
-wires joined input pins on M1. Layouts s20 and s21 have no signal wire on
+wires joined input pins on M1. Layouts s20 to s23 have no signal wire on
 M1, and the deck found no marker on s20.
 
 Macros are placed ``R0`` or ``MY`` only, never rotated.
@@ -534,9 +534,9 @@ pins are given a clock latency of -120 ps, which the tree builder turns into
 skew and then removes, so that the pins are timed with the tree's own
 arrival. The fast corner gets about 0.55 of the slow corner's lead, so 120 ps
 at SS leaves the 40 ps at FF some 15 ps of margin for repair and routing. On
-layout s21 the least lead after the clock-tree stage was 105.7 ps at SS and
-57.1 ps at FF against the mean of the registers within 30 um, with a register
-skew of 14.1 ps at SS (run cts_2). Taps chosen on the finished register tree,
+layout s23 the least lead after the clock-tree stage was 107.7 ps at SS and
+56.5 ps at FF against the mean of the registers within 30 um, with a register
+skew of 15.7 ps at SS (runs cts_2 and route_6). Taps chosen on the finished register tree,
 the earlier way, slowed the nets that they loaded and fell short of the
 offsets once the grid moved the placement.
 

@@ -102,10 +102,9 @@ straps.
      - 123
      - 81
 
-s19's way is kept. On s21, the layout that is kept (s20 with a root buffer on the scan enable tree, runs/route_6.rst),
-the stage gave a least lead of 105.7 ps at SS and 57.1 ps at FF, a register skew of 14.1 ps and 18.3 ps, and a port
-register spread of 6.8 ps and 7.7 ps. The stage needs no tap search any more, so it takes two minutes where s17's took sixteen. On s21
-the least hold slack at an SRAM input pin at FF is 48.9 ps (u_bank_0.u_ram/addr_in[7], flow report
+s19's way is kept. On s23, the layout that is kept (runs/route_6.rst), the stage gave a least lead of 107.7 ps at SS
+and 56.5 ps at FF, a register skew of 15.7 ps and 25.4 ps, and a port register spread of 6.6 ps and 10.4 ps. The stage needs no tap search any more, so it takes two minutes where s17's took sixteen. On s23
+the least hold slack at an SRAM input pin at FF is 49.1 ps (u_bank_17.u_ram/addr_in[7], flow report
 final_sram_hold.rpt), with all 3,568 SRAM input pins listed.
 
 Not checked here: the leads and skew with extracted parasitics, which the own clock check (``make signoff-scripts``)
