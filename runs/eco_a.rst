@@ -138,3 +138,24 @@ whole run is the place to list them. The electrical check was not run on the
 base here.
 
 Not run: the whole sign-off of the revision.
+
+On the s22 base
+---------------
+
+The same targets were run on the s22 layout (runs/route_6.rst), with
+``make FLOW_DIR=build/s22_flow ECO_DIR=build/eco22 eco-a eco-a-checks test-eco-a-checks eco-b eco-b-checks
+test-eco-b-checks`` (27 minutes, exit 0). The script found the same term by query and took the same two spares
+of group 94:
+
+.. code-block:: text
+
+   spare_gates 2 spare_94_nor2x2_1 spare_94_invx4_1
+   nets_rerouted 7 _001013_ _001014_ _044510_ spare_94_low_a spare_94_low_b eco_a_credits_both eco_a_credits_below_12
+   router_violations 0
+   PASS eco def: no cell added, removed, resized or moved, 2 spare gates used (limit 30), 7 nets rerouted
+   PASS eco xor: 18 layers below M1 equal to the base
+
+The netlist was proved equal to the patched RTL (exit 0), the bad inputs of both own checks failed as they must,
+and the flow's extraction gives setup +32.9 ps at SS and hold +8.9 ps at FF, as the base. The sign-off checks of
+the revision were not run on this base, and the ECOs were not run on s23, which differs from s22 from global
+route on.

@@ -128,3 +128,32 @@ the ``scan_en`` buffer tree as in ECO A, which the base carries too
 (runs/eco_a.rst).
 
 Not run: the whole sign-off of the revision.
+
+On the s22 base
+---------------
+
+On the s22 layout (runs/route_6.rst, same command as in runs/eco_a.rst) the script took four spares of group 122
+again, 10 um west of the snoop register:
+
+.. code-block:: text
+
+   spare_gates 4 spare_122_invx4_1 spare_122_invx4_0 spare_122_nor2x2_1 spare_122_nor2x2_0
+   nets_rerouted 9
+   router_violations 0
+   PASS eco def: no cell added, removed, resized or moved, 4 spare gates used (limit 30), 9 nets rerouted
+   PASS eco def: no cell added, removed, resized or moved, 6 spare gates used (limit 60), 16 nets rerouted
+   PASS eco xor: 18 layers below M1 equal to the base
+
+The netlist was proved equal to the patched RTL (exit 0). The flow's extraction gives -4.9 ps of setup at SS from
+``snoop_type[0]`` through ``spare_122_nor2x2_1`` and the decode to ``u_race_tracker.squash[6]``, where the register
+output carries 7.8 fF and a slew of 131 ps. The sign-off command's slack check of the revision passes:
+
+.. code-block:: text
+
+   signoff run signoff/wbh.toml -D rev=eco_b -D design=build/eco22/eco_b/src/design.json \
+       -D synth=build/eco22/eco_b/synth -D flow=build/eco22/eco_b -D base=build/s22_flow -j 2 --only slack
+   PASS  slack        36 of 36 items passed, 2112 s
+   figures: period_ns=0.8333 setup_slack_ns=0.012656 hold_slack_ns=0.008691
+
+The margin is small (12.7 ps), and the flow's own figure is negative, so a base that moves the snoop register
+further from its spare groups needs the spare group chosen nearer the register.

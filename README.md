@@ -10,41 +10,9 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 ![routed layout](doc/img/wbh_routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed,
-filled layout, its GDS and the hand-off views. The whole sign-off has run to its end on this layout (s13) and
-its figures are recorded in runs/signoff.csv: the verdict is OPEN, with the static drop, one DRC rule and one
-unbuffered port listed in signoff/pending (runs/signoff_3.rst). ECO A is made on the routed database and
-ECO B on ECO A's, each checked as the specification's section Metal-only respin asks, with a partial sign-off
-of the revision (runs/eco_a.rst, runs/eco_b.rst).
+@INTRO@
 
-## Targets and results
-
-Figures from the layout called s13 in runs/route_5.rst, which `make ci` rebuilds exactly from commit 5e80a42 (the
-flow repeats at a fixed thread count), unless the run column says otherwise. Slack and drop figures that involve the
-SRAMs are estimates, since their timing views are typical only and their power is only what Liberty states.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -23.8 ps after placement (ideal clocks), +42.6 ps after routing; +43.7 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_3.rst) |
-| hold | 8 ps uncertainty, SS and FF | +6.3 ps at FF after routing; +8.8 ps in sign-off | flow reports; sign-off slack check on s13 (runs/signoff_3.rst) |
-| row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
-| harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
-| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
-| size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 105,311 standard cells after routing | runs/rtl_freeze.rst, own Vt check |
-| SLVT share | at most 28% of cells | 4.2% (RVT 87.4%, LVT 8.4%) | own Vt check |
-| outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
-| spares | at least 2% of cell area, every point within 25 um | 2.36% in 135 groups, farthest point 23.8 um | floorplan check |
-| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
-| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 45.6 ps at FF and 81.9 ps at SS | own clock check |
-| port registers | within 5% of the period (41.7 ps) of their mean arrival | 33.4 ps at SS, 20.8 ps at FF | flow's clock tree report |
-| routing | M1 to M7, no violation, no open net | 0 router violations, 0 unrouted nets; 263 gcell edges over the adjusted capacity, none over the real one | flow reports |
-| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port but `prb_ready` buffered; no slew or capacitance over its limit | sign-off electrical check on s13 (runs/signoff_3.rst) |
-| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` at 5e80a42 |
-| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 5.00%, VSS 5.74% at 174 mW, worst in the port band under the spine; 2.29% and 2.78% on a trial layout with M7 and M8 at 10 um | sign-off power and ir checks on s13 (runs/signoff_3.rst) and on the trial (runs/ir_1.rst) |
-| DRC, LVS | clean | DRC: 3 markers of V0.M1.AUX.3 in the 144 windows judged, none of M6.W.2; LVS passes | sign-off drc and lvs checks on s13 (runs/signoff_3.rst) |
-| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup WNS +22.8 ps at SS and hold +9.5 ps at FF, as the base (on s20) | runs/eco_a.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 17 nets rerouted against the base, 0 router violations; every XOR of the 18 layers below M1 empty against the base; proved equal; setup WNS +14.9 ps at SS, now on the snoop decode, and hold +9.5 ps at FF | runs/eco_b.rst |
+@TARGETS@
 
 ## Using it
 
@@ -110,33 +78,25 @@ The design is flat, so the flat timing across levels does not apply.
 The RTL is frozen (runs/rtl_freeze.rst). Closed at this commit: the specification and interface, the design
 review table, both protocol models, the RTL at 32 lanes, the bench (all twelve runs, random seeds 1 to 200), the
 mutants and coverage checks, the constraints of both modes, synthesis, the layout at full size through routing,
-fill, GDS and hand-off views, the equivalence of both netlists with the RTL, and the own checks.
+fill, GDS and hand-off views, the equivalence of both netlists with the RTL, the own checks, and both metal-only
+revisions with their own checks.
 
 Open, each listed in signoff/pending or below:
 
-- Static IR drop misses the 3% limit on both rails: 5.00% on VDD and 5.74% on VSS. It sits in the 18 nm rails and
-  the M7 runs between via stacks 20 um apart (runs/ir_1.rst). A grid with M7 and M8 at 10 um met it on a trial
-  layout (2.29% and 2.78%), which also needs the SRAM clock taps to be chosen again once all hang on the tree, so
-  it waits for the next layout.
-- The IR run on the placed design before routing, which the design review's R12 asks for, could not be made: the
-  sign-off command's power and ir checks stop with "extraction found no routed net" on a placed layout
-  (runs/ir_1.rst). The drop has been judged on routed layouts only.
-- The port `prb_ready` meets an AND2x2 with no buffer, because timing-driven global placement buffered it before
-  the port buffer stage and setup repair removed that buffer (runs/signoff_2.rst).
-- Three DRC markers of rule V0.M1.AUX.3 on s13, on input pins near the left edge of two OR2x2 and one AO22x1
-  cells, cause not confirmed (runs/signoff_2.rst).
-- The first complete whole run (runs/signoff_2.rst) was made without `--record` and failed its record check.
-  The second (runs/signoff_3.rst) wrote runs/signoff.csv and ended OPEN.
+@OPEN@
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
-  negative base, which its simulator reads as zero. This was tried again with the command's version 1.6d.
-  Eleven own mutants of the scheduler stand in, built from the RTL source (`make sched-mutants`, in `make ci`).
-  The bench kills all eleven, the last one (a clearing walk that starts at word 1) by the core reset run's check
-  of words 0 and 255 and of the walk's exact length.
+  negative base, which its simulator reads as zero. This was tried with the command's version 1.6d, which is
+  still the installed one. Eleven own mutants of the scheduler stand in, built from the RTL source
+  (`make sched-mutants`, in `make ci`). The bench kills all eleven, the last one (a clearing walk that starts at
+  word 1) by the core reset run's check of words 0 and 255 and of the walk's exact length.
+- The static drop of the placed layout (R12) is the project's own estimate (`make ir-placed`, runs/ir_2.rst),
+  because the sign-off command's power and ir checks need routed nets. It reads 1.81% and 2.12% on s23, under the
+  routed figures, and it found the unfed rows at the cut ends of the M7 straps.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
-  eight layouts, runs/route_4.rst).
-- ECO A and ECO B have had only the frozen, equiv, bench, goals, slack and electrical checks of the sign-off
-  command, not a whole run (runs/eco_a.rst, runs/eco_b.rst). Slack passes on both (setup +29.8 and +26.9 ps at
-  SS). The electrical check fails on both with 26 pins over the slew limit at SS on the `scan_en` buffer tree,
-  which neither change touches and which the base's own finish report shows as well (s20). ECO B leaves 14.9 ps of setup slack at SS on the snoop decode,
-  by the flow's extraction.
+  eight earlier layouts, runs/route_4.rst).
+- ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
+  base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
+  (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
+  flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
+  revision gives @ECOB_SLACK@.
