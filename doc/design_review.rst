@@ -115,12 +115,13 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
      - Feed points every 40 um along each M9 strap, on straps 20 um apart
        (90 per supply net), or spread over the pad's strap area. Straps sized
        for 2 W/mm2. Each SRAM counted at no less than 3 mW (3.35 mW from its
-       Liberty under the workload). Still open: 5.00% and 5.74% on s13, with
-       the cause in the rails and M7 runs between stacks. M7 and M8 at 10 um
-       gave 2.29% and 2.78% on a trial layout.
-     - sign-off ``power`` and ``ir`` checks on the placed and the routed s13
-       layout (runs/ir_1.rst, runs/signoff_2.rst) and on the trial layout
-       (runs/ir_1.rst)
+       Liberty under the workload). M7 and M8 straps at 10 um. Still open on
+       VSS: 2.71% and 3.07% on s22, with the miss at a cut M7 strap in the
+       harvest channel.
+     - sign-off ``power`` and ``ir`` checks on the routed layouts
+       (runs/ir_1.rst, runs/signoff_4.rst), and the own static drop run of
+       the placed layout (``make ir-placed``, runs/ir_2.rst), since the
+       sign-off checks need routed nets
    * - R13
      - Each lane queues two rows, one of them under read, so the scheduler's
        mirror of the lane has no slack. A read lost to an update on any of the

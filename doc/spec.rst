@@ -713,15 +713,16 @@ ir checks give the measured figures. The 3% is the block's own share, from
 its feed points to the cells, and the chip's drop to the feed points is
 outside it. The check takes it against the nominal 0.7 V, so 3% is 21 mV.
 
-The measured drop misses the limit (5.00% on VDD and 5.74% on VSS, run
-route_5). Most of it lies along the rails and the M7 runs between via stacks,
-in the port band under the spine and between the spine's macros, and not in
-the M9 mesh, whose feeds the estimate above covers. Halving the M7 and M8
-pitch to 10 um halves those runs. On a trial layout with that grid the
-sign-off command's ir check gave 2.29% on VDD and 2.78% on VSS
-(runs/ir_1.rst). The extra M7 straps take 11% of that layer's tracks and move
-the placement and the clock tree, so they wait for the next layout, together
-with the SRAM tap changes that the trial showed they need.
+The drop of the 20 um grid missed the limit (5.00% on VDD and 5.74% on VSS,
+run route_5). Most of it lay along the rails and the M7 runs between via
+stacks, in the port band under the spine and between the spine's macros, and
+not in the M9 mesh, whose feeds the estimate above covers. Halving the M7 and
+M8 pitch to 10 um halved those runs: the sign-off command's ir check gave
+2.71% on VDD and 3.07% on VSS on layout s22 (run signoff_4). The VSS miss lies
+at the east edge of the harvest channel, where the M7 VSS strap at x = 177.2
+um enters the halo of the east data column and is cut along it, so the last
+10 um of the channel have no VSS stack. A strap that keeps out of the halos
+there is the next change of the grid.
 
 Spare cells
 ===========

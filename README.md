@@ -10,9 +10,42 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 ![routed layout](doc/img/wbh_routed.png)
 
-@INTRO@
+The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed, filled layout
+(s23), its GDS and the hand-off views, and makes both metal-only revisions on it. The last whole sign-off run was
+made on s22, the layout before s23, and recorded in runs/signoff.csv: it failed only on the electrical check
+(ten pins of the scan enable tree 2.7 ps over the slew limit, which s23 mends) and the VSS drop (3.07% against
+3%), which signoff/pending lists (runs/signoff_4.rst). On s23 the sign-off command's slack, electrical, power and
+ir checks were run again (runs/signoff_4.rst).
 
-@TARGETS@
+## Targets and results
+
+Figures from the kept layout s23 (runs/route_6.rst) unless the run column says otherwise. The flow repeats
+exactly at a fixed thread count, and `make ci` rebuilds s23 from the committed files. Slack and drop figures that
+involve the SRAMs are estimates, since their timing views are typical only and their power is only what Liberty
+states.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing; +41.2 ps in sign-off | flow reports; sign-off slack check on s23 (runs/signoff_4.rst) |
+| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing; +8.9 ps in sign-off | flow reports; sign-off slack check on s23 |
+| row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
+| harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
+| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
+| size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 106,525 standard cells after routing | runs/rtl_freeze.rst, flow reports |
+| SLVT share | at most 28% of cells | 4.4% (RVT 86.7%, LVT 8.9%) | flow reports, own Vt check |
+| outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
+| spares | at least 2% of cell area, every point within 25 um | 2.30% in 135 groups, farthest point 23.6 um | floorplan check |
+| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 56.5 ps at FF and 107.7 ps at SS after the tree; least hold slack at an SRAM input 49.1 ps at FF | flow's clock-tree reports (runs/cts_2.rst) |
+| port registers | within 5% of the period (41.7 ps) of their mean arrival | 6.6 ps at SS, 10.4 ps at FF | flow's clock-tree report |
+| routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 router violations, 0 unrouted nets; 319 gcell edges over the adjusted capacity, none over the real one | flow reports |
+| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; no slew, capacitance or fanout over its limit | sign-off electrical check on s23 |
+| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` |
+| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
+| static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.81% and 2.12% | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_2.rst) |
+| DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
+| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
 
 ## Using it
 
@@ -24,7 +57,7 @@ each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, then the project's own checks |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, the project's own checks, then both revisions (`make signoff-ecos`) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make synth` | synthesis into build/synth/ |
@@ -40,6 +73,7 @@ each step.
 | `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, equivalence with the patched RTL |
 | `make signoff-eco-a` | the sign-off command's frozen, equiv, bench and goals checks on ECO A (`-D rev=eco_a`) |
 | `make test-eco-a-checks`, `make test-eco-a-bench` | the bad inputs on which those checks and the patched testbench must fail |
+| `make signoff-ecos` | both revisions, their own checks with their bad inputs, and their sign-off (outside continuous integration) |
 
 `make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
@@ -49,8 +83,7 @@ equivalence of the routed netlist with the RTL, the own mutants of the scan sche
 their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
 violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
-At commit 5e80a42 `make ci` passed in a fresh clone with an empty HOME in 78 minutes on 15 cores, beside a whole
-sign-off run; it rebuilt the s13 netlist and routed DEF byte for byte.
+@CI@
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
@@ -83,7 +116,13 @@ revisions with their own checks.
 
 Open, each listed in signoff/pending or below:
 
-@OPEN@
+- The static drop on VSS misses the 3% limit by a little: 3.09% on s23 (3.07% on s22), against 2.72% on VDD. The
+  worst point is a clock buffer at the east edge of the harvest channel, where the M7 VSS strap reaches into the
+  east data column's halo and is cut along it (runs/signoff_4.rst). A grid whose straps keep out of the halos there
+  waits for the next layout. The 20 um grid of s13 read 5.00% and 5.74%.
+- The last whole sign-off run is on s22, not on s23. s23 differs from s22 from global route on, by a second
+  repair of slew and capacitance; on s23 the slack, electrical, power and ir checks were run again, and the own
+  checks in `make ci`.
 - The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
   Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
   negative base, which its simulator reads as zero. This was tried with the command's version 1.6d, which is
@@ -99,4 +138,4 @@ Open, each listed in signoff/pending or below:
   base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
   (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
   flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
-  revision gives @ECOB_SLACK@.
+  revision gives +12.7 ps.
