@@ -36,8 +36,8 @@ states.
 | outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
 | spares | at least 2% of cell area, every point within 25 um | 2.30% in 135 groups, farthest point 23.6 um | floorplan check |
 | scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
-| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 56.5 ps at FF and 107.7 ps at SS after the tree; least hold slack at an SRAM input 49.1 ps at FF | flow's clock-tree reports (runs/cts_2.rst) |
-| port registers | within 5% of the period (41.7 ps) of their mean arrival | 6.6 ps at SS, 10.4 ps at FF | flow's clock-tree report |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 58.4 ps at FF and 109.5 ps at SS on the routed layout; least hold slack at an SRAM input 49.1 ps at FF | own clock check in `make ci`; flow's reports (runs/cts_2.rst) |
+| port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 6.6 ps at SS, 10.4 ps at FF after the tree; register skew 29.1 ps at SS and 22.6 ps at FF on the routed layout | flow's clock-tree report; own clock check |
 | routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 router violations, 0 unrouted nets; 319 gcell edges over the adjusted capacity, none over the real one | flow reports |
 | port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; no slew, capacitance or fanout over its limit | sign-off electrical check on s23 |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` |
@@ -83,7 +83,9 @@ equivalence of the routed netlist with the RTL, the own mutants of the scan sche
 their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
 violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
-@CI@
+At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
+runs; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later commits change documents, run
+records, pictures and signoff/pending only.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
