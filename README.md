@@ -34,7 +34,7 @@ states.
 | size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 106,525 standard cells after routing | runs/rtl_freeze.rst, flow reports |
 | SLVT share | at most 28% of cells | 4.4% (RVT 86.7%, LVT 8.9%) | flow reports, own Vt check |
 | outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
-| spares | at least 2% of cell area, every point within 25 um | 2.30% in 135 groups, farthest point 23.6 um | floorplan check |
+| spares | at least 2% of cell area, every point within 25 um | 2.36% of the other standard cells in 135 groups, farthest point 23.8 um | floorplan check in `make ci` |
 | scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
 | SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 58.4 ps at FF and 109.5 ps at SS on the routed layout; least hold slack at an SRAM input 49.1 ps at FF | own clock check in `make ci`; flow's reports (runs/cts_2.rst) |
 | port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 6.6 ps at SS, 10.4 ps at FF after the tree; register skew 29.1 ps at SS and 22.6 ps at FF on the routed layout | flow's clock-tree report; own clock check |
