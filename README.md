@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is frozen, and the flow takes it at fu
 (s23), its GDS and the hand-off views, and makes both metal-only revisions on it. The last whole sign-off run was
 made on s22, the layout before s23, and recorded in runs/signoff.csv: it failed only on the electrical check
 (ten pins of the scan enable tree 2.7 ps over the slew limit, which s23 mends) and the VSS drop (3.07% against
-3%), which signoff/pending lists (runs/signoff_4.rst). On s23 the sign-off command's slack, electrical, power and
-ir checks were run again (runs/signoff_4.rst).
+3%), which signoff/pending lists (runs/signoff_4.rst). On s23 the sign-off command's slack and electrical checks
+pass, and its ir check gives 3.09% on VSS (runs/signoff_4.rst).
 
 ## Targets and results
 
