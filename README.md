@@ -11,7 +11,8 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 ![routed layout](doc/img/wbh_routed.png)
 
 The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed, filled layout
-(s23), its GDS and the hand-off views, and makes both metal-only revisions on it. The last whole sign-off run was
+(s23), its GDS and the hand-off views, and its make rules build both metal-only revisions on it (run so far on the
+s20 and s22 layouts). The last whole sign-off run was
 made on s22, the layout before s23, and recorded in runs/signoff.csv: it failed only on the electrical check
 (ten pins of the scan enable tree 2.7 ps over the slew limit, which s23 mends) and the VSS drop (3.07% against
 3%), which signoff/pending lists (runs/signoff_4.rst). On s23 the sign-off command's slack and electrical checks
