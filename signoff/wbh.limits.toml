@@ -84,3 +84,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_notify_to_probe_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 357.696 x 198.720 um, aspect 1.8, 62% of the frozen netlist with its spares and macros
+
+[[goal]]
+figure = "die_area_um2"
+max = 71081.4
