@@ -84,6 +84,8 @@ set feed_width 0.544
 set strap_pitch 20.0
 set mesh_pitch 10.0
 set feed_pitch 10.0
+# gap (um) between a channel's outer M7 feed strap and the macro halo
+set feed_halo_clearance 0.5
 # a core strap ending this close (um) to a macro edge is taken as cut at that edge
 set strap_cut_reach 3.0
 set macro_strap_width 0.216

@@ -19,8 +19,81 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $feed_width -spacing [expr {$feed_pitch / 2.0 - $feed_width}] \
-    -pitch $feed_pitch -offset [expr {$feed_pitch / 4.0 - $feed_width / 2.0}]
+
+# M7 feed straps
+# The straps are placed from the macro edges, not at one pitch, because a strap that reaches into a halo is cut
+# along the whole macro and leaves the channel beside it without that net (3.09% on VSS in the harvest channel
+# of s23, runs/route_7.rst). Each channel between macro columns gets straps at even steps of at most half the feed
+# pitch, the outer ones just clear of the halos. Over a macro column they serve only the rows above and below
+# it, and stand half a step in from its edges.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [um $macro_halo]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {max([$core xMin], [$box xMin] - $halo)}] \
+                             [expr {min([$core xMax], [$box xMax] + $halo)}]]
+    }
+}
+set merged {}
+foreach column [lsort -integer -index 0 $columns] {
+    lassign $column x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+        lappend merged $column
+    }
+}
+set spans {}
+set edge [$core xMin]
+foreach column $merged {
+    lassign $column x0 x1
+    if {$x0 > $edge} {
+        lappend spans [list channel $edge $x0]
+    }
+    lappend spans [list column $x0 $x1]
+    set edge $x1
+}
+if {$edge < [$core xMax]} {
+    lappend spans [list channel $edge [$core xMax]]
+}
+
+set step [um [expr {$feed_pitch / 2.0}]]
+set width [um $feed_width]
+set clearance [um $feed_halo_clearance]
+set grid_step [um 0.004]
+# strap centres
+set feeds {}
+foreach span $spans {
+    lassign $span kind x0 x1
+    if {$kind eq "channel"} {
+        set first [expr {$x0 + $clearance + $width / 2.0}]
+        set last [expr {$x1 - $clearance - $width / 2.0}]
+        if {$last < $first} {
+            continue
+        }
+        set count [expr {max(2, int(ceil(double($last - $first) / $step)) + 1)}]
+        set gap [expr {double($last - $first) / ($count - 1)}]
+    } else {
+        set count [expr {max(1, int(ceil(double($x1 - $x0) / $step)))}]
+        set gap [expr {double($x1 - $x0) / $count}]
+        set first [expr {$x0 + $gap / 2.0}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lappend feeds [expr {int(round(($first + $index * $gap) / $grid_step)) * $grid_step}]
+    }
+}
+set core_width [dbu [expr {[$core xMax] - [$core xMin]}]]
+set nets {VDD VSS}
+set index 0
+foreach x $feeds {
+    add_pdn_stripe -grid core -layer M7 -width $feed_width -pitch $core_width -number_of_straps 1 \
+        -offset [dbu [expr {$x - [$core xMin]}]] -nets [lindex $nets [expr {$index % 2}]]
+    incr index
+}
+puts "pdn: [llength $feeds] M7 feed straps in [llength $spans] spans"
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2.0 - $strap_width}] \
     -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0 - $strap_width / 2.0}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \

@@ -18,6 +18,7 @@ SETTINGS = [
     "utilisation", "cell_lefs", "macro_lefs", "signal_layers", "clock_layers", "south_ports", "west_ports",
     "north_west_ports", "north_east_ports", "south_layers", "west_layers", "north_layers", "bank_pattern",
     "data_pattern", "check_pattern", "state_pattern", "scan_chains", "reset_sync_pattern", "row_height",
+    "macro_halo", "feed_pitch", "feed_width", "feed_halo_clearance",
 ]
 
 
@@ -47,7 +48,7 @@ def read_sizes(lef_paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "straps": []}
     section = None
     statement = ""
     with open(path) as handle:
@@ -60,7 +61,7 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 design["die"] = numbers[:4]
-            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS") and len(words) == 3:
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS") and len(words) == 3:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -90,6 +91,11 @@ def parse_statement(design, section, text):
             numbers = [int(value) for value in re.findall(r"\( (-?\d+) (-?\d+) \)", text)[0] +
                        re.findall(r"\( (-?\d+) (-?\d+) \)", text)[1]]
             design["blockages"].append(numbers)
+    elif section == "SPECIALNETS":
+        net = text.split()[1]
+        for width, x0, y0, x1, y1 in re.findall(r"M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            if x0 == x1:
+                design["straps"].append((net, int(x0) - int(width) / 2, int(x0) + int(width) / 2))
     elif section == "NETS":
         words = text.split()
         if len(words) > 1:
@@ -190,6 +196,36 @@ def main():
                       if b[0] / dbu >= channel_x0 - 1e-3 and b[2] / dbu <= channel_x1 + 1e-3]
             checks.report("harvest channel keep-outs", len(mouths) >= 2,
                           f"{len(mouths)} placement blockages in the channel x {channel_x0:.1f} to {channel_x1:.1f}")
+
+    # M7 feed straps in the channels
+    # A strap that reaches into a halo is cut along the macro, so the check wants every channel between macro
+    # columns covered by whole straps of both nets, none closer to an edge than a step of the feed pitch.
+    halo = float(settings["macro_halo"])
+    columns = []
+    for x_low, _, x_high, _ in sorted(box(item) for item in macros.values()):
+        x_low, x_high = max(x0, x_low - halo), min(x1, x_high + halo)
+        if columns and x_low <= columns[-1][1]:
+            columns[-1][1] = max(columns[-1][1], x_high)
+        else:
+            columns.append([x_low, x_high])
+    channels = [(left[1], right[0]) for left, right in zip(columns, columns[1:])]
+    straps = {(net, left / dbu, right / dbu) for net, left, right in design["straps"]}
+    reach = float(settings["feed_pitch"]) / 2 + float(settings["feed_halo_clearance"]) + float(settings["feed_width"])
+    entering = sorted((net, left) for net, left, right in straps for edge in [edge for column in columns for edge in column]
+                      if left < edge < right and x0 < edge < x1)
+    bare = []
+    for low, high in channels:
+        for net in ("VDD", "VSS"):
+            inside = sorted((left, right) for name, left, right in straps if name == net and low <= left and right <= high)
+            edges = [low] + [value for pair in inside for value in pair] + [high]
+            gaps = [(edges[index + 1] - edges[index]) / (1 if index in (0, len(edges) - 2) else 2)
+                    for index in range(0, len(edges) - 1, 2)]
+            if not inside or max(gaps) > reach:
+                bare.append(f"{net} x {low:.1f}-{high:.1f}")
+    checks.report("feed straps", straps and channels and not entering and not bare,
+                  f"{len(straps)} M7 straps, {len(channels)} channels, {len(entering)} straps across a halo edge "
+                  f"{[f'{net} {left:.3f}' for net, left in entering[:3]]}, {len(bare)} channel sides over "
+                  f"{reach:.2f} um from a strap {bare[:3]}")
 
     # pins
     pins = design["pins"]
