@@ -98,7 +98,7 @@ FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
+ci: function test-bench sched-mutants test-sched-mutants sched-mutants-keep place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
     signoff-scripts test-signoff-scripts views
 
 bench:
@@ -109,12 +109,24 @@ test-bench:
 	tests/check_bench_reset.sh
 
 # own mutants of the scan scheduler, which the sign-off mutants check keeps
-.PHONY: sched-mutants test-sched-mutants
+.PHONY: sched-mutants test-sched-mutants sched-mutants-keep
 sched-mutants:
 	tests/check_sched_mutants.sh
 
 test-sched-mutants:
 	tests/check_sched_mutants_bad.sh
+
+# The slot write case is a listed miss: it fails (exit 1) while the sign-off mutants check loses the scheduler's
+# rows, which is the reason for the keep. Once it passes, the keep has to be tried again.
+sched-mutants-keep:
+	@tests/check_mutants_slot_write.sh; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "listed miss: the slot write case fails as the keep of wbh_scan_sched states"; \
+	elif [ $$status -eq 0 ]; then \
+	    echo "FAIL the slot write case passes: run the mutants check without the keep of wbh_scan_sched"; exit 1; \
+	else \
+	    exit 1; \
+	fi
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
