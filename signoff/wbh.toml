@@ -83,4 +83,4 @@ reason = "registers are 32-bit and word aligned, sequential and non-sequential t
 
 [[mutants.keep]]
 module = "wbh_scan_sched"
-reason = "the slot-indexed write of queue_row becomes a part-select of port_row with a negative base in the netlist that Yosys writes, which the simulator reads as zero, so every row but slot 0's is lost; the module runs from its source until that write is decoded by slot"
+reason = "tool: version 1.6d writes the slot-indexed write of queue_row as 'assign _00476_ = _44746_[$signed(_00465_) +: 320];', where _44746_ is u_scan_sched.port_row (20 bits) and _00465_ is -20*port_slot on 34 bits. Verilator reads that part-select as port_row shifted down by the low five bits of the base, never up to the slot, so the slot's bits read zero and the rows of slots 1 to 15 are lost, and with the module in the draw 10 of the 12 bench runs fail with no mutant on. tests/check_mutants_slot_write.sh shows the same line on a 16-slot case (15 of 16 rows lost), and the own mutants of the scheduler stand in (make sched-mutants)."
