@@ -61,6 +61,7 @@ each step.
 | `make signoff` | the whole flow to GDS, the whole sign-off run, the project's own checks, then both revisions (`make signoff-ecos`) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
+| `make sched-mutants-keep` | the slot write case behind the scheduler's keep in the sign-off mutants check, a listed miss while it fails |
 | `make synth` | synthesis into build/synth/ |
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
@@ -80,9 +81,10 @@ each step.
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
 the sign-off command's placement, macros, grid and slack checks on the routed layout, the
-equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, and the own checks with
-their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
-violation or open net stands in for the sign-off routing check, which took two hours on this layout.
+equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler with the slot write case,
+and the own checks with their negative cases. It fails on anything that signoff/pending does not list. The
+router's own stop on any violation or open net stands in for the sign-off routing check, which took two hours on
+this layout.
 
 At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
 runs; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later commits change documents, run
@@ -126,12 +128,16 @@ Open, each listed in signoff/pending or below:
 - The last whole sign-off run is on s22, not on s23. s23 differs from s22 from global route on, by a second
   repair of slew and capacitance; on s23 the slack, electrical, power and ir checks were run again, and the own
   checks in `make ci`.
-- The sign-off command's mutant check keeps `wbh_scan_sched` out of the draw ([[mutants.keep]]), because the
-  Verilog that it writes for the module turns the slot-indexed write of `queue_row` into a part-select with a
-  negative base, which its simulator reads as zero. This was tried with the command's version 1.6d, which is
-  still the installed one. Eleven own mutants of the scheduler stand in, built from the RTL source
-  (`make sched-mutants`, in `make ci`). The bench kills all eleven, the last one (a clearing walk that starts at
-  word 1) by the core reset run's check of words 0 and 255 and of the walk's exact length.
+- The sign-off command's mutants check keeps `wbh_scan_sched` out of its draw ([[mutants.keep]], with a `tool:`
+  reason). Its version 1.6d, still the installed one, writes the slot-indexed write of `queue_row` as a part-select
+  of `port_row` with a negative base (`-20*port_slot`), and Verilator reads it as `port_row` shifted down by the
+  base's low five bits rather than up to the slot. The rows of slots 1 to 15 are lost, and without the keep 10 of
+  the 12 bench runs fail with no mutant on (runs/mutants_1.rst). On a case of the same widths, Icarus Verilog and
+  the four-state simulator read the line as the language defines it. The eleven own mutants of the scheduler stand
+  in, built from the RTL source (`make sched-mutants`, in `make ci`). The bench kills all eleven, the last one (a
+  clearing walk that starts at word 1) by the core reset run's check of words 0 and 255 and of the walk's exact
+  length. `make sched-mutants-keep` repeats the command's steps on a 16-slot case (tests/cases/slot_write.sv). It
+  passes while that case loses its rows and fails once the case passes, when the keep has to be tried again.
 - The static drop of the placed layout (R12) is the project's own estimate (`make ir-placed`, runs/ir_2.rst),
   because the sign-off command's power and ir checks need routed nets. It reads 1.81% and 2.12% on s23, under the
   routed figures, and it found the unfed rows at the cut ends of the M7 straps.
