@@ -153,8 +153,10 @@ power-sources: $(FLOW_DIR)/final.odb
 
 # the whole sign-off of the layout, then the project's own checks; outside continuous integration
 .PHONY: signoff
+# jobs of the whole run
+SIGNOFF_JOBS ?= 6
 signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --record --out build/signoff/wbh; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out build/signoff/wbh; \
 	status=$$?; $(MAKE) signoff-scripts || status=1; $(MAKE) signoff-ecos || status=1; exit $$status
 
 # both metal-only revisions on the routed layout, their own checks and their sign-off
