@@ -14,6 +14,9 @@ $(FLOW_DIR)/stamps/$(1).sha256: FORCE | $(3)
 	@sha256sum flow/$(1).tcl $(FLOW_COMMON) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# Each stage keeps the flow's thread count even when a target with a count of its own, such as an ECO or an own
+# check, is the first to ask for it.
+$(FLOW_DIR)/$(2).odb: PNR_THREADS = $(FLOW_THREADS)
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/stamps/$(1).sha256
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@start=$$$$(date +%s); \
