@@ -6,7 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 patch_dir=${1:-tests/mutants/wbh_scan_sched}
 work=${2:-build/schedmut}
-parallel=4
+parallel=${SCHED_MUTANT_JOBS:-4}
+threads=${SCHED_MUTANT_THREADS:-2}
 start=$(date +%s)
 
 for command in patch verilator python3; do
@@ -47,12 +48,12 @@ bench() {
     local name=$1
     local rtl_dir=$2
     rm -rf "${work:?}/$name/bench"
-    env -u SIM_RUN MAKEFLAGS="OPT_FAST=-Og OPT_GLOBAL=-Og" BENCH_THREADS=2 \
+    env -u SIM_RUN MAKEFLAGS="OPT_FAST=-Og OPT_GLOBAL=-Og" BENCH_THREADS="$threads" \
         RTL_DIR="$rtl_dir" BENCH_DIR="$work/$name/bench" tests/run_bench.sh > "$work/$name/bench.txt" 2>&1
     echo $? > "$work/$name/status"
 }
 
-# reference and mutants, four builds at a time
+# reference and mutants side by side
 mkdir -p "$work/reference"
 for name in reference "${names[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge $parallel ]; do
