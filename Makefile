@@ -94,40 +94,70 @@ test-check-floorplan: $(FLOW_DIR)/7_place.odb
 # checks on every landing
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/wbh.toml
+SIGNOFF_DIR ?= build/signoff
 SIGNOFF_VARS = -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # The constraints themselves (sdc, constrained, exceptions) are judged by the early run on the placed layout, and
 # the router's violations and open nets stop the detailed routing stage. The whole sign-off adds the rest.
 LAYOUT_CHECKS = placement,macros,grid,slack
 
-.PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
-    signoff-scripts test-signoff-scripts views
+# make ci runs three lanes side by side on 15 cores, one step at a time in each: the layout (8 cores, the flow's
+# own count), the function checks followed by the netlist and own layout checks (4), and the other own checks (3).
+# A .WAIT keeps the next step of a lane, with its prerequisites, back until the step before it has ended.
+LAYOUT_JOBS = 8
+FUNCTION_JOBS = 4
+OWN_JOBS = 3
+SCHED_MUTANT_ENV = SCHED_MUTANT_JOBS=$(OWN_JOBS) SCHED_MUTANT_THREADS=1
+
+# make ci goes on past a failed step, so that every result is seen. A -j given to make replaces its own.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+MAKEFLAGS += -j3 --output-sync=target --keep-going
+endif
+
+.PHONY: ci ci-start ci-end ci-lane-layout ci-lane-function ci-lane-own bench function early layout-checks \
+    equivalence-final model power-sources
+ci: ci-start .WAIT ci-lane-layout ci-lane-function ci-lane-own .WAIT ci-end
+
+ci-start ci-end:
+	@date "+$@ %F %T"
+
+ci-lane-layout: synth .WAIT place .WAIT gds .WAIT layout-checks
+
+ci-lane-function: function .WAIT equivalence .WAIT equivalence-final .WAIT signoff-scripts .WAIT test-signoff-scripts \
+    .WAIT views .WAIT test-sched-mutants
+
+ci-lane-own: test-bench .WAIT early .WAIT check-floorplan .WAIT test-check-floorplan .WAIT sched-mutants
+
+# both corners of the views may run at once
+ci-lane-function: PNR_THREADS = 2
 
 bench:
 	tests/run_bench.sh
 
 .PHONY: test-bench
 test-bench:
-	tests/check_bench_reset.sh
+	BENCH_THREADS=$(OWN_JOBS) tests/check_bench_reset.sh
 
 # own mutants of the scan scheduler, which the sign-off mutants check keeps
 .PHONY: sched-mutants test-sched-mutants
 sched-mutants:
-	tests/check_sched_mutants.sh
+	$(SCHED_MUTANT_ENV) tests/check_sched_mutants.sh
 
 test-sched-mutants:
-	tests/check_sched_mutants_bad.sh
+	$(SCHED_MUTANT_ENV) tests/check_sched_mutants_bad.sh
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) \
+	    --out $(SIGNOFF_DIR)/function
 
 early: $(FLOW_DIR)/7_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(OWN_JOBS) --early $(FLOW_DIR)/7_place.def \
+	    --out $(SIGNOFF_DIR)/early
 
 # the routed layout: legality, macros, supplies and slack, with signoff/pending
 layout-checks: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_DIR)/layout
 
 # the last netlist of the flow against the RTL
 # Repair takes SLVT cells, which synthesis does not use, so their libraries are added.
