@@ -109,8 +109,9 @@ FUNCTION_JOBS = 4
 OWN_JOBS = 3
 SCHED_MUTANT_ENV = SCHED_MUTANT_JOBS=$(OWN_JOBS) SCHED_MUTANT_THREADS=1
 
-# make ci goes on past a failed step, so that every result is seen. A -j given to make replaces its own.
-ifneq ($(filter ci,$(MAKECMDGOALS)),)
+# make ci and make signoff go on past a failed step, so that every result is seen. A -j given to make replaces
+# theirs.
+ifneq ($(filter ci signoff signoff-ecos,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j3 --output-sync=target --keep-going
 endif
 
@@ -172,16 +173,45 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 power-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
 
-# the whole sign-off of the layout, then the project's own checks; outside continuous integration
-.PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --out build/signoff/wbh; \
-	status=$$?; $(MAKE) signoff-scripts || status=1; $(MAKE) signoff-ecos || status=1; exit $$status
+# make signoff runs the whole sign-off of the base and of both revisions side by side, 5 cores each, after the
+# base flow. The base lane then runs the own checks and the views, and each revision lane its own checks.
+SIGNOFF_JOBS = 5
+ECO_A_SIGNOFF_JOBS = 5
+ECO_B_SIGNOFF_JOBS = 5
+SIGNOFF_RECORD = --record
+SIGNOFF_TIMES = $(SIGNOFF_DIR)/wbh.time $(ECO_DIR)/signoff_a.time $(ECO_DIR)/signoff_b.time
 
-# both metal-only revisions on the routed layout, their own checks and their sign-off
-.PHONY: signoff-ecos
-signoff-ecos: eco-a eco-a-checks test-eco-a-checks test-eco-a-bench signoff-eco-a \
-    eco-b eco-b-checks test-eco-b-checks test-eco-b-bench signoff-eco-b
+# $(call timed,FILE,COMMAND) runs COMMAND, writes its start, length and exit status into FILE, and exits as it did
+timed = mkdir -p $(dir $(1)); start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(date +%s) - start )); \
+    echo "$(1:.time=): started $$(date -d @$$start '+%F %T'), $$seconds s ($$(( seconds / 60 )) min), exit $$status" \
+    > $(1); exit $$status
+
+.PHONY: signoff signoff-start signoff-summary signoff-base signoff-lane-base signoff-lane-eco-a signoff-lane-eco-b \
+    signoff-ecos
+signoff: signoff-start .WAIT signoff-lane-base signoff-lane-eco-a signoff-lane-eco-b .WAIT signoff-summary
+
+signoff-start:
+	@rm -f $(SIGNOFF_TIMES)
+
+signoff-summary:
+	@for file in $(SIGNOFF_TIMES); do cat $$file 2>/dev/null || echo "$${file%.time}: not run"; done
+
+signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
+
+signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
+    .WAIT test-eco-a-bench
+
+signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
+    .WAIT test-eco-b-bench
+
+signoff-lane-base: PNR_THREADS = 2
+
+signoff-base: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
+	$(call timed,$(SIGNOFF_DIR)/wbh.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/wbh)
+
+# both revisions on their own
+signoff-ecos: signoff-lane-eco-a signoff-lane-eco-b
 
 # protocol models, outside continuous integration
 model:

@@ -3,7 +3,6 @@
 ECO_DIR ?= build/eco
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_SPARE_LIMIT = 30
-ECO_SIGNOFF_CHECKS = frozen,equiv,bench,goals
 
 # ECO A: probe issue threshold of 12 free credits
 ECO_A_DIR = $(ECO_DIR)/eco_a
@@ -71,10 +70,11 @@ test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 	tests/check_eco_def.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
 	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
 
-# sign-off of the revision in the checks that its change bears on
+# whole sign-off of the revision, timed into signoff_a.time beside its folder
 signoff-eco-a: $(ECO_A_DIR)/final.gds eco-a-synth
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_a -D design=$(ECO_A_DESIGN) -D synth=$(ECO_A_DIR)/synth \
-	    -D flow=$(ECO_A_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_a
+	$(call timed,$(ECO_DIR)/signoff_a.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_a -D design=$(ECO_A_DESIGN) \
+	    -D synth=$(ECO_A_DIR)/synth -D flow=$(ECO_A_DIR) -D base=$(FLOW_DIR) -j $(ECO_A_SIGNOFF_JOBS) \
+	    --out $(ECO_DIR)/signoff_a)
 
 # ECO B: a read-for-ownership snoop squashes as an invalidation does, on the database that ECO A leaves
 ECO_B_DIR = $(ECO_DIR)/eco_b
@@ -142,5 +142,6 @@ test-eco-b-checks: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
 
 signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) -D synth=$(ECO_B_DIR)/synth \
-	    -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_b
+	$(call timed,$(ECO_DIR)/signoff_b.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) \
+	    -D synth=$(ECO_B_DIR)/synth -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j $(ECO_B_SIGNOFF_JOBS) \
+	    --out $(ECO_DIR)/signoff_b)
