@@ -58,7 +58,7 @@ each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, the project's own checks, then both revisions (`make signoff-ecos`) |
+| `make signoff` | the whole flow to GDS, then the whole sign-off of the base and of both revisions side by side, the own checks, the revisions' own checks and the views (see below) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make synth` | synthesis into build/synth/ |
@@ -72,21 +72,63 @@ each step.
 | `make eco-a`, `make eco-b` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS, and ECO B on ECO A's into build/eco/eco_b/; each target below has its `eco-b` twin |
 | `make eco-a-bench` | the twelve testbench runs on the copy patched with eco/eco_a.patch |
 | `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, equivalence with the patched RTL |
-| `make signoff-eco-a` | the sign-off command's frozen, equiv, bench and goals checks on ECO A (`-D rev=eco_a`) |
+| `make signoff-eco-a` | the whole sign-off of ECO A (`-D rev=eco_a`) into build/eco/signoff_a/, with its start, length and exit status in build/eco/signoff_a.time |
 | `make test-eco-a-checks`, `make test-eco-a-bench` | the bad inputs on which those checks and the patched testbench must fail |
-| `make signoff-ecos` | both revisions, their own checks with their bad inputs, and their sign-off (outside continuous integration) |
+| `make signoff-ecos` | both revisions, their whole sign-off, their own checks and their bad inputs (outside continuous integration) |
 
-`make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
+`make ci` runs the sign-off command's lock, design, bench, mutants and coverage checks, synthesis and its
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
 the sign-off command's placement, macros, grid and slack checks on the routed layout, the
-equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, and the own checks with
-their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
-violation or open net stands in for the sign-off routing check, which took two hours on this layout.
+equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, the own checks with
+their negative cases, and the views. It fails on anything that signoff/pending does not list. The router's own
+stop on any violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
 At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
-runs; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later commits change documents, run
-records, pictures and signoff/pending only.
+runs, with every step after the other; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later
+commits change documents, run records, pictures and signoff/pending only.
+
+### Steps side by side
+
+`make ci` and `make signoff` run their steps in three lanes side by side, and each lane runs one step at a
+time. The lanes of `make ci` share the 15 cores of the machine as follows.
+
+| lane | cores | steps in order | time in the run at e109bba |
+|---|---|---|---|
+| layout | 8 | synthesis, the layout stages through fill, GDS, the sign-off command's layout checks (`-j 8`) | stages 259 s, layout checks 1,385 s |
+| function | 4 | the sign-off command's function checks (`-j 4`), equivalence of both netlists, the own checks and their bad inputs, the views, the bad input of the scheduler mutants | function checks 525 s at `-j 8`, scheduler bad input 170 s |
+| own | 3 | the bench's bad input, the early sign-off (`-j 3`), the floorplan check and its bad input, the scheduler mutants (three builds of one thread each) | early sign-off 387 s, scheduler mutants 599 s at four builds of two threads |
+
+The layout lane sets the length of the run. Its stages and layout checks took 27.4 minutes in the run at
+e109bba, and synthesis and the GDS took under a minute together (s3 and s23), so `make ci` is expected to take
+about 29 minutes. The function and own
+lanes are estimated at 24 to 27 minutes, since their steps have not yet been timed at the smaller thread counts.
+This estimate has not been checked by a run.
+
+The lanes need GNU make 4.4 or later, which keeps the next step of a lane back with `.WAIT`. Both targets give
+make `-j3 --output-sync=target --keep-going` themselves, so that the output of each step is printed whole when it
+ends and every step runs even after another has failed. A `-j` given on the command line takes the place of
+theirs, and `-j1` runs the steps one after the other. The layout stages always run on 8 threads, because the
+routed result depends on the thread count.
+
+`make signoff` first runs synthesis and the flow to GDS on 8 cores, together with the synthesis of ECO A's
+patched RTL. It then runs three lanes of 5 cores each:
+
+| lane | steps in order |
+|---|---|
+| base | whole sign-off (`-j 5`, with `--record`), the own checks, the views |
+| ECO A | the revision and its GDS, whole sign-off (`-j 5`), its own checks, their bad inputs, the patched bench's bad input |
+| ECO B | the revision on ECO A's database, synthesis of its patched RTL, whole sign-off (`-j 5`), its own checks and bad inputs |
+
+The base sign-off starts as soon as the base GDS is written and does not wait for the revisions. Each run writes
+its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time or
+build/eco/signoff_b.time, and make lists the three files at the end. The make variables `SIGNOFF_JOBS`,
+`ECO_A_SIGNOFF_JOBS` and `ECO_B_SIGNOFF_JOBS` set the `-j` of each run. Only the base run records its figures into
+runs/signoff.csv (`make signoff SIGNOFF_RECORD=` leaves that out). All three runs carry the name wbh, and the
+record check of a revision compares its figures with the rows of the base. A whole run took 2 hours 11 minutes at
+`-j 6` (signoff_4), so `make signoff` is expected to take between 2.5 and 3 hours. Three whole runs at once have
+not been tried, and their memory has not been measured. If they do not fit into the machine's memory,
+`make -j1 signoff` runs the three lanes one after the other.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
@@ -138,7 +180,7 @@ Open, each listed in signoff/pending or below:
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
 - ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
-  base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
-  (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
-  flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
-  revision gives +12.7 ps.
+  base, and slack and electrical on the s20 base, not a whole run (runs/eco_a.rst, runs/eco_b.rst).
+  `make signoff-eco-a` and `make signoff-eco-b` now make whole runs, which have not been run yet. Their scripts
+  were run on the s20 and s22 bases, not on s23. On s22 the flow's extraction gives ECO B -4.9 ps of setup at SS
+  on the snoop decode, where the sign-off slack check of the revision gives +12.7 ps.
