@@ -14,6 +14,9 @@ $(FLOW_DIR)/stamps/$(1).sha256: FORCE | $(3)
 	@sha256sum flow/$(1).tcl $(FLOW_COMMON) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# Each stage keeps the flow's thread count even when a target with a count of its own, such as an ECO or an own
+# check, is the first to ask for it.
+$(FLOW_DIR)/$(2).odb: PNR_THREADS = $(FLOW_THREADS)
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/stamps/$(1).sha256
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@start=$$$$(date +%s); \
@@ -91,30 +94,59 @@ test-check-floorplan: $(FLOW_DIR)/7_place.odb
 # checks on every landing
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/wbh.toml
+SIGNOFF_DIR ?= build/signoff
 SIGNOFF_VARS = -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # The constraints themselves (sdc, constrained, exceptions) are judged by the early run on the placed layout, and
 # the router's violations and open nets stop the detailed routing stage. The whole sign-off adds the rest.
 LAYOUT_CHECKS = placement,macros,grid,slack
 
-.PHONY: ci bench function early layout-checks equivalence-final model power-sources
-ci: function test-bench sched-mutants test-sched-mutants sched-mutants-keep place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
-    signoff-scripts test-signoff-scripts views
+# make ci runs three lanes side by side on 15 cores, one step at a time in each: the layout (8 cores, the flow's
+# own count), the function checks followed by the netlist and own layout checks (4), and the other own checks (3).
+# A .WAIT keeps the next step of a lane, with its prerequisites, back until the step before it has ended.
+LAYOUT_JOBS = 8
+FUNCTION_JOBS = 4
+OWN_JOBS = 3
+SCHED_MUTANT_ENV = SCHED_MUTANT_JOBS=$(OWN_JOBS) SCHED_MUTANT_THREADS=1
+
+# make ci and make signoff go on past a failed step, so that every result is seen. A -j given to make replaces
+# theirs.
+ifneq ($(filter ci signoff signoff-ecos,$(MAKECMDGOALS)),)
+MAKEFLAGS += -j3 --output-sync=target --keep-going
+endif
+
+.PHONY: ci ci-start ci-end ci-lane-layout ci-lane-function ci-lane-own bench function early layout-checks \
+    equivalence-final model power-sources
+ci: ci-start .WAIT ci-lane-layout ci-lane-function ci-lane-own .WAIT ci-end
+
+ci-start ci-end:
+	@date "+$@ %F %T"
+
+ci-lane-layout: synth .WAIT place .WAIT gds .WAIT layout-checks
+
+ci-lane-function: function .WAIT equivalence .WAIT equivalence-final .WAIT signoff-scripts .WAIT test-signoff-scripts \
+    .WAIT views .WAIT test-sched-mutants
+
+ci-lane-own: test-bench .WAIT early .WAIT check-floorplan .WAIT test-check-floorplan .WAIT sched-mutants \
+    .WAIT sched-mutants-keep
+
+# both corners of the views may run at once
+ci-lane-function: PNR_THREADS = 2
 
 bench:
 	tests/run_bench.sh
 
 .PHONY: test-bench
 test-bench:
-	tests/check_bench_reset.sh
+	BENCH_THREADS=$(OWN_JOBS) tests/check_bench_reset.sh
 
 # own mutants of the scan scheduler, which the sign-off mutants check keeps
 .PHONY: sched-mutants test-sched-mutants sched-mutants-keep
 sched-mutants:
-	tests/check_sched_mutants.sh
+	$(SCHED_MUTANT_ENV) tests/check_sched_mutants.sh
 
 test-sched-mutants:
-	tests/check_sched_mutants_bad.sh
+	$(SCHED_MUTANT_ENV) tests/check_sched_mutants_bad.sh
 
 # The slot write case is a listed miss: it fails (exit 1) while the sign-off mutants check loses the scheduler's
 # rows, which is the reason for the keep. Once it passes, the keep has to be tried again.
@@ -129,14 +161,17 @@ sched-mutants-keep:
 	fi
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS) \
+	    --out $(SIGNOFF_DIR)/function
 
 early: $(FLOW_DIR)/7_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/7_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(OWN_JOBS) --early $(FLOW_DIR)/7_place.def \
+	    --out $(SIGNOFF_DIR)/early
 
 # the routed layout: legality, macros, supplies and slack, with signoff/pending
 layout-checks: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(LAYOUT_JOBS) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_DIR)/layout
 
 # the last netlist of the flow against the RTL
 # Repair takes SLVT cells, which synthesis does not use, so their libraries are added.
@@ -151,18 +186,45 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 power-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
 
-# the whole sign-off of the layout, then the project's own checks; outside continuous integration
-.PHONY: signoff
-# jobs of the whole run
-SIGNOFF_JOBS ?= 6
-signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out build/signoff/wbh; \
-	status=$$?; $(MAKE) signoff-scripts || status=1; $(MAKE) signoff-ecos || status=1; exit $$status
+# make signoff runs the whole sign-off of the base and of both revisions side by side, 5 cores each, after the
+# base flow. The base lane then runs the own checks and the views, and each revision lane its own checks.
+SIGNOFF_JOBS = 5
+ECO_A_SIGNOFF_JOBS = 5
+ECO_B_SIGNOFF_JOBS = 5
+SIGNOFF_RECORD = --record
+SIGNOFF_TIMES = $(SIGNOFF_DIR)/wbh.time $(ECO_DIR)/signoff_a.time $(ECO_DIR)/signoff_b.time
 
-# both metal-only revisions on the routed layout, their own checks and their sign-off
-.PHONY: signoff-ecos
-signoff-ecos: eco-a eco-a-checks test-eco-a-checks test-eco-a-bench signoff-eco-a \
-    eco-b eco-b-checks test-eco-b-checks test-eco-b-bench signoff-eco-b
+# $(call timed,FILE,COMMAND) runs COMMAND, writes its start, length and exit status into FILE, and exits as it did
+timed = mkdir -p $(dir $(1)); start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(date +%s) - start )); \
+    echo "$(1:.time=): started $$(date -d @$$start '+%F %T'), $$seconds s ($$(( seconds / 60 )) min), exit $$status" \
+    > $(1); exit $$status
+
+.PHONY: signoff signoff-start signoff-summary signoff-base signoff-lane-base signoff-lane-eco-a signoff-lane-eco-b \
+    signoff-ecos
+signoff: signoff-start .WAIT signoff-lane-base signoff-lane-eco-a signoff-lane-eco-b .WAIT signoff-summary
+
+signoff-start:
+	@rm -f $(SIGNOFF_TIMES)
+
+signoff-summary:
+	@for file in $(SIGNOFF_TIMES); do cat $$file 2>/dev/null || echo "$${file%.time}: not run"; done
+
+signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
+
+signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
+    .WAIT test-eco-a-bench
+
+signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
+    .WAIT test-eco-b-bench
+
+signoff-lane-base: PNR_THREADS = 2
+
+signoff-base: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
+	$(call timed,$(SIGNOFF_DIR)/wbh.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/wbh)
+
+# both revisions on their own
+signoff-ecos: signoff-lane-eco-a signoff-lane-eco-b
 
 # protocol models, outside continuous integration
 model:
