@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/config.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include flow/views.mk
 
 .PHONY: all FORCE
 all: synth place picture check-floorplan
@@ -49,16 +50,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/settings.py
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds
 
-# hand-off views: LEF abstract, Liberty at each corner, netlist, SPEF and SDC
-VIEW_CORNERS = slow fast
-$(FLOW_DIR)/views/wbh_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(@D)
-	FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) VIEW_CORNER=$* \
-	$(PNR_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/wbh_$(corner).lib) $(FLOW_DIR)/final.gds
-
 # pictures of the placed and the routed layout (generated, committed with flow/picture.py)
 define picture
 $(FLOW_DIR)/stamps/picture_$(1).sha256: FORCE | $(2)
@@ -99,7 +90,7 @@ LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
 ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
-    signoff-scripts test-signoff-scripts views
+    signoff-scripts test-signoff-scripts views test-check-views
 
 bench:
 	tests/run_bench.sh

@@ -1,10 +1,10 @@
-source flow/config.tcl
+source flow/common.tcl
 
 # One corner a session, because with both loaded the fast view takes the slow clock-to-output and hides hold
 # misses at the top.
 set corner $::env(VIEW_CORNER)
-set views $flow_dir/views
-file mkdir $views
+set views $::env(VIEWS_DIR)
+file mkdir $views/work
 set_thread_count $threads
 
 define_corners $corner
@@ -16,11 +16,19 @@ foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
     read_liberty -corner $corner $lib
 }
 read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
+set_layout_rules
 
-# The views leave out the SDC's port drivers, which would be counted into every arc; the top drives the pins.
+# parasitics
+# The kit's extraction rules hold one process corner, so both corners get the same wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/wbh_$corner.spef
+read_spef -corner $corner $views/wbh_$corner.spef
+
+# The timing model leaves out the SDC's port drivers, which would be counted into every arc. The top drives the
+# pins itself.
 set source [open $func_sdc]
-set sdc [open $views/wbh_func_view.sdc w]
+set sdc_path $views/work/wbh_func_${corner}_model.sdc
+set sdc [open $sdc_path w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
         puts $sdc $line
@@ -29,14 +37,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $sdc
 set ::clock_tree_built 1
-read_sdc $views/wbh_func_view.sdc
+read_sdc $sdc_path
 set_propagated_clock [all_clocks]
 
 write_timing_model -corner $corner -library_name wbh_$corner $views/wbh_$corner.lib
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/wbh.lef
-    write_verilog $views/wbh.v
-    write_sdc $views/wbh_func.sdc
-    file copy -force $flow_dir/final.spef $views/wbh.spef
-}
