@@ -45,6 +45,7 @@ states.
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
 | static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.81% and 2.12% | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_2.rst) |
 | DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
+| hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s23 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
 | ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
 
@@ -63,7 +64,10 @@ each step.
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make synth` | synthesis into build/synth/ |
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
-| `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of the routed database in `VIEWS_DB_DIR` (build/flow/ by default) into `VIEWS_DIR` (its views/ folder): GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, the SDC of each mode and the spare map, then the views check (see the integration notes, section Hand-off views) |
+| `make eco-a-views`, `make eco-b-views` | the same views of ECO A and ECO B, from `ECO_A_VIEWS_DB_DIR` and `ECO_B_VIEWS_DB_DIR` (the revisions' folders by default) |
+| `make test-check-views` | the doctored views on which the views check must fail |
+| `make spare-map` | the base's spare map doc/wbh_spares.csv (generated, committed with scripts/spare_map.py) |
 | `make pictures` | the placed and routed pictures in doc/img/ |
 | `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures, static drop of the placed layout |
 | `make ir-placed` | the static drop of the placed layout against the drop limit, before routing (report in build/scripts/ir_placed/) |
@@ -80,9 +84,10 @@ each step.
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
 the sign-off command's placement, macros, grid and slack checks on the routed layout, the
-equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, and the own checks with
-their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
-violation or open net stands in for the sign-off routing check, which took two hours on this layout.
+equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, the own checks with
+their negative cases, and the hand-off views with their check and its negative cases. It fails on anything that
+signoff/pending does not list. The router's own stop on any violation or open net stands in for the sign-off
+routing check, which took two hours on this layout.
 
 At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
 runs; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later commits change documents, run
