@@ -3,7 +3,9 @@
 
 import argparse
 import fnmatch
+import gzip
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -193,7 +195,6 @@ def read_liberty(path):
 
 
 def read_library_header(path):
-    import gzip
     opener = gzip.open if path.endswith(".gz") else open
     header = {}
     with opener(path, "rt") as handle:
@@ -441,7 +442,6 @@ def main():
     report = Report()
 
     try:
-        import subprocess
         script = f"source {arguments.settings}\nputs [dict get $corner_libs slow]\nputs [dict get $corner_libs fast]\n"
         lines = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.splitlines()
         library_headers = {"slow": read_library_header(lines[0].split()[-1]),
