@@ -109,11 +109,12 @@ slow arcs under the fast header, a LEF without ``orn_ready``, and the
 
 The views of layout s23 and of both revisions built on it pass every check
 (26 items each, views folders ``build/views_s23``, ``build/views_s23_eco_a``
-and ``build/views_s23_eco_b``). The fast model's clock-to-output is 0.59 of
-the slow one at its worst output (``wq_data[382]``, 279.4 ps against 472.8 ps
-at the smallest load and slew). The check does not judge the timing in the
-models beyond that ratio. The sign-off slack check judges the timing of the
-layout itself.
+and ``build/views_s23_eco_b``), and so do the views of the next kept layout
+s24 (``build/views_s24``), whose LEF is identical to s23's. The fast model's
+clock-to-output is 0.59 of the slow one at its worst output on s23
+(``wq_data[382]``, 279.4 ps against 472.8 ps at the smallest load and slew).
+The check does not judge the timing in the models beyond that ratio. The
+sign-off slack check judges the timing of the layout itself.
 
 Pins
 ====
@@ -351,7 +352,8 @@ with the SRAMs at their Liberty power. The drop is taken from 90 feed points a
 rail, one every 40 um along each M9 strap, so each feed carries about 2.8 mA.
 The chip's grid must meet the straps at feed points no more than 40 um apart,
 or spread each feed over its pad's strap area. The whole sign-off run on s22
-gave the same power and 2.71% and 3.07%.
+gave the same power and 2.71% and 3.07%. The power and drop of layout s24 have
+not been read into these notes.
 
 The block's share of the chip's drop budget is 3% of 0.7 V (21 mV) from its
 feed points to its cells. It uses 91% of that share on ``VDD`` and 103% on
