@@ -441,7 +441,10 @@ SDCs are identical to the base's, and their port timing in the models differs
 from the base's by at most 0.01 ps (ECO A) and 1.5 ps (ECO B). The minimum
 ``core_clk`` period that the SS model gives for the block's inner paths is
 798.3 ps for the base and ECO A and 831.1 ps for ECO B, whose snoop decode
-leaves 2.2 ps of the 833.3 ps period. At FF all three give 480.5 ps.
+leaves 2.2 ps of the 833.3 ps period. At FF all three give 480.5 ps. These
+ECO B figures come from the first ECO B database on s23, which the revision's
+scripts have since built again. Views of a rebuilt database must be written
+and checked again (``make eco-b-views``).
 
 Further metal-only changes
 --------------------------
