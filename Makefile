@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/config.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include flow/views.mk
 
 .PHONY: all FORCE
 all: synth place picture check-floorplan
@@ -51,16 +52,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/settings.py
 
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds
-
-# hand-off views: LEF abstract, Liberty at each corner, netlist, SPEF and SDC
-VIEW_CORNERS = slow fast
-$(FLOW_DIR)/views/wbh_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(@D)
-	FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) VIEW_CORNER=$* \
-	$(PNR_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/wbh_$(corner).lib) $(FLOW_DIR)/final.gds
 
 # pictures of the placed and the routed layout (generated, committed with flow/picture.py)
 define picture
@@ -125,7 +116,7 @@ ci-start ci-end:
 ci-lane-layout: synth .WAIT place .WAIT gds .WAIT layout-checks
 
 ci-lane-function: function .WAIT equivalence .WAIT equivalence-final .WAIT signoff-scripts .WAIT test-signoff-scripts \
-    .WAIT views .WAIT test-sched-mutants
+    .WAIT views .WAIT test-check-views .WAIT test-sched-mutants
 
 ci-lane-own: test-bench .WAIT early .WAIT check-floorplan .WAIT test-check-floorplan .WAIT sched-mutants \
     .WAIT sched-mutants-keep
@@ -212,10 +203,10 @@ signoff-summary:
 signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
 
 signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
-    .WAIT test-eco-a-bench
+    .WAIT test-eco-a-bench .WAIT eco-a-views
 
 signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
-    .WAIT test-eco-b-bench
+    .WAIT test-eco-b-bench .WAIT eco-b-views
 
 signoff-lane-base: PNR_THREADS = 2
 
