@@ -2,6 +2,12 @@ source flow/common.tcl
 open_stage 7_place
 
 set block [ord::get_db_block]
+
+# M8 and M9 at the kit's 0.401 ohm a square, which the sign-off drop takes, rather than the extraction values
+# that the flow gives them for timing (0.336 and 0.356 ohm a square at the minimum width).
+set_layer_rc -layer M8 -resistance [expr {0.401 / 0.04 * 1e-3}]
+set_layer_rc -layer M9 -resistance [expr {0.401 / 0.04 * 1e-3}]
+
 set out_dir [expr {[info exists ::env(IR_PLACED_DIR)] ? $::env(IR_PLACED_DIR) : "$flow_dir/reports"}]
 file mkdir $out_dir
 file delete $out_dir/ir_placed.rpt
