@@ -7,6 +7,8 @@ import sys
 import tomllib
 
 NET = re.compile(r"^net (\S+) drop_mv ([0-9.]+) drop_pct ([0-9.]+) worst_um ([-0-9.]+) ([-0-9.]+) pin (\S+)$")
+PROBED = re.compile(r"^probed (\S+) drop_mv ([0-9.]+) drop_pct ([0-9.]+) worst_um ([-0-9.]+) ([-0-9.]+) pin (\S+) "
+                    r"probes (\d+) probe_uw ([0-9.]+)$")
 LAYOUT = re.compile(r"^layout (\S+)$")
 CORNER = re.compile(r"^corner (\S+) supply_v ([0-9.]+) activity ([0-9.]+)$")
 POWER = re.compile(r"^power_mw ([0-9.]+) srams (\d+) sram_raised_mw ([0-9.]+) clock_gates (\d+)$")
@@ -21,7 +23,7 @@ def read_limit(path):
 
 
 def read_report(path):
-    found = {"nets": {}}
+    found = {"nets": {}, "probed": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -31,13 +33,16 @@ def read_report(path):
                     found[key] = match.groups()
                     break
             else:
-                match = NET.match(line)
-                if not match:
+                for key, pattern in (("nets", NET), ("probed", PROBED)):
+                    match = pattern.match(line)
+                    if match:
+                        break
+                else:
                     raise ValueError(f"line {number} is not understood: {line!r}")
-                net, millivolts, percent, x, y, pin = match.groups()
-                if net in found["nets"]:
-                    raise ValueError(f"net {net} is reported twice")
-                found["nets"][net] = (float(millivolts), float(percent), x, y, pin)
+                net, millivolts, percent, x, y, pin, *probes = match.groups()
+                if net in found[key]:
+                    raise ValueError(f"{key} {net} is reported twice")
+                found[key][net] = (float(millivolts), float(percent), x, y, pin, probes)
     for key in ("layout", "corner", "power"):
         if key not in found:
             raise ValueError(f"no {key} line")
@@ -64,15 +69,23 @@ def main():
           f"({srams} SRAMs, {raised_mw} mW added to reach their floor), data activity {activity}")
     failed = False
     for net in arguments.nets:
-        if net not in report["nets"]:
-            print(f"FAIL ir placed {net}: not in the report")
-            failed = True
-            continue
-        millivolts, percent, x, y, pin = report["nets"][net]
-        verdict = "PASS" if percent <= limit else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"{verdict} ir placed {net}: {millivolts:.1f} mV, {percent:.2f}% of {float(supply):.2f} V "
-              f"(limit {limit:g}%), worst at ({x}, {y}) {pin}")
+        for key, label in (("nets", "ir placed"), ("probed", "ir probed")):
+            if net not in report[key]:
+                print(f"FAIL {label} {net}: not in the report")
+                failed = True
+                continue
+            millivolts, percent, x, y, pin, probes = report[key][net]
+            if key == "probed" and int(probes[0]) == 0:
+                print(f"FAIL {label} {net}: no rail point was probed")
+                failed = True
+                continue
+            verdict = "PASS" if percent <= limit else "FAIL"
+            failed |= verdict == "FAIL"
+            where = f"worst at ({x}, {y}) {pin}"
+            if key == "probed":
+                where += f", with {probes[1]} uW at each of {probes[0]} weak rail points"
+            print(f"{verdict} {label} {net}: {millivolts:.1f} mV, {percent:.2f}% of {float(supply):.2f} V "
+                  f"(limit {limit:g}%), {where}")
     sys.exit(1 if failed else 0)
 
 

@@ -15,10 +15,16 @@ def main(mode, source, target):
         lines = handle.readlines()
     if mode == "over":
         lines = [set_drop(line, 3.50) if line.startswith("net VSS ") else line for line in lines]
+    elif mode == "probed_over":
+        lines = [set_drop(line, 3.50) if line.startswith("probed VSS ") else line for line in lines]
     elif mode == "under":
-        lines = [set_drop(line, 1.00) if line.startswith("net ") else line for line in lines]
+        lines = [set_drop(line, 1.00) if line.startswith(("net ", "probed ")) else line for line in lines]
     elif mode == "missing_net":
         lines = [line for line in lines if not line.startswith("net VDD ")]
+    elif mode == "missing_probed":
+        lines = [line for line in lines if not line.startswith("probed VDD ")]
+    elif mode == "no_probes":
+        lines = [re.sub(r"probes \d+", "probes 0", line) for line in lines]
     elif mode == "unreadable":
         lines.append("net VDD drop 14.6 mV\n")
     else:
