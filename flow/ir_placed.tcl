@@ -253,10 +253,11 @@ foreach net {VDD VSS} {
 }
 
 # probe cells, in the row beside each point so that their supply pins lie on its rail
-set probes [dict create]
-set probe_total 0
+# Each net is solved with its own probes only, and they are removed before the other net's, since a probe cell
+# would also draw on the rail at its other edge.
 set probe_width [$probe_master getWidth]
 dict for {net points} $probe_points {
+    set probes {}
     foreach point $points {
         lassign $point estimate x y
         set placed 0
@@ -266,15 +267,15 @@ dict for {net points} $probe_points {
                 continue
             }
             set left [expr {min(max($x - $probe_width / 2, $x0), $x1 - $probe_width)}]
-            set name ir_probe_[incr probe_total]
-            set inst [odb::dbInst_create $block $probe_master $name]
+            set inst [odb::dbInst_create $block $probe_master ir_probe_${net}_[llength $probes]]
             $inst setOrient $orient
             $inst setLocation $left [expr {$edge eq "bottom" ? $y : $y - $row_height}]
             $inst setPlacementStatus PLACED
             foreach supply_net {VDD VSS} {
                 [$inst findITerm $supply_net] connect [$block findNet $supply_net]
             }
-            dict lappend probes $net $name
+            set_pdnsim_inst_power -inst [$inst getName] -power $probe_watts -corner $corner
+            lappend probes $inst
             set placed 1
             break
         }
@@ -282,19 +283,15 @@ dict for {net points} $probe_points {
             error "ir_placed: no row holds the $net rail point at ([dbu $x], [dbu $y])"
         }
     }
-}
-# each net is solved with its own probes only, since a probe cell draws on both rails
-foreach net {VDD VSS} {
-    dict for {probed names} $probes {
-        foreach name $names {
-            set_pdnsim_inst_power -inst $name -power [expr {$probed eq $net ? $probe_watts : 0.0}] -corner $corner
-        }
-    }
+
     set voltages $out_dir/ir_probed_$net.csv
     analyze_power_grid -net $net -corner $corner -vsrc $source_dir/$net.vsrc -voltage_file $voltages \
         -error_file $out_dir/ir_probed_$net.err
     report_drop $report probed $net {*}[worst_drop $net $voltages] \
-        [format "probes %d probe_uw %.1f" [llength [dict get $probe_points $net]] [expr {$probe_watts * 1e6}]]
+        [format "probes %d probe_uw %.1f" [llength $probes] [expr {$probe_watts * 1e6}]]
+    foreach inst $probes {
+        odb::dbInst_destroy $inst
+    }
 }
 close $report
 file rename -force $out_dir/ir_placed.rpt.new $out_dir/ir_placed.rpt
