@@ -43,7 +43,7 @@ states.
 | port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; no slew, capacitance or fanout over its limit | sign-off electrical check on s23 |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.81% and 2.12% | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_2.rst) |
+| static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.87% and 2.16% on s23, 3.79% and 4.08% with a clock buffer at the weakest rail points | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_3.rst) |
 | DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
 | ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
@@ -66,7 +66,7 @@ each step.
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make pictures` | the placed and routed pictures in doc/img/ |
 | `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures, static drop of the placed layout |
-| `make ir-placed` | the static drop of the placed layout against the drop limit, before routing (report in build/scripts/ir_placed/) |
+| `make ir-placed` | the static drop of the placed layout against the drop limit, before routing, also with a clock buffer at the weakest rail points (report in build/scripts/ir_placed/) |
 | `make power-sources` | the supplies' feed points for the power and drop checks (signoff/wbh.power.toml) |
 | `make model` | the two Murphi protocol models (outside continuous integration) |
 | `make eco-a`, `make eco-b` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS, and ECO B on ECO A's into build/eco/eco_b/; each target below has its `eco-b` twin |
@@ -132,9 +132,19 @@ Open, each listed in signoff/pending or below:
   still the installed one. Eleven own mutants of the scheduler stand in, built from the RTL source
   (`make sched-mutants`, in `make ci`). The bench kills all eleven, the last one (a clearing walk that starts at
   word 1) by the core reset run's check of words 0 and 255 and of the walk's exact length.
-- The static drop of the placed layout (R12) is the project's own estimate (`make ir-placed`, runs/ir_2.rst),
-  because the sign-off command's power and ir checks need routed nets. It reads 1.81% and 2.12% on s23, under the
-  routed figures, and it found the unfed rows at the cut ends of the M7 straps.
+- The static drop of the placed layout (R12) is the project's own estimate (`make ir-placed`, runs/ir_2.rst,
+  runs/ir_3.rst), because the sign-off command's power and ir checks need routed nets. It reads 1.87% and 2.16%
+  on s23, and a second solve with a 30 uW clock buffer at each of the 60 rail points of each net farthest from a
+  via stack reads 3.79% and 4.08%, so the check fails the s23 grid, and `make signoff-scripts` with it, until the
+  s24 grid lands. On s24 it reads 1.85% and 1.38%, and 2.89% and 2.22% with the probes.
+
+  The estimate leaves out the clock tree, the hold and late repair buffers, the workload's activity (every data
+  net toggles 0.2 times a cycle) and routed wires. The probes stand in for the tree's largest buffers only at the
+  weak rail points, and only where the rail's resistance ranks the point among the first 60. Its analysis also
+  reads VSS about 3 mV under the sign-off command's with the same layout and power, for a reason not found. The
+  routed ir check decides. On s23 the estimate put its worst VDD point at an SRAM pin and read 1.22% at the sign-off
+  command's worst point (2.72%), and read almost nothing in the harvest channel's mouth, where the clock tree's
+  buffer made the VSS miss (3.09%).
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
 - ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
