@@ -160,7 +160,7 @@ rail meets no stack along the column. The soft blockage keeps placement out of t
    * - s24 now
      - 1.85% / 1.38%
      - 2.89% / 2.22%
-     - see below
+     - 1.79% / 2.47%
 
 On s24 (build/s24_flow, run into build/ir2_s24) the M7 straps start from the macro edges. The channel's east
 VSS stack stands at x = 172.224 um and its west VDD stack at 158.752 um, so no channel rail runs more than 5.3 um
@@ -168,12 +168,67 @@ past a stack. Its worst probe, 2.89% on VDD, lies on the same row above the west
 the limit. With 200 probes instead of 60 the same points came out worst on both layouts, at 2.97% and 2.23% on s24
 and 3.80% and 4.10% on s23, the rise being the probes' shared current.
 
+Comparison on s24
+-----------------
+
+The sign-off command's power and ir checks on s24 (build/signoff/s24_ir) pass both rails:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 986 s
+   FAIL  ir           2 of 3 items passed, 1634 s
+           fail pending/drop/VSS: nothing fails under the pending row wbh:ir:drop/VSS: remove the row
+   drop/VDD  1.7877 % (at most 3), 12.5 mV at rebuffer2878 (147.825, 17.82)
+   drop/VSS  2.472 % (at most 3), 17.3 mV at _096680_ (152.091, 12.15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD, placed
+     - VDD, sign-off
+     - VSS, placed
+     - VSS, sign-off
+   * - worst drop
+     - 13.0 mV (1.85%)
+     - 12.5 mV (1.79%)
+     - 9.7 mV (1.38%)
+     - 17.3 mV (2.47%)
+   * - worst point
+     - pin of ``u_harvest_buf.u_check.u_ram`` (230.10, 30.82)
+     - ``rebuffer2878`` (147.83, 17.82)
+     - pin of ``u_harvest_buf.u_check.u_ram`` (230.10, 30.43)
+     - ``_096680_`` (152.09, 12.15)
+   * - drop at the other run's worst point
+     - 4.7 mV (0.67%) at ``rebuffer2878``
+     - 7.0 mV (1.00%) at the SRAM pin
+     - 3.4 mV (0.48%) at ``_111386_``
+     - 12.0 mV (1.72%) at the SRAM pin
+   * - probed worst, and sign-off there
+     - 20.2 mV (2.89%) at (138.11, 115.02)
+     - 6.5 mV (0.92%)
+     - 15.5 mV (2.22%) at ``_096716_`` (176.96, 59.67)
+     - 6.5 mV (0.93%)
+   * - total power
+     - 184.3 mW
+     - 176.0 mW
+     - 184.3 mW
+     - 176.0 mW
+
+With the new grid the cut strap is gone from both maps. Sign-off's worst points now lie in the port band below the
+harvest channel's mouth, both within 4 um of a stack on their rails, so no probe goes there. The drop there is the
+region's current. Within 5 um of the worst VSS point the cells draw 897 uW under the workload, four clock buffers
+of 14 to 16 uW among them, against 442 uW in the estimate, and within 5 um of the worst VDD point 543 uW against
+223 uW. The estimate reads 0.48% there, so on s24 it passes for the right verdict but not at the right place.
+
 tests/check_ir_placed.sh passed on both reports. It now also fails a copy with the probed VSS at 3.50%, one
 without the probed VDD line and one whose run probed no point.
 
 Not run
 -------
 
+The sign-off runs on s23 and s24 were read for this record, not made for it. The s24 run fails only on the
+pending row of the VSS drop, which stays in signoff/pending while the flow still builds the s23 grid.
 ``make signoff-scripts``, ``make test-signoff-scripts`` and ``make ci`` were not run as a whole. Until the s24 grid
 lands, the placed check fails on the grid that the flow builds, and ``make signoff-scripts`` with it. The ranking
 is a rail-only estimate, so a weak point that ranks below the 60th is not probed. No probe is put on the SRAM pins.

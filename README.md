@@ -136,7 +136,8 @@ Open, each listed in signoff/pending or below:
   runs/ir_3.rst), because the sign-off command's power and ir checks need routed nets. It reads 1.87% and 2.16%
   on s23, and a second solve with a 30 uW clock buffer at each of the 60 rail points of each net farthest from a
   via stack reads 3.79% and 4.08%, so the check fails the s23 grid, and `make signoff-scripts` with it, until the
-  s24 grid lands. On s24 it reads 1.85% and 1.38%, and 2.89% and 2.22% with the probes.
+  s24 grid lands. On s24 it reads 1.85% and 1.38%, and 2.89% and 2.22% with the probes, where the sign-off
+  command's power and ir checks read 1.79% and 2.47% at 176.0 mW (build/signoff/s24_ir).
 
   The estimate leaves out the clock tree, the hold and late repair buffers, the workload's activity (every data
   net toggles 0.2 times a cycle) and routed wires. The probes stand in for the tree's largest buffers only at the
@@ -144,7 +145,9 @@ Open, each listed in signoff/pending or below:
   reads VSS about 3 mV under the sign-off command's with the same layout and power, for a reason not found. The
   routed ir check decides. On s23 the estimate put its worst VDD point at an SRAM pin and read 1.22% at the sign-off
   command's worst point (2.72%), and read almost nothing in the harvest channel's mouth, where the clock tree's
-  buffer made the VSS miss (3.09%).
+  buffer made the VSS miss (3.09%). On s24 the sign-off command's worst points lie in the port band below that
+  mouth, where the workload and the clock tree's leaf buffers draw about twice the estimate's current, and the
+  estimate reads 0.67% and 0.48% there.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
 - ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
