@@ -700,29 +700,43 @@ straps with five feed points each, 90 in all, and a feed carries about 2.8 mA
 at the measured 174 mW. Where the chip's grid cannot place feeds that close,
 each feed is spread over its pad's strap area instead.
 
-The M8 straps (1.6 um) and the M7 feed straps (0.544 um) have a pitch of
-10 um for each net, half that of the M9 straps. The rails climb to the M7
-straps through via stacks at every crossing, so a rail point lies at most
-5 um from its nearest stack, and a stack at most 5 um from an M8 strap. The
-M7 straps stop about 1.5 um beyond a macro's top and bottom edges, so the
-rails of the rows in that gap meet no stack along the macro. Soft placement
-blockages keep global placement out of those rows (run ir_2). The
-feed points and the SRAM power are written into the sign-off settings from
-the routed DEF by ``make power-sources``, and the sign-off command's power and
-ir checks give the measured figures. The 3% is the block's own share, from
-its feed points to the cells, and the chip's drop to the feed points is
-outside it. The check takes it against the nominal 0.7 V, so 3% is 21 mV.
+The M8 straps (1.6 um) have a pitch of 10 um for each net, half that of the
+M9 straps. Vertical M7 feed straps (0.544 um) carry the current from the M8
+straps down to the rails, and the rails climb to them through via stacks at
+every crossing. M7 carries these straps although it is also a signal layer,
+because the stacks need a vertical conductor that crosses every rail. A
+horizontal M8 strap runs along the rails, so one of each net would cover the
+rails of the other net for their whole length, while M7 is the highest
+vertical layer below the mesh and its feed straps take 11% of its tracks
+(0.544 um in every 5 um).
+
+The M7 feed straps are placed from the macro edges, not at one pitch. Each
+channel between two macro columns carries straps of the two nets in turn, at
+even steps of at most 5 um, with the outer ones 0.5 um clear of the halos, so
+that every point of a channel lies within 6.04 um of a strap of each net
+(half the 10 um feed pitch, the clearance and one strap width). Over a macro
+column the straps serve only the rows south and north of the macros, and
+stand half a step in from the column's edges. A strap that reaches into a
+halo is cut along the whole macro, and the floorplan check fails such a strap
+and any channel side farther than 6.04 um from a strap of either net. The
+straps stop about 1.5 um beyond a macro's top and bottom edges, so the rails
+of the rows in that gap meet no stack along the macro, and soft placement
+blockages keep global placement out of those rows (run ir_2). The feed points
+and the SRAM power are written into the sign-off settings from the routed DEF
+by ``make power-sources``, and the sign-off command's power and ir checks give
+the measured figures. The 3% is the block's own share, from its feed points
+to the cells, and the chip's drop to the feed points is outside it. The check
+takes it against the nominal 0.7 V, so 3% is 21 mV.
 
 The drop of the 20 um grid missed the limit (5.00% on VDD and 5.74% on VSS,
 run route_5). Most of it lay along the rails and the M7 runs between via
 stacks, in the port band under the spine and between the spine's macros, and
 not in the M9 mesh, whose feeds the estimate above covers. Halving the M7 and
-M8 pitch to 10 um halved those runs: the sign-off command's ir check gave
-2.71% on VDD and 3.07% on VSS on layout s22 (run signoff_4). The VSS miss lies
-at the east edge of the harvest channel, where the M7 VSS strap at x = 177.2
-um enters the halo of the east data column and is cut along it, so the last
-10 um of the channel have no VSS stack. A strap that keeps out of the halos
-there is the next change of the grid.
+M8 pitch to 10 um halved those runs (2.71% on VDD and 3.07% on VSS on layout
+s22, run signoff_4). With one pitch, the M7 VSS strap at x = 177.2 um entered
+the halo of the east data column and was cut along it, so the last 10 um of
+the harvest channel had no VSS stack and VSS read 3.09% on s23. The straps
+placed from the macro edges mend that in every channel (run route_7).
 
 Spare cells
 ===========
