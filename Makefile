@@ -59,6 +59,36 @@ $(FLOW_DIR)/views/wbh_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/wbh_$(corner).lib) $(FLOW_DIR)/final.gds
 
+# final timing on the sign-off extraction, for any routed folder with final.odb and final.def (FINAL_LAYOUT)
+# The router's own extraction reads about 8% more capacitance than sign-off's, so OpenROAD's extractor reads the
+# DEF, and the router's timer then reads its SPEF at both corners (runs/timing_1.rst).
+FINAL_LAYOUT ?= $(FLOW_DIR)
+REPORT_DIR ?= $(FINAL_LAYOUT)/report
+OPENROAD ?= openroad
+
+$(REPORT_DIR)/final.spef: $(FINAL_LAYOUT)/final.def flow/extract.tcl flow/config.tcl
+	@mkdir -p $(@D)/logs
+	FLOW_DIR=$(FINAL_LAYOUT) REPORT_DIR=$(@D) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(@D)/logs/extract.log flow/extract.tcl \
+	    > /dev/null || { tail -n 20 $(@D)/logs/extract.log; exit 1; }
+
+# $(call final_report,FOLDER) times the layout on FOLDER/final.spef and writes the reports there
+final_report = FLOW_DIR=$(FINAL_LAYOUT) REPORT_DIR=$(1) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
+	$(PNR_RUN) -log $(1)/logs/report.log flow/report.tcl > /dev/null
+
+$(REPORT_DIR)/summary.rpt: $(REPORT_DIR)/final.spef $(FINAL_LAYOUT)/final.odb flow/report.tcl $(FLOW_COMMON)
+	$(call final_report,$(@D)) || { tail -n 20 $(@D)/logs/report.log; exit 1; }
+	@cat $@
+
+.PHONY: report test-report
+report: $(REPORT_DIR)/summary.rpt
+
+test-report: $(REPORT_DIR)/summary.rpt
+	@mkdir -p $(REPORT_DIR)/tests/logs
+	driver=$$(python3 tests/cases/spef_net_dropped.py $(REPORT_DIR)/final.spef $(REPORT_DIR)/tests/final.spef) || exit 1; \
+	$(call final_report,$(REPORT_DIR)/tests); \
+	tests/check_report.sh $$? $(REPORT_DIR)/tests "$$driver"
+
 # pictures of the placed and the routed layout (generated, committed with flow/picture.py)
 define picture
 $(FLOW_DIR)/stamps/picture_$(1).sha256: FORCE | $(2)
@@ -99,7 +129,7 @@ LAYOUT_CHECKS = placement,macros,grid,slack
 
 .PHONY: ci bench function early layout-checks equivalence-final model power-sources
 ci: function test-bench sched-mutants test-sched-mutants place early check-floorplan test-check-floorplan equivalence gds layout-checks equivalence-final \
-    signoff-scripts test-signoff-scripts views
+    signoff-scripts test-signoff-scripts views report test-report
 
 bench:
 	tests/run_bench.sh
