@@ -1,10 +1,21 @@
 source flow/common.tcl
-open_stage final 1
-
 set report_dir $::env(REPORT_DIR)
 
+set_thread_count $threads
+read_libraries
+read_db $flow_dir/final.odb
+
+# The port delays count from the registers' mean clock arrival as timed when the constraints are read, so the
+# wires are read first. Read after them, they left port paths up to 5 ps off on s23.
 foreach corner {slow fast} {
     read_spef -corner $corner $report_dir/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_layout_rules
+if {[info exists ::env(PNR_SETUP)] && $::env(PNR_SETUP) ne ""} {
+    source $::env(PNR_SETUP)
 }
 
 # Every driver that has a load must take its wires from the file. Drivers with no load (spares, unread ports,
