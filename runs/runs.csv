@@ -35,3 +35,6 @@ eco_b,eco on eco_a,0.0149,0,0.0095,not run,0 (router),46046
 route_6_s22,final,0.0329,0,0.0089,319,0,46003
 route_6_s23,final,0.0350,0,0.0088,319,0,46011
 signoff_4,signoff (s22),0.0391,0,0.0087,not run,0 (DRC deck),16281 (standard cells only)
+timing_1_s23,report (s23),0.0411,0,0.0089,not run,not run,not run
+timing_1_eco_b,report (eco_b on s22),0.0123,0,0.0087,not run,not run,not run
+timing_1_s24,report (s24),0.0443,0,0.0092,not run,not run,not run

@@ -27,8 +27,8 @@ states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing; +41.2 ps in sign-off | flow reports; sign-off slack check on s23 (runs/signoff_4.rst) |
-| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing; +8.9 ps in sign-off | flow reports; sign-off slack check on s23 |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing on the router's extraction and +41.1 ps on sign-off's; +41.2 ps in sign-off | flow reports; report stage (runs/timing_1.rst); sign-off slack check on s23 (runs/signoff_4.rst) |
+| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing, +8.9 ps on sign-off's extraction; +8.9 ps in sign-off | flow reports; report stage; sign-off slack check on s23 |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
@@ -46,7 +46,7 @@ states.
 | static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.81% and 2.12% | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_2.rst) |
 | DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow, +12.3 ps on sign-off's extraction and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst, runs/timing_1.rst |
 
 ## Using it
 
@@ -63,6 +63,7 @@ each step.
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make synth` | synthesis into build/synth/ |
 | `make place`, `make finish`, `make gds` | the layout stages into build/flow/, through placement, routing and fill, and the merged GDS |
+| `make report` | final timing of the routed layout on the sign-off command's extraction, into build/flow/report/; `FINAL_LAYOUT` and `REPORT_DIR` point it at another routed folder, such as a revision |
 | `make views` | hand-off views in build/flow/views/: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make pictures` | the placed and routed pictures in doc/img/ |
 | `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures, static drop of the placed layout |
@@ -80,13 +81,14 @@ each step.
 equivalence with the RTL, the whole flow at full size through detailed routing and the GDS, the early
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
 the sign-off command's placement, macros, grid and slack checks on the routed layout, the
-equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, and the own checks with
-their negative cases. It fails on anything that signoff/pending does not list. The router's own stop on any
+equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler, the own checks with
+their negative cases, and the final timing report on the sign-off extraction with its negative case. It fails on anything that signoff/pending does not list. The router's own stop on any
 violation or open net stands in for the sign-off routing check, which took two hours on this layout.
 
 At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
 runs; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later commits change documents, run
-records, pictures and signoff/pending only.
+records, pictures and signoff/pending, and add the final timing report and its negative case to `make ci`. Those two
+were run on their own on s23 (runs/timing_1.rst), not in a fresh clone.
 
 `build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
 content of its inputs changes.
@@ -141,4 +143,5 @@ Open, each listed in signoff/pending or below:
   base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
   (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
   flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
-  revision gives +12.7 ps.
+  revision gives +12.7 ps. The gap lies in the router's extraction, and `make report` on the revision gives
+  +12.3 ps (runs/timing_1.rst).
