@@ -27,8 +27,8 @@ states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing; +41.2 ps in sign-off | flow reports; sign-off slack check on s23 (runs/signoff_4.rst) |
-| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing; +8.9 ps in sign-off | flow reports; sign-off slack check on s23 |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing on the router's extraction and +41.1 ps on sign-off's; +41.2 ps in sign-off | flow reports; report stage (runs/timing_1.rst); sign-off slack check on s23 (runs/signoff_4.rst) |
+| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing, +8.9 ps on sign-off's extraction; +8.9 ps in sign-off | flow reports; report stage; sign-off slack check on s23 |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
@@ -47,7 +47,7 @@ states.
 | DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
 | hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s23 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow, +12.3 ps on sign-off's extraction and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst, runs/timing_1.rst |
 
 ## Using it
 
@@ -69,6 +69,7 @@ each step.
 | `make eco-a-views`, `make eco-b-views` | the same views of ECO A and ECO B, from `ECO_A_VIEWS_DB_DIR` and `ECO_B_VIEWS_DB_DIR` (the revisions' folders by default) |
 | `make test-check-views` | the doctored views on which the views check must fail |
 | `make spare-map` | the base's spare map doc/wbh_spares.csv (generated, committed with scripts/spare_map.py) |
+| `make report` | final timing of the routed layout on the sign-off command's extraction, into build/flow/report/; `FINAL_LAYOUT` and `REPORT_DIR` point it at another routed folder, such as a revision |
 | `make pictures` | the placed and routed pictures in doc/img/ |
 | `make signoff-scripts` | the own checks: four-state reset check, scan shift through every chain, Vt share, clock tree figures, static drop of the placed layout |
 | `make ir-placed` | the static drop of the placed layout against the drop limit, before routing, also with a clock buffer at the weakest rail points (report in build/scripts/ir_placed/) |
@@ -86,7 +87,8 @@ equivalence with the RTL, the whole flow at full size through detailed routing a
 sign-off of the placed layout (constraints and taps), the floorplan and scan check with its negative case,
 the sign-off command's placement, macros, grid and slack checks on the routed layout, the
 equivalence of the routed netlist with the RTL, the own mutants of the scan scheduler with the slot write case,
-the own checks with their negative cases, and the hand-off views with their check and its negative cases. It fails
+the own checks with their negative cases, the hand-off views with their check and its negative cases, and the final
+timing report on the sign-off extraction with its negative case. It fails
 on anything that signoff/pending does not list. The router's own stop on any violation or open net stands in for
 the sign-off routing check, which took two hours on this layout.
 
@@ -202,7 +204,8 @@ Open, each listed in signoff/pending or below:
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
 - ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
-  base, and slack and electrical on the s20 base, not a whole run (runs/eco_a.rst, runs/eco_b.rst).
-  `make signoff-eco-a` and `make signoff-eco-b` now make whole runs, which have not been run yet. Their scripts
-  were run on the s20 and s22 bases, not on s23. On s22 the flow's extraction gives ECO B -4.9 ps of setup at SS
-  on the snoop decode, where the sign-off slack check of the revision gives +12.7 ps.
+  base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
+  (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
+  flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
+  revision gives +12.7 ps. The gap lies in the router's extraction, and `make report` on the revision gives
+  +12.3 ps (runs/timing_1.rst).
