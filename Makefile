@@ -252,11 +252,3 @@ model:
 	model/murphi/run.sh
 
 signoff-scripts test-signoff-scripts: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
-
-# worst slack of each clock and of each interface's ports on the routed layout, on its extracted parasitics
-.PHONY: port-timing
-port-timing: PNR_THREADS = $(SCRIPTS_THREADS)
-port-timing: $(FLOW_DIR)/final.odb flow/port_timing.tcl
-	FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(SCRIPTS_THREADS) PNR_SETUP=$(PNR_SETUP) \
-	$(PNR_RUN) -log $(FLOW_DIR)/logs/port_timing.log flow/port_timing.tcl > /dev/null
-	@cat $(FLOW_DIR)/reports/port_timing.rpt

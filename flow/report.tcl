@@ -81,6 +81,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_checks -path_delay min -corner fast -to $sram_inputs -group_path_count [llength $sram_inputs] \
     -endpoint_path_count 1 -format end -digits 1 > $report_dir/sram_hold.rpt
 
+# worst slack of each clock and of each interface's ports (ps)
+proc worst_slack {args} {
+    set path [lindex [find_timing_paths {*}$args -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        return none
+    }
+    return [format %.1f [expr {[$path slack] * 1e12}]]
+}
+
+set ports [open $report_dir/port_timing.rpt w]
+foreach clock {core_clk fab_clk} {
+    puts $ports [format "clock %s setup_ss %s hold_ff %s" $clock \
+        [worst_slack -to [get_clocks $clock] -path_delay max -corner slow] \
+        [worst_slack -to [get_clocks $clock] -path_delay min -corner fast]]
+}
+foreach group {llc prb snp upd wq orn ahb} {
+    foreach direction {input output} {
+        set group_ports [get_ports -quiet ${group}_* -filter "direction == $direction"]
+        if {[llength $group_ports] == 0} {
+            continue
+        }
+        set from [expr {$direction eq "input" ? "-from" : "-to"}]
+        puts $ports [format "interface %s %s ports %d setup_ss %s hold_ff %s" $group $direction \
+            [llength $group_ports] [worst_slack $from $group_ports -path_delay max -corner slow] \
+            [worst_slack $from $group_ports -path_delay min -corner fast]]
+    }
+}
+close $ports
+
 set summary [open $report_dir/summary.rpt w]
 write_timing_summary $summary
 close $summary
