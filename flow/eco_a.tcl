@@ -18,8 +18,19 @@ if {[dict size $credit_bits] != 8} {
 # The compare credits >= 4 holds the term ~credits[3] & ~credits[2] inside the cone of the probe valid register,
 # from the inverted register outputs. For 12 that term becomes ~(credits[3] & credits[2]), and the rest of the
 # compare, ~credits[7:4], stays as it is.
+set valid_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_probe_arb\.valid\$} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+        lappend valid_registers $inst
+    }
+}
+if {[llength $valid_registers] != 1} {
+    error "eco_a: [llength $valid_registers] probe valid registers found, 1 expected"
+}
+set valid_d [[lindex $valid_registers 0] findITerm D]
+
 set issue_cone {}
-foreach cell [get_fanin -to [get_pins {u_probe_arb.valid$_SDFF_PP0_/D}] -only_cells] {
+foreach cell [get_fanin -to [pin_of $valid_d] -only_cells] {
     if {[get_full_name $cell] ne ""} {
         lappend issue_cone [sta::sta_to_db_inst $cell]
     }
