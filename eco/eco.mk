@@ -10,7 +10,7 @@ ECO_A_DIR = $(ECO_DIR)/eco_a
 ECO_A_SRC = $(ECO_A_DIR)/src
 ECO_A_DESIGN = $(ECO_A_SRC)/design.json
 
-.PHONY: eco-a eco-a-bench test-eco-a-bench eco-a-synth eco-a-checks eco-a-def eco-a-xor eco-a-equivalence \
+.PHONY: eco-a eco-a-bench test-eco-a-bench eco-a-synth eco-a-checks eco-a-def eco-a-xor eco-a-timing eco-a-equivalence \
     test-eco-a-checks signoff-eco-a
 
 # patched copy of the RTL, model and testbench
@@ -48,7 +48,7 @@ $(ECO_A_DIR)/final.gds: $(ECO_A_DIR)/final.odb flow/stream.py flow/settings.py
 eco-a: $(ECO_A_DIR)/final.gds
 
 # placement, spare use and the layers below M1 against the base, and the netlist against the patched RTL
-eco-a-checks: eco-a-def eco-a-xor eco-a-equivalence
+eco-a-checks: eco-a-def eco-a-xor eco-a-timing eco-a-equivalence
 
 eco-a-def: $(ECO_A_DIR)/final.odb
 	python3 scripts/check_eco_def.py --base $(FLOW_DIR)/final.def --eco $(ECO_A_DIR)/final.def \
@@ -57,6 +57,11 @@ eco-a-def: $(ECO_A_DIR)/final.odb
 eco-a-xor: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_A_DIR)/final.gds \
 	    --report $(ECO_A_DIR)/reports/eco_xor.rpt
+
+# setup and hold in the flow's own timing, and no path outside the change below the base's worst
+eco-a-timing: $(ECO_A_DIR)/final.odb
+	python3 scripts/check_eco_timing.py --base $(FLOW_DIR)/reports/final_summary.rpt \
+	    --eco $(ECO_A_DIR)/reports/final_summary.rpt --report $(ECO_A_DIR)/reports/eco_timing.rpt
 
 # The patched RTL's synthesis guides the proof. With the base synthesis as guide the check ended without an
 # answer. The router's repair takes SLVT cells, which synthesis does not use, so their libraries are added.
@@ -70,6 +75,7 @@ eco-a-equivalence: $(ECO_A_DIR)/final.odb eco-a-synth
 test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 	tests/check_eco_def.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
 	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
+	tests/check_eco_timing.sh $(FLOW_DIR) $(ECO_A_DIR) $(ECO_A_DIR)/tests
 
 # sign-off of the revision in the checks that its change bears on
 signoff-eco-a: $(ECO_A_DIR)/final.gds eco-a-synth
@@ -81,7 +87,7 @@ ECO_B_DIR = $(ECO_DIR)/eco_b
 ECO_B_SRC = $(ECO_B_DIR)/src
 ECO_B_DESIGN = $(ECO_B_SRC)/design.json
 
-.PHONY: eco-b eco-b-bench test-eco-b-bench eco-b-synth eco-b-checks eco-b-def eco-b-xor eco-b-equivalence \
+.PHONY: eco-b eco-b-bench test-eco-b-bench eco-b-synth eco-b-checks eco-b-def eco-b-xor eco-b-timing eco-b-equivalence \
     test-eco-b-checks signoff-eco-b
 
 $(ECO_B_DESIGN): eco/eco_a.patch eco/eco_b.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv \
@@ -117,7 +123,7 @@ $(ECO_B_DIR)/final.gds: $(ECO_B_DIR)/final.odb flow/stream.py flow/settings.py
 
 eco-b: $(ECO_B_DIR)/final.gds
 
-eco-b-checks: eco-b-def eco-b-xor eco-b-equivalence
+eco-b-checks: eco-b-def eco-b-xor eco-b-timing eco-b-equivalence
 
 # the change alone against ECO A, then both changes against the base, which may use the spares of both
 eco-b-def: $(ECO_B_DIR)/final.odb
@@ -130,6 +136,10 @@ eco-b-xor: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_B_DIR)/final.gds \
 	    --report $(ECO_B_DIR)/reports/eco_xor.rpt
 
+eco-b-timing: $(ECO_B_DIR)/final.odb
+	python3 scripts/check_eco_timing.py --base $(FLOW_DIR)/reports/final_summary.rpt \
+	    --eco $(ECO_B_DIR)/reports/final_summary.rpt --report $(ECO_B_DIR)/reports/eco_timing.rpt
+
 eco-b-equivalence: EQ_LIBRARY_LIST = $(ECO_B_DIR)/eq_libraries.txt
 eco-b-equivalence: EQ_DESIGN = $(ECO_B_DESIGN)
 eco-b-equivalence: $(ECO_B_DIR)/final.odb eco-b-synth
@@ -140,6 +150,7 @@ eco-b-equivalence: $(ECO_B_DIR)/final.odb eco-b-synth
 test-eco-b-checks: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 	tests/check_eco_def.sh $(ECO_A_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
 	ECO_PYTHON=$(ECO_PYTHON) tests/check_eco_xor.sh $(FLOW_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
+	tests/check_eco_timing.sh $(FLOW_DIR) $(ECO_B_DIR) $(ECO_B_DIR)/tests
 
 signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) -D synth=$(ECO_B_DIR)/synth \

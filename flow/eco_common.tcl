@@ -79,6 +79,43 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# worst setup slack at SS of the paths that do not run through the change
+# An endpoint that the change reaches counts when its worst path runs elsewhere. Where its worst path runs through
+# the change, that path is reported on its own and the others to the endpoint are not separated from it.
+proc other_setup_slack {through} {
+    set reached {}
+    foreach pin [get_fanout -from $through -endpoints_only] {
+        dict set reached [get_full_name $pin] 1
+    }
+    set count [expr {[dict size $reached] + 50}]
+    with_output_to_variable text {
+        report_checks -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 -format end -digits 1
+    }
+    set slacks {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)(?: \(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $line -> \
+                  endpoint slack]} {
+            continue
+        }
+        if {[dict exists $reached $endpoint]} {
+            if {[catch {get_pins $endpoint} target] || $target eq ""} {
+                set target [get_ports $endpoint]
+            }
+            with_output_to_variable path {
+                report_checks -path_delay max -corner slow -to $target -through $through -format end -digits 1
+            }
+            if {[regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $path -> changed] && $changed <= $slack} {
+                continue
+            }
+        }
+        lappend slacks $slack
+    }
+    if {$slacks eq ""} {
+        error "eco: no path outside the change among the $count worst endpoints of each group"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
 # routing of the touched nets, then the revision's database, netlist, parasitics and timing
 proc finish_revision {through} {
     global eco_dir reports platform touched spares_used
@@ -154,6 +191,7 @@ proc finish_revision {through} {
             puts $summary "eco_path_${name} none"
         }
     }
+    puts $summary "other_setup_slow [other_setup_slack $through]"
     report_vt_share $summary
     close $summary
     report_wns
