@@ -109,7 +109,7 @@ eco-b-synth: $(ECO_B_DESIGN)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_B_DESIGN) SYNTH_DIR=$(ECO_B_DIR)/synth
 
 $(ECO_B_DIR)/final.odb: PNR_THREADS = 4
-$(ECO_B_DIR)/final.odb: $(ECO_A_DIR)/final.odb flow/eco_b.tcl flow/eco_common.tcl $(FLOW_COMMON)
+$(ECO_B_DIR)/final.odb: $(ECO_A_DIR)/final.odb flow/eco_b.tcl flow/eco_snoop.tcl flow/eco_common.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_B_DIR)/logs
 	FLOW_DIR=$(ECO_A_DIR) ECO_DIR=$(ECO_B_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
 	$(PNR_RUN) -log $(ECO_B_DIR)/logs/eco_b.log flow/eco_b.tcl > /dev/null || { tail -n 20 $(ECO_B_DIR)/logs/eco_b.log; exit 1; }

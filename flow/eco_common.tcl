@@ -40,7 +40,8 @@ proc free_spare {kind x y} {
     return $best
 }
 
-# The spares and their tie nets are dont_touch, so both are released while a pin moves and held again after.
+# The spares and their tie nets are dont_touch, so both are released while a pin moves and held again after. An
+# input given as an empty name stays on its tie net.
 proc wire_spare {inst inputs output_net} {
     global touched spares_used
     $inst setDoNotTouch 0
@@ -54,6 +55,9 @@ proc wire_spare {inst inputs output_net} {
         error "eco: [$inst getName] has [llength $pins] inputs, [llength $inputs] given"
     }
     foreach iterm $pins net $inputs {
+        if {$net eq ""} {
+            continue
+        }
         set tie [$iterm getNet]
         $tie setDoNotTouch 0
         $iterm disconnect
