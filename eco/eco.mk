@@ -155,3 +155,16 @@ test-eco-b-checks: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) -D synth=$(ECO_B_DIR)/synth \
 	    -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j 2 --only $(ECO_SIGNOFF_CHECKS) --out $(ECO_DIR)/signoff_b
+
+# setup margins of the snoop decode on the base, with ECO B's change and its spares moved, on estimated wires
+.PHONY: eco-margins
+eco-margins: $(ECO_DIR)/margins/reports/margins.rpt
+
+$(ECO_DIR)/margins/reports/margins.rpt: PNR_THREADS = 4
+$(ECO_DIR)/margins/reports/margins.rpt: $(FLOW_DIR)/final.odb flow/eco_margins.tcl flow/eco_snoop.tcl flow/eco_common.tcl \
+    $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/margins/logs
+	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/margins FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
+	$(PNR_RUN) -log $(ECO_DIR)/margins/logs/margins.log flow/eco_margins.tcl > /dev/null || \
+	    { tail -n 20 $(ECO_DIR)/margins/logs/margins.log; exit 1; }
+	@cat $@
