@@ -159,3 +159,70 @@ The netlist was proved equal to the patched RTL (exit 0), the bad inputs of both
 and the flow's extraction gives setup +32.9 ps at SS and hold +8.9 ps at FF, as the base. The sign-off checks of
 the revision were not run on this base, and the ECOs were not run on s23, which differs from s22 from global
 route on.
+
+On the s23 and s24 bases
+------------------------
+
+The script now finds the probe valid register by its RTL name (``u_probe_arb.valid``) rather than by the name that
+synthesis gave the instance, so that it holds no instance name of the base. Both bases were run with the same
+targets, for example on s24:
+
+.. code-block:: text
+
+   make eco-a eco-a-checks test-eco-a-checks eco-b eco-b-checks test-eco-b-checks eco-margins \
+       FLOW_DIR=build/s24_flow SYNTH_DIR=build/s3_synth ECO_DIR=build/eco_s24 \
+       -o build/s24_flow/final.odb -o build/s24_flow/final.gds -o build/s24_flow/final.def
+
+The ``-o`` options keep make from touching the base folders, which are read-only here. On both bases the script
+found the same term and took the same two spares of group 94, while the AO21 that reads the term differs from base
+to base:
+
+.. code-block:: text
+
+   eco_a: term _044510_ of _109739_ into remap22820/A2      (s23)
+   eco_a: term _044510_ of _109739_ into _138299_/A2        (s24)
+   spare_gates 2 spare_94_nor2x2_1 spare_94_invx4_1
+   nets_rerouted 7 _001013_ _001014_ _044510_ spare_94_low_a spare_94_low_b eco_a_credits_both eco_a_credits_below_12
+   router_violations 0
+   PASS eco def: no cell added, removed, resized or moved, 2 spare gates used (limit 30), 7 nets rerouted
+   PASS eco xor: 18 layers below M1 equal to the base
+
+``make eco-a-timing`` is new. It fails the revision when setup at SS or hold misses in the flow's own timing, or when
+a path that does not run through the change has less setup slack than the worst path of the base
+(``other_setup_slow`` in the revision's summary). Its test fails it on copies of the summary with a setup miss, with
+that figure 0.1 ps under the base's worst, and with the figure left out.
+
+.. list-table:: Flow timing (the flow's extraction, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - s23 base
+     - ECO A on s23
+     - s24 base
+     - ECO A on s24
+   * - setup WNS, whole design (ps)
+     - +35.0
+     - +35.0
+     - +33.8
+     - +33.8
+   * - setup, worst path outside the change (ps)
+     - +35.0
+     - +35.0
+     - +33.8
+     - +33.8
+   * - setup through the changed AO21 (ps)
+     -
+     - +80.8
+     -
+     - +82.1
+   * - hold WNS (ps)
+     - +8.8
+     - +8.8
+     - +9.5
+     - +9.5
+
+The netlist was proved equal to the patched RTL on both bases (exit 0, scan_en at 0), and every bad input of the
+DEF, XOR and timing checks failed as it must. The bench runs of the patched copy were not run again, because the
+patches are unchanged, and no sign-off check was run on ECO A on these bases. The timing is the flow's present
+final timing, not the sign-off extraction.
+
