@@ -187,6 +187,10 @@ to base:
    PASS eco def: no cell added, removed, resized or moved, 2 spare gates used (limit 30), 7 nets rerouted
    PASS eco xor: 18 layers below M1 equal to the base
 
+On s24 the lower left corners of ``spare_94_nor2x2_1`` and ``spare_94_invx4_1`` stand at (224.3, 75.1) and
+(223.2, 75.3) um, 6 to 7 um west of the AO21 at (230.3, 72.6) um. On s23 they stand within 0.3 um of the same
+points.
+
 ``make eco-a-timing`` is new. It fails the revision when setup at SS or hold misses in the flow's own timing, or when
 a path that does not run through the change has less setup slack than the worst path of the base
 (``other_setup_slow`` in the revision's summary). Its test fails it on copies of the summary with a setup miss, with

@@ -7,6 +7,9 @@ the same base folders as ECO A.
 Change
 ------
 
+This section and the two after it describe the gates of the runs on s20 and s22. From s23 on the second term comes
+from one spare AO22 (last section).
+
 The squash-enable decode is the OR3 ``_112436_`` of ``~snoop_valid``,
 ``~snoop_type[1]`` and ``snoop_type[0]``, the last through the INVx1
 ``_112421_``. The script found it as the one gate that reads the inverted
@@ -157,3 +160,141 @@ output carries 7.8 fF and a slew of 131 ps. The sign-off command's slack check o
 
 The margin is small (12.7 ps), and the flow's own figure is negative, so a base that moves the snoop register
 further from its spare groups needs the spare group chosen nearer the register.
+
+AO22 term and margins, on the s23 and s24 bases
+-----------------------------------------------
+
+Both bases were run with the targets listed in runs/eco_a.rst, on ECO A's database of the same base. The timing is
+the flow's present final timing (its own extraction), since the sign-off extraction had not come to the flow.
+
+With the gates above, s23 met setup by +2.2 ps in the flow. The output of ``snoop_type[0]`` drove the wire to group
+122 and the inputs of an INVx4 (2.17 fF) and a NOR2x2 (1.81 fF), 7.5 fF in all, and took 140.3 ps at a slew of
+125 ps. The term ``~snoop_type[1] & ~snoop_type[0]`` is now one AO22x2 whose A pair reads both register outputs and
+whose B pair stays on the group's tie nets. Its inputs take 0.5 fF, it saves a gate level, and the change uses two
+spares and seven nets instead of four and nine. ``snoop_type[1] & snoop_type[0]`` stays on a NOR2x2. The INVx1 that
+fed the decode is left in place with no load. On s24 the worst path through the decode reads:
+
+.. code-block:: text
+
+   418.9 ^ u_race_tracker.snoop_type[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   5.8   84.5  128.3  547.2 v u_race_tracker.snoop_type[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   1.9   22.2   64.7  611.9 v spare_122_ao22x2_0/Y (AO22x2_ASAP7_75t_R)
+   1.6   21.3   33.1  645.0 v _112436_/Y (OR3x1_ASAP7_75t_SL)
+   ...
+   28.0   slack (MET)
+
+On both bases the script took ``spare_122_nor2x2_1`` and ``spare_122_ao22x2_0``, whose lower left corners stand at
+(149.1, 0.3) and (152.6, 0.3) um on s24, 5 to 8 um west of the snoop registers at (155.7 to 158.2, 1.1 to 1.6) um
+and of the decode at (159.5, 1.6) um. Group 122 is the nearest group to both the registers and the decode's load.
+
+.. code-block:: text
+
+   spare_gates 2 spare_122_nor2x2_1 spare_122_ao22x2_0
+   nets_rerouted 7 _020608_ _020609_ _047213_ spare_122_low_a spare_122_low_b eco_b_snoop_type_3 eco_b_snoop_type_0
+   router_violations 0
+   PASS eco def: no cell added, removed, resized or moved, 2 spare gates used (limit 30), 7 nets rerouted
+   PASS eco def: no cell added, removed, resized or moved, 4 spare gates used (limit 60), 14 nets rerouted
+   PASS eco xor: 18 layers below M1 equal to the base
+   PASS eco timing: setup 28.0 ps at SS (change 28.0 ps, other paths 33.8 ps against the base's 33.8 ps), hold 9.5 ps
+
+.. list-table:: Flow timing of ECO B (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - s23, INVx4 and NOR2 gates
+     - s23, AO22
+     - s24, AO22
+   * - spare gates, nets rerouted (this change)
+     - 4, 9
+     - 2, 7
+     - 2, 7
+   * - load on the ``snoop_type[0]`` output (fF)
+     - 7.5
+     - 5.6
+     - 5.8
+   * - setup through the decode (ps)
+     - +2.2
+     - +4.9
+     - +28.0
+   * - setup, worst path outside the change (ps)
+     - not measured
+     - +35.0
+     - +33.8
+   * - setup WNS of the base (ps)
+     - +35.0
+     - +35.0
+     - +33.8
+   * - hold WNS (ps)
+     - +8.8
+     - +8.8
+     - +9.5
+
+The netlist was proved equal to the RTL patched with both changes on both bases (exit 0), and every bad input of
+the DEF, XOR and timing checks failed as it must.
+
+The sign-off command's slack check of the revision on s24 passes:
+
+.. code-block:: text
+
+   signoff run signoff/wbh.toml -D rev=eco_b -D design=build/eco_s24/eco_b/src/design.json \
+       -D synth=build/eco_s24/eco_b/synth -D flow=build/eco_s24/eco_b -D base=build/s24_flow -j 3 --only slack \
+       --out build/eco_so_s24_b
+   PASS  slack        36 of 36 items passed, 1004 s
+   figures: period_ns=0.8333 setup_slack_ns=0.044383 hold_slack_ns=0.009246
+
+Its extraction gives the snoop decode +44.9 ps at SS (``snoop_type[0]`` to ``u_race_tracker.squash[45]``), 16.9 ps
+more than the flow, just above the design's worst path of +44.4 ps, the SEC-DED decode into
+``u_harvest_buf.out_uncorrectable[1]``, which the change does not reach. Hold is +9.2 ps at FF.
+
+Margins
+~~~~~~~
+
+``make eco-margins`` reads the base with its extracted wires and gives the setup slack at SS of the snoop registers'
+paths to the 64 squash registers. It then makes ECO B's change in memory and moves the same two gates to the next
+groups and onto the snoop registers, and compares each with the base on estimated wires. The estimated cost of the
+change through group 122 came within 2 ps of the flow's extracted one on both bases.
+
+.. list-table:: Setup slack at SS of the snoop decode (ps)
+   :header-rows: 1
+
+   * - figure
+     - s23
+     - s24
+   * - base, from ``snoop_valid``, ``snoop_type[1]``, ``snoop_type[0]``
+     - +95.3, +93.8, +89.1
+     - +123.0, +119.1, +109.3
+   * - base, worst path of the design
+     - +35.0
+     - +33.8
+   * - ECO B through group 122 (flow), cost
+     - +4.9, 84.2
+     - +28.0, 81.3
+   * - estimated cost through group 122
+     - 83.1
+     - 79.5
+   * - estimated cost, gates moved to group 85 or 125 (14 and 20 um away)
+     - 111.7, 117.7
+     - 109.8, 115.9
+   * - estimated cost, gates beside the snoop registers
+     - 65.7
+     - 61.9
+
+ECO B meets setup on both bases, and it leaves every other path at or above the base's worst. In the flow's own
+timing it does not fit without taking margin, because the decode path itself ends below the base's worst path, by
+30.1 ps on s23 and by 5.8 ps on s24. In the sign-off extraction on s24 it ends 0.5 ps above the design's worst. To end at or above it, the decode path of the base needs the base's worst plus the cost of the change,
+which is 119.2 ps on s23 and 115.1 ps on s24, against the 89.1 and 109.3 ps it has. Other groups only cost more.
+
+A spare group placed beside the snoop port registers would save about 18 ps by the estimate, which puts ECO B at
+about 46 ps on s24, above the base's 33.8 ps. On s23 it would still fall 12 ps short. The estimate places the gates
+on the registers themselves, so a real group a few microns away saves a little less. The other way is a placement or
+timing directive that keeps at least 6 ps more setup slack (s24) on the paths from the snoop registers to the squash
+registers. Neither was tried here, since the base flow is not changed by this work.
+
+Not run
+~~~~~~~
+
+The bench runs of the patched copy and ``make signoff-eco-b`` (frozen, equiv, bench and goals) were not run again
+on these bases, since the patches are unchanged. The sign-off command's electrical check and a whole run of the
+revision were not made. The sign-off slack check was run on s24 only. Other decode points, such as decoding at the squash comparators,
+were not tried, because the change met setup through group 122 on both bases.
+

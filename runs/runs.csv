@@ -35,3 +35,7 @@ eco_b,eco on eco_a,0.0149,0,0.0095,not run,0 (router),46046
 route_6_s22,final,0.0329,0,0.0089,319,0,46003
 route_6_s23,final,0.0350,0,0.0088,319,0,46011
 signoff_4,signoff (s22),0.0391,0,0.0087,not run,0 (DRC deck),16281 (standard cells only)
+eco_a_s23,eco on s23,0.0350,0,0.0088,not run,0 (router),not recorded
+eco_b_s23,eco on eco_a_s23,0.0049,0,0.0088,not run,0 (router),not recorded
+eco_a_s24,eco on s24,0.0338,0,0.0095,not run,0 (router),not recorded
+eco_b_s24,eco on eco_a_s24,0.0280,0,0.0095,not run,0 (router),not recorded

@@ -45,8 +45,8 @@ states.
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
 | static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.81% and 2.12% | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_2.rst) |
 | DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
-| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +32.9 ps at SS and hold +8.9 ps at FF in the flow, as the base (s22 base) | runs/eco_a.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise | 4 spare gates (6 with ECO A), 16 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup -4.9 ps at SS in the flow and +12.7 ps in the sign-off slack check, on the snoop decode (s22 base) | runs/eco_b.rst |
+| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +33.8 ps at SS and hold +9.5 ps at FF in the flow, as the base (s24 base) | runs/eco_a.rst |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
 
 ## Using it
 
@@ -71,9 +71,10 @@ each step.
 | `make model` | the two Murphi protocol models (outside continuous integration) |
 | `make eco-a`, `make eco-b` | ECO A on the base routed database `$(FLOW_DIR)/final.odb`, into build/eco/eco_a/ with its GDS, and ECO B on ECO A's into build/eco/eco_b/; each target below has its `eco-b` twin |
 | `make eco-a-bench` | the twelve testbench runs on the copy patched with eco/eco_a.patch |
-| `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, equivalence with the patched RTL |
+| `make eco-a-checks` | placement and spare use against the base DEF, XOR of the layers below M1 against the base GDS, setup and hold in the flow against the base's worst path, equivalence with the patched RTL |
 | `make signoff-eco-a` | the sign-off command's frozen, equiv, bench and goals checks on ECO A (`-D rev=eco_a`) |
 | `make test-eco-a-checks`, `make test-eco-a-bench` | the bad inputs on which those checks and the patched testbench must fail |
+| `make eco-margins` | setup slack at SS of the snoop decode on the base, and the cost of ECO B's change at the nearest spare groups, into build/eco/margins/ |
 | `make signoff-ecos` | both revisions, their own checks with their bad inputs, and their sign-off (outside continuous integration) |
 
 `make ci` runs the sign-off command's lock, design, bench and mutants checks, synthesis and its
@@ -137,8 +138,8 @@ Open, each listed in signoff/pending or below:
   routed figures, and it found the unfed rows at the cut ends of the M7 straps.
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
-- ECO A and ECO B have had only the frozen, equiv, bench and goals checks of the sign-off command on the s22
-  base (`make signoff-eco-a`, `make signoff-eco-b`), and slack and electrical on the s20 base, not a whole run
-  (runs/eco_a.rst, runs/eco_b.rst). Their scripts were run on the s20 and s22 bases, not on s23. On s22 the
-  flow's extraction gives ECO B -4.9 ps of setup at SS on the snoop decode, where the sign-off slack check of the
-  revision gives +12.7 ps.
+- ECO A and ECO B were last run on the s24 base, with the flow's own final timing, and ECO B had the sign-off
+  command's slack check there (runs/eco_b.rst). The frozen, equiv, bench and goals checks of the sign-off command
+  (`make signoff-eco-a`, `make signoff-eco-b`) were run on the s22 base, and no whole run was made of either
+  revision. ECO B meets setup, but its decode path ends 5.8 ps below the base's worst path on s24 (30.1 ps on s23).
+  A spare group beside the snoop port registers would give it room, by the estimate of `make eco-margins`.
