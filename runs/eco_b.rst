@@ -184,7 +184,7 @@ fed the decode is left in place with no load. On s24 the worst path through the 
    28.0   slack (MET)
 
 On both bases the script took ``spare_122_nor2x2_1`` and ``spare_122_ao22x2_0``, whose lower left corners stand at
-(149.1, 0.3) and (152.6, 0.3) um on s24, 5 to 8 um west of the snoop registers at (155.7 to 158.2, 1.1 to 1.6) um
+(149.1, 0.3) and (152.6, 0.3) um on s24, 3 to 9 um west of the snoop registers at (155.7 to 158.2, 1.1 to 1.6) um
 and of the decode at (159.5, 1.6) um. Group 122 is the nearest group to both the registers and the decode's load.
 
 .. code-block:: text
@@ -244,7 +244,9 @@ The sign-off command's slack check of the revision on s24 passes:
 
 Its extraction gives the snoop decode +44.9 ps at SS (``snoop_type[0]`` to ``u_race_tracker.squash[45]``), 16.9 ps
 more than the flow, just above the design's worst path of +44.4 ps, the SEC-DED decode into
-``u_harvest_buf.out_uncorrectable[1]``, which the change does not reach. Hold is +9.2 ps at FF.
+``u_harvest_buf.out_uncorrectable[1]``, which the change does not reach. Hold is +9.2 ps at FF. The same check on
+s23 (``--out build/eco_so_s23_b``, 947 s) passes with setup +12.9 ps on the decode into ``squash[6]``, against
++41.2 ps for the worst path outside it, and hold +8.9 ps.
 
 Margins
 ~~~~~~~
@@ -281,11 +283,13 @@ change through group 122 came within 2 ps of the flow's extracted one on both ba
 
 ECO B meets setup on both bases, and it leaves every other path at or above the base's worst. In the flow's own
 timing it does not fit without taking margin, because the decode path itself ends below the base's worst path, by
-30.1 ps on s23 and by 5.8 ps on s24. In the sign-off extraction on s24 it ends 0.5 ps above the design's worst. To end at or above it, the decode path of the base needs the base's worst plus the cost of the change,
-which is 119.2 ps on s23 and 115.1 ps on s24, against the 89.1 and 109.3 ps it has. Other groups only cost more.
+30.1 ps on s23 and by 5.8 ps on s24. To end at or above it, the decode path of the base needs the base's worst plus
+the cost of the change, which is 119.2 ps on s23 and 115.1 ps on s24, against the 89.1 and 109.3 ps it has. Other
+groups only cost more. In the sign-off extraction the decode path ends 0.5 ps above the design's worst on s24 and
+28.3 ps below it on s23.
 
 A spare group placed beside the snoop port registers would save about 18 ps by the estimate, which puts ECO B at
-about 46 ps on s24, above the base's 33.8 ps. On s23 it would still fall 12 ps short. The estimate places the gates
+about 46 ps on s24, above the base's 33.8 ps. On s23 it would still fall 13 ps short. The estimate places the gates
 on the registers themselves, so a real group a few microns away saves a little less. The other way is a placement or
 timing directive that keeps at least 6 ps more setup slack (s24) on the paths from the snoop registers to the squash
 registers. Neither was tried here, since the base flow is not changed by this work.
@@ -295,6 +299,5 @@ Not run
 
 The bench runs of the patched copy and ``make signoff-eco-b`` (frozen, equiv, bench and goals) were not run again
 on these bases, since the patches are unchanged. The sign-off command's electrical check and a whole run of the
-revision were not made. The sign-off slack check was run on s24 only. Other decode points, such as decoding at the squash comparators,
-were not tried, because the change met setup through group 122 on both bases.
-
+revision were not made. Other decode points, such as decoding at the squash comparators, were not tried, because
+the change met setup through group 122 on both bases.

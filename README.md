@@ -139,7 +139,7 @@ Open, each listed in signoff/pending or below:
 - The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
   eight earlier layouts, runs/route_4.rst).
 - ECO A and ECO B were last run on the s24 base, with the flow's own final timing, and ECO B had the sign-off
-  command's slack check there (runs/eco_b.rst). The frozen, equiv, bench and goals checks of the sign-off command
+  command's slack check there and on s23 (runs/eco_b.rst). The frozen, equiv, bench and goals checks of the sign-off command
   (`make signoff-eco-a`, `make signoff-eco-b`) were run on the s22 base, and no whole run was made of either
   revision. ECO B meets setup, but its decode path ends 5.8 ps below the base's worst path on s24 (30.1 ps on s23).
   A spare group beside the snoop port registers would give it room, by the estimate of `make eco-margins`.
