@@ -824,7 +824,7 @@ standard-cell area, with the farthest core point 23.6 um from a group (run
 route_6). The requirement is at least 2%, measured by the CI floorplan check
 on the placed design. A group holds 16 gates, so either change of the respin
 fits in the groups nearest its cone (ECO A took 2 gates of one group and ECO B
-4 of another, runs eco_a and eco_b). The spare flops are not stitched into the
+2 of another, runs eco_a and eco_b). The spare flops are not stitched into the
 scan chains, so using one leaves the chains unchanged.
 
 Scan and modes
@@ -941,11 +941,12 @@ ECO B
 The decode of type 2 alone is one OR3 of ``~snoop_valid``, ``~snoop_type[1]``
 and ``snoop_type[0]`` (through an INVx1), which gives the inverted squash
 enable. Types 1 and 2 are the two whose bits differ, so the OR3's type pins
-take ``snoop_type[1] & snoop_type[0]`` and ``~snoop_type[1] &
-~snoop_type[0]`` from two spare NOR2s, and ``~snoop_valid`` stays on its pin.
-Both type bits are inverted again by spare INVx4s in the group, because the
-INVx1 that drove the wire to the group missed setup at SS by 15.8 ps on the
-comparator paths. It is left in place with no load. Four spares are used.
+take ``snoop_type[1] & snoop_type[0]`` from a spare NOR2 and
+``~snoop_type[1] & ~snoop_type[0]`` from a spare AO22 whose second input pair
+stays on its tie nets, and ``~snoop_valid`` stays on its pin. Both terms are
+one gate from the register outputs, and the AO22 loads them less than an
+inverter and NOR2 pair would. The INVx1 is left in place with no load. Two
+spares are used.
 
 Checks
 ------
@@ -982,6 +983,11 @@ the RTL of ECO A.
        against the base GDS
      - the XOR is empty on every layer of either file that the kit does not
        name as M1 or above (metals, V1 and up)
+   * - timing
+     - ``make eco-a-timing`` (``scripts/check_eco_timing.py``), the
+       revision's timing summary against the base's, in the flow's own timing
+     - setup at SS and hold at SS and FF are met, and no path outside the
+       change has less setup slack than the worst path of the base
    * - sign-off
      - ``make signoff-eco-a``, the checks frozen, equiv and goals of
        ``signoff/wbh.toml -D rev=eco_a``
