@@ -167,7 +167,7 @@ AO22 term and margins, on the s23 and s24 bases
 Both bases were run with the targets listed in runs/eco_a.rst, on ECO A's database of the same base. The timing is
 the flow's present final timing (its own extraction), since the sign-off extraction had not come to the flow.
 
-With the gates above, s23 met setup by +2.2 ps in the flow. The output of ``snoop_type[0]`` drove the wire to group
+With the gates above, s23 met setup by +2.2 ps in the flow (kept in build/eco_s23_inv). The output of ``snoop_type[0]`` drove the wire to group
 122 and the inputs of an INVx4 (2.17 fF) and a NOR2x2 (1.81 fF), 7.5 fF in all, and took 140.3 ps at a slew of
 125 ps. The term ``~snoop_type[1] & ~snoop_type[0]`` is now one AO22x2 whose A pair reads both register outputs and
 whose B pair stays on the group's tie nets. Its inputs take 0.5 fF, it saves a gate level, and the change uses two
