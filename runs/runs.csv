@@ -39,3 +39,7 @@ timing_1_s23,report (s23),0.0411,0,0.0089,not run,not run,not run
 timing_1_eco_b,report (eco_b on s22),0.0123,0,0.0087,not run,not run,not run
 timing_1_s24,report (s24),0.0443,0,0.0092,not run,not run,not run
 route_7_s24,final,0.0338,0,0.0095,420,0,45924
+eco_a_s23,eco on s23,0.0350,0,0.0088,not run,0 (router),not recorded
+eco_b_s23,eco on eco_a_s23,0.0049,0,0.0088,not run,0 (router),not recorded
+eco_a_s24,eco on s24,0.0338,0,0.0095,not run,0 (router),not recorded
+eco_b_s24,eco on eco_a_s24,0.0280,0,0.0095,not run,0 (router),not recorded
