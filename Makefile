@@ -207,11 +207,14 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 power-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
 
-# make signoff runs the whole sign-off of the base and of both revisions side by side, 5 cores each, after the
-# base flow. The base lane then runs the own checks and the views, and each revision lane its own checks.
-SIGNOFF_JOBS = 5
+# make signoff runs the whole sign-off of the base and of both revisions in lanes beside each other, after the
+# base flow. The base lane then runs the own checks and the views, and each revision lane its own checks. Three
+# whole runs at once would not fit into the machine's 48 GB, because each run's own process holds about 11 GB and
+# each of its timing runs 4.5 GB, so ECO B's run starts once the base's has ended.
+SIGNOFF_JOBS = 6
 ECO_A_SIGNOFF_JOBS = 5
-ECO_B_SIGNOFF_JOBS = 5
+ECO_B_SIGNOFF_JOBS = 6
+ECO_B_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
 SIGNOFF_RECORD = --record
 SIGNOFF_TIMES = $(SIGNOFF_DIR)/wbh.time $(ECO_DIR)/signoff_a.time $(ECO_DIR)/signoff_b.time
 
@@ -235,7 +238,7 @@ signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
 signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
     .WAIT test-eco-a-bench .WAIT eco-a-views
 
-signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
+signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT $(ECO_B_SIGNOFF_AFTER) .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
     .WAIT test-eco-b-bench .WAIT eco-b-views
 
 signoff-lane-base: PNR_THREADS = 2

@@ -80,7 +80,7 @@ test-eco-a-checks: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 signoff-eco-a: $(ECO_A_DIR)/final.gds eco-a-synth
 	$(call timed,$(ECO_DIR)/signoff_a.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_a -D design=$(ECO_A_DESIGN) \
 	    -D synth=$(ECO_A_DIR)/synth -D flow=$(ECO_A_DIR) -D base=$(FLOW_DIR) -j $(ECO_A_SIGNOFF_JOBS) \
-	    --out $(ECO_DIR)/signoff_a)
+	    $(SIGNOFF_RECORD) --out $(ECO_DIR)/signoff_a)
 
 # ECO B: a read-for-ownership snoop squashes as an invalidation does, on the database that ECO A leaves
 ECO_B_DIR = $(ECO_DIR)/eco_b
@@ -155,7 +155,7 @@ test-eco-b-checks: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
 	$(call timed,$(ECO_DIR)/signoff_b.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=eco_b -D design=$(ECO_B_DESIGN) \
 	    -D synth=$(ECO_B_DIR)/synth -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j $(ECO_B_SIGNOFF_JOBS) \
-	    --out $(ECO_DIR)/signoff_b)
+	    $(SIGNOFF_RECORD) --out $(ECO_DIR)/signoff_b)
 
 # setup margins of the snoop decode on the base, with ECO B's change and its spares moved, on estimated wires
 .PHONY: eco-margins

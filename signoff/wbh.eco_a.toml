@@ -1,4 +1,5 @@
 # revision ECO A, a metal-only change of the base layout, taken by -D rev=eco_a (make signoff-eco-a)
+name = "wbh-eco_a"
 
 [frozen]
 start = "$base/final.def"

@@ -1,4 +1,5 @@
 # revision ECO B, made on ECO A's database and taken by -D rev=eco_b (make signoff-eco-b)
+name = "wbh-eco_b"
 
 [frozen]
 start = "$base/final.def"
