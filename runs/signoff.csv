@@ -3,17 +3,17 @@ wbh,bench_harvest_cycles_per_line,1
 wbh,bench_notify_to_probe_cycles,9
 wbh,bench_row_scan_cycles,1
 wbh,bench_scan_lanes,32
-wbh,cell_area_um2,16281
+wbh,cell_area_um2,16201.7
 wbh,core_area_um2,70888.2
 wbh,die_area_um2,71081.3
 wbh,excepted_endpoints,1172
 wbh,exceptions,18
-wbh,hold_slack_ns,0.008691
+wbh,hold_slack_ns,0.009246
 wbh,max_delays_ns,13.3333
 wbh,period_ns,0.8333
-wbh,power_mw,175.898
+wbh,power_mw,175.995
 wbh,row_scan_ratio,1
-wbh,setup_slack_ns,0.039073
+wbh,setup_slack_ns,0.04434
 wbh,synth_cells,86552
 wbh,timed_endpoints,96182
-wbh,wire_length_um,1.04472e+06
+wbh,wire_length_um,1.04741e+06

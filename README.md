@@ -10,42 +10,51 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 ![routed layout](doc/img/wbh_routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the flow takes it at full size to a routed, filled layout
-(s23), its GDS and the hand-off views, and its make rules build both metal-only revisions on it (run so far on the
-s20 and s22 layouts). The last whole sign-off run was
-made on s22, the layout before s23, and recorded in runs/signoff.csv: it failed only on the electrical check
-(ten pins of the scan enable tree 2.7 ps over the slew limit, which s23 mends) and the VSS drop (3.07% against
-3%), which signoff/pending lists (runs/signoff_4.rst). On s23 the sign-off command's slack and electrical checks
-pass, and its ir check gives 3.09% on VSS (runs/signoff_4.rst).
+The base layout s24 is **signed off**: one whole run of the sign-off command on it, from a clean checkout of
+commit 53ca666 through `make signoff`, ended SIGNOFF PASS with 28 checks passed and nothing pending
+(runs/signoff_5.rst), and the own checks of that run passed. runs/signoff.csv comes from that run. The revisions
+ECO A and ECO B are built on s24 by their scripts and pass their own checks and the sign-off command's slack check
+(ECO B), but neither has had a whole sign-off run yet (see Status).
 
 ## Targets and results
 
-Figures from the kept layout s23 (runs/route_6.rst) unless the run column says otherwise. The flow repeats
-exactly at a fixed thread count, and `make ci` rebuilds s23 from the committed files. Slack and drop figures that
-involve the SRAMs are estimates, since their timing views are typical only and their power is only what Liberty
-states.
+Figures from the base layout s24 (runs/route_7.rst) and from the sign-off run signoff_5 on it, unless the run
+column says otherwise. "Report stage" is `make report`, the flow's final timing on the sign-off command's
+extraction (runs/timing_1.rst). The flow repeats exactly at a fixed thread count, and `make ci` rebuilds s24 from
+the committed files. Slack and drop figures that involve the SRAMs are estimates, since their timing views are
+typical only and their power is only what Liberty states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | WNS -25.7 ps after placement (ideal clocks), +35.0 ps after routing on the router's extraction and +41.1 ps on sign-off's; +41.2 ps in sign-off | flow reports; report stage (runs/timing_1.rst); sign-off slack check on s23 (runs/signoff_4.rst) |
-| hold | 8 ps uncertainty, SS and FF | +8.8 ps at FF after routing, +8.9 ps on sign-off's extraction; +8.9 ps in sign-off | flow reports; report stage; sign-off slack check on s23 |
-| row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates |
-| harvest | one line a cycle | 1 cycle a line | bench, +test=workload |
-| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency |
-| size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 106,525 standard cells after routing | runs/rtl_freeze.rst, flow reports |
-| SLVT share | at most 28% of cells | 4.4% (RVT 86.7%, LVT 8.9%) | flow reports, own Vt check |
-| outline | 1.8:1, 62% at the start, fixed at RTL freeze | 357.696 x 198.720 um die, core one row inside it to the south and north, 62.0% planned, 65% after routing | runs/rtl_freeze.rst |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | +44.3 ps at SS (SEC-DED decode into `out_uncorrectable[1]`); -14.6 ps after placement with ideal clocks | sign-off slack check (signoff_5); report stage; flow reports |
+| fabric clock, setup | 2.5 ns at SS | +617.9 ps at SS | report stage (port_timing.rpt); the sign-off slack check covers it within func |
+| hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +29.4 ps at SS | sign-off slack check (signoff_5); report stage |
+| scan shift | 10 ns in the shift mode | setup +5.47 ns at SS, hold +9.2 ps at FF; all 16 chains shift end to end at 10 ns on the routed netlist | sign-off slack check (signoff_5); own scan shift check |
+| modes | functional and scan shift | both constrained (constraints/), both timed at SS, TT and FF: 36 slack items, 21 sdc items, 19 constrained items, 0 unconstrained endpoints of 96,182 | sign-off slack, sdc and constrained checks (signoff_5) |
+| port budgets, ring stops (`llc_`, `prb_`, `snp_`, `upd_`) | 330 ps in and out | worst setup at SS: `llc_` in +92.1 ps, `prb_` in +178.9 ps and out +227.7 ps, `snp_` in +154.3 ps, `upd_` in +161.8 ps; hold at FF at least +9.9 ps | report stage (port_timing.rpt) on s24 |
+| port budgets, write queue (`wq_`) | 375 ps | in +180.4 ps, out +216.2 ps; hold at least +21.6 ps | report stage |
+| port budgets, scheduler (`orn_`) | 415 ps | in +47.9 ps, out +210.7 ps; hold at least +11.4 ps | report stage |
+| port budgets, AHB-Lite (`ahb_`) | 1.25 ns | in +710.7 ps, out +943.0 ps; hold at least +9.8 ps | report stage |
+| port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 7.3 ps at SS, 7.5 ps at TT, 7.1 ps at FF (core_clk); 0.6 ps (fab_clk) | sign-off clocks check (signoff_5) |
+| row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates; goals check |
+| harvest | one line a cycle | 1 cycle a line | bench, +test=workload; goals check |
+| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency; goals check |
+| snoop to squash | one cycle from the port register | the squash flag is set at the edge after the snoop port register, as the bench's race cases check; setup slack of the snoop registers to the squash registers +109.3 ps at SS | bench, +test=races; `make eco-margins` (runs/eco_b.rst) |
+| size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 105,947 standard cells placed | runs/rtl_freeze.rst; sign-off placement check |
+| SLVT share | at most 28% of cells | 4.9% (RVT 86.1%, LVT 9.0%) | own Vt check (signoff_5) |
+| outline | 1.8:1, 62% at the start, fixed at RTL freeze; die area at most 71,081.4 um2 | 357.696 x 198.720 um, 71,081.3 um2; 62.0% planned, 65% after routing | sign-off placement check and goals (signoff_5); runs/rtl_freeze.rst |
 | spares | at least 2% of cell area, every point within 25 um | 2.36% of the other standard cells in 135 groups, farthest point 23.8 um | floorplan check in `make ci` |
-| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check |
-| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 58.4 ps at FF and 109.5 ps at SS on the routed layout; least hold slack at an SRAM input 49.1 ps at FF | own clock check in `make ci`; flow's reports (runs/cts_2.rst) |
-| port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 6.6 ps at SS, 10.4 ps at FF after the tree; register skew 29.1 ps at SS and 22.6 ps at FF on the routed layout | flow's clock-tree report; own clock check |
-| routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 router violations, 0 unrouted nets; 319 gcell edges over the adjusted capacity, none over the real one | flow reports |
-| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; no slew, capacitance or fanout over its limit | sign-off electrical check on s23 |
-| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | `make ci` |
-| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check |
-| static IR drop | at most 3% per rail | VDD 2.72%, VSS 3.09% on s23 at 175.9 mW, the VSS miss at a cut M7 strap in the harvest channel; 2.71% and 3.07% on s22; placed layout 1.87% and 2.16% on s23, 3.79% and 4.08% with a clock buffer at the weakest rail points | sign-off power and ir checks (runs/signoff_4.rst); own placed check (runs/ir_3.rst) |
-| DRC, LVS | clean | DRC passes on s20 and s22, LVS on s22 | sign-off drc and lvs checks (runs/signoff_4.rst) |
-| hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s23 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
+| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check (signoff_5) |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 55.6 ps at FF and 99.7 ps at SS; register skew 19.2 ps at SS and 18.4 ps at FF | own clock check (signoff_5) |
+| routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 violations, 0 shorts, 0 open nets of 108,864; 1,047,413 um of wire | sign-off routing check (signoff_5) |
+| supply layers | M8 and M9 for power | mesh on M8 (horizontal) and M9 (vertical), supply pins on M9, feed straps on M7 placed from the macro edges (the specification, Power) | sign-off grid check (signoff_5); floorplan check |
+| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; worst slew 0.2918 ns at SS (limit 0.32), no capacitance over its limit | sign-off electrical check (signoff_5) |
+| static IR drop | at most 3% per rail | VDD 1.79%, VSS 2.47% at 176.0 mW (2.72% and 3.09% on s23); placed estimate 1.85% and 1.38%, 2.89% and 2.22% with a clock buffer at the weakest rail points | sign-off power and ir checks (signoff_5); own placed check (runs/ir_3.rst) |
+| DRC, LVS | clean | DRC 0 markers judged (131,619 in 15 rules that stock blocks break too); LVS 7 of 7 items | sign-off drc and lvs checks (signoff_5) |
+| antenna | no violation | not applicable: the kit has no antenna rules, as the sign-off antenna check states | sign-off antenna check (signoff_5) |
+| equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | sign-off equiv and rtl checks; `make ci` |
+| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check (signoff_5) |
+| hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s24, and on ECO A and ECO B built on s23; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +33.8 ps at SS and hold +9.5 ps at FF in the flow, as the base (s24 base) | runs/eco_a.rst |
 | ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
 
@@ -121,28 +130,22 @@ theirs, and `-j1` runs the steps one after the other. The layout stages always r
 routed result depends on the thread count.
 
 `make signoff` first runs synthesis and the flow to GDS on 8 cores, together with the synthesis of ECO A's
-patched RTL. It then runs three lanes of 5 cores each:
+patched RTL. It then runs three lanes:
 
 | lane | steps in order |
 |---|---|
-| base | whole sign-off (`-j 5`, with `--record`), the own checks, the views |
-| ECO A | the revision and its GDS, whole sign-off (`-j 5`), its own checks, their bad inputs, the patched bench's bad input |
-| ECO B | the revision on ECO A's database, synthesis of its patched RTL, whole sign-off (`-j 5`), its own checks and bad inputs |
+| base | whole sign-off (`-j 6`, with `--record`), the own checks, the views |
+| ECO A | the revision and its GDS, whole sign-off (`-j 5`, with `--record` under the name wbh-eco_a), its own checks, their bad inputs, the patched bench's bad input, its views |
+| ECO B | the revision on ECO A's database, synthesis of its patched RTL, then, once the base's sign-off has ended, whole sign-off (`-j 6`, under the name wbh-eco_b), its own checks and bad inputs, its views |
 
-The base sign-off starts as soon as the base GDS is written and does not wait for the revisions. Each run writes
-its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time or
+Three whole runs at once do not fit into the machine's 48 GB: each run's own process held about 11 GB in
+signoff_5, and each of its timing runs 4.5 GB. So the base and ECO A run side by side, and ECO B follows the base.
+Each run writes its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time or
 build/eco/signoff_b.time, and make lists the three files at the end. The make variables `SIGNOFF_JOBS`,
-`ECO_A_SIGNOFF_JOBS` and `ECO_B_SIGNOFF_JOBS` set the `-j` of each run. Only the base run records its figures into
-runs/signoff.csv (`make signoff SIGNOFF_RECORD=` leaves that out). All three runs carry the name wbh, and the
-record check of a revision compares its figures with the rows of the base. A whole run took 2 hours 11 minutes at
-`-j 6` (signoff_4), so `make signoff` is expected to take between 2.5 and 3 hours. Three whole runs at once have
-not been tried, and their memory has not been measured. If they do not fit into the machine's memory,
-`make -j1 signoff` runs the three lanes one after the other.
-
-`build/` holds every generated file and may be a link to a cache folder. A stage runs again only when the
-content of its inputs changes.
-
-The design is flat, so the flat timing across levels does not apply.
+`ECO_A_SIGNOFF_JOBS` and `ECO_B_SIGNOFF_JOBS` set the `-j` of each run, and `make signoff SIGNOFF_RECORD=` leaves
+the recording out. The base's whole run took 1 hour 42 minutes at `-j 6` in signoff_5, beside other work, so
+`make signoff` is expected to take about 4 hours. This order has not yet been run as a whole. signoff_5 was made
+with the earlier `make signoff`, which ran the same base sign-off and own checks one after the other.
 
 ## Layout of the repository
 
@@ -165,18 +168,18 @@ The design is flat, so the flat timing across levels does not apply.
 The RTL is frozen (runs/rtl_freeze.rst). Closed at this commit: the specification and interface, the design
 review table, both protocol models, the RTL at 32 lanes, the bench (all twelve runs, random seeds 1 to 200), the
 mutants and coverage checks, the constraints of both modes, synthesis, the layout at full size through routing,
-fill, GDS and hand-off views, the equivalence of both netlists with the RTL, the own checks, and both metal-only
-revisions with their own checks.
+fill and GDS, the sign-off of the base layout s24 (SIGNOFF PASS in run signoff_5, from commit 53ca666), the own
+checks, the hand-off views of the base, and both metal-only revisions with their own checks. signoff/pending is
+empty.
 
-Open, each listed in signoff/pending or below:
+Open, or standing in for a check of the command:
 
-- The static drop on VSS misses the 3% limit by a little: 3.09% on s23 (3.07% on s22), against 2.72% on VDD. The
-  worst point is a clock buffer at the east edge of the harvest channel, where the M7 VSS strap reaches into the
-  east data column's halo and is cut along it (runs/signoff_4.rst). A grid whose straps keep out of the halos there
-  waits for the next layout. The 20 um grid of s13 read 5.00% and 5.74%.
-- The last whole sign-off run is on s22, not on s23. s23 differs from s22 from global route on, by a second
-  repair of slew and capacitance; on s23 the slack, electrical, power and ir checks were run again, and the own
-  checks in `make ci`.
+- Neither revision has had a whole sign-off run. On s24 ECO A and ECO B pass their own checks (spares, XOR below
+  M1, equivalence, flow timing), and the report stage gives both +44.4 ps of setup and +9.2 ps of hold on the
+  sign-off extraction, against +44.3 ps and +9.2 ps for the base (runs/eco_a.rst, runs/eco_b.rst). ECO B passed
+  the sign-off command's slack check on s24 (+44.9 ps on the decode, +44.4 ps worst). On the router's own
+  extraction ECO B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there, and a spare group
+  beside the snoop port registers would give it that room back, by the estimate of `make eco-margins`.
 - The sign-off command's mutants check keeps `wbh_scan_sched` out of its draw ([[mutants.keep]], with a `tool:`
   reason). Its version 1.6d, still the installed one, writes the slot-indexed write of `queue_row` as a part-select
   of `port_row` with a negative base (`-20*port_slot`), and Verilator reads it as `port_row` shifted down by the
@@ -190,8 +193,9 @@ Open, each listed in signoff/pending or below:
 - The static drop of the placed layout (R12) is the project's own estimate (`make ir-placed`, runs/ir_2.rst,
   runs/ir_3.rst), because the sign-off command's power and ir checks need routed nets. It reads 1.87% and 2.16%
   on s23, and a second solve with a 30 uW clock buffer at each of the 60 rail points of each net farthest from a
-  via stack reads 3.79% and 4.08%, so the check fails the s23 grid. On s24 it reads 1.85% and 1.38%, and 2.89% and 2.22% with the probes, where the sign-off
-  command's power and ir checks read 1.79% and 2.47% at 176.0 mW (build/signoff/s24_ir).
+  via stack reads 3.79% and 4.08%, so the check fails the s23 grid. On s24 it reads 1.85% and 1.38%, and 2.89%
+  and 2.22% with the probes, where the sign-off command's power and ir checks read 1.79% and 2.47% at 176.0 mW
+  (signoff_5).
 
   The estimate leaves out the clock tree, the hold and late repair buffers, the workload's activity (every data
   net toggles 0.2 times a cycle) and routed wires. The probes stand in for the tree's largest buffers only at the
@@ -202,10 +206,9 @@ Open, each listed in signoff/pending or below:
   buffer made the VSS miss (3.09%). On s24 the sign-off command's worst points lie in the port band below that
   mouth, where the workload and the clock tree's leaf buffers draw about twice the estimate's current, and the
   estimate reads 0.67% and 0.48% there.
-- The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least margin of the RTL (-15.2 ps in one of
-  eight earlier layouts, runs/route_4.rst).
-- ECO A and ECO B were last run on the s24 base, with the flow's own final timing, and ECO B had the sign-off
-  command's slack check there and on s23 (runs/eco_b.rst). The frozen, equiv, bench and goals checks of the sign-off command
-  (`make signoff-eco-a`, `make signoff-eco-b`) were run on the s22 base, and no whole run was made of either
-  revision. ECO B meets setup, but its decode path ends 5.8 ps below the base's worst path on s24 (30.1 ps on s23).
-  A spare group beside the snoop port registers would give it room, by the estimate of `make eco-margins`.
+- The SEC-DED decode into `u_harvest_buf.out_uncorrectable` has the least setup margin of the design, +44.3 ps in
+  signoff_5 (-15.2 ps in one of eight earlier layouts, runs/route_4.rst). The sign-off rtl check proves 355 of
+  its 70,052 compare points, the corrected outputs of that decode, only on random cycles.
+- On the router's own extraction the flow reads about 10 ps less setup than sign-off (+33.8 against +44.3 ps on
+  s24), because it reads 8% more wire capacitance. The report stage uses the sign-off extraction and agrees with
+  sign-off's 20 worst setup and hold paths within 0.1 ps on s23 (runs/timing_1.rst).
