@@ -88,8 +88,9 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
        misses the 63 ps hold by up to 15 ps on 3,570 macro pins.
      - medium
      - The offset is at least 40 ps at FF (about 80 ps at SS). The tree
-       builder is asked for 120 ps at SS, which gives 107.7 ps at SS and
-       56.5 ps at FF on s23. Hold buffers cover any short pin.
+       builder is asked for 120 ps at SS, which gives 99.7 ps at SS and
+       55.6 ps at FF on the routed s24 (107.7 and 56.5 ps after the tree on
+       s23). Hold buffers cover any short pin.
      - clock-tree stage's reports (offset at SS and FF, hold slack of every
        macro input pin at FF, least 49.1 ps on s23, runs/route_6.rst) and the
        own clock check on the routed layout
@@ -115,13 +116,16 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
      - Feed points every 40 um along each M9 strap, on straps 20 um apart
        (90 per supply net), or spread over the pad's strap area. Straps sized
        for 2 W/mm2. Each SRAM counted at no less than 3 mW (3.35 mW from its
-       Liberty under the workload). M7 and M8 straps at 10 um. Still open on
-       VSS: 2.71% and 3.07% on s22, with the miss at a cut M7 strap in the
-       harvest channel.
+       Liberty under the workload). M7 and M8 straps at 10 um, the M7 feed
+       straps placed from the macro edges so that none is cut along a
+       channel. Closed on s24: 1.79% on VDD and 2.47% on VSS.
      - sign-off ``power`` and ``ir`` checks on the routed layouts
-       (runs/ir_1.rst, runs/signoff_4.rst), and the own static drop run of
-       the placed layout (``make ir-placed``, runs/ir_2.rst), since the
-       sign-off checks need routed nets
+       (runs/ir_1.rst, runs/signoff_4.rst, runs/signoff_5.rst), the floorplan
+       check's feed strap item (fails a strap across a halo edge,
+       runs/route_7.rst), and the own static drop run of the placed layout
+       with probes at the weakest rail points (``make ir-placed``,
+       runs/ir_2.rst, runs/ir_3.rst), since the sign-off checks need routed
+       nets
    * - R13
      - Each lane queues two rows, one of them under read, so the scheduler's
        mirror of the lane has no slack. A read lost to an update on any of the

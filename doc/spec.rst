@@ -1003,11 +1003,11 @@ the RTL of ECO A.
      - setup at SS and hold at SS and FF are met, and no path outside the
        change has less setup slack than the worst path of the base
    * - sign-off
-     - ``make signoff-eco-a``, the checks frozen, equiv and goals of
-       ``signoff/wbh.toml -D rev=eco_a``
-     - ``[frozen]`` keeps ports, clock tree, placement, base layers, pins,
-       pin order, outline and the M8 and M9 layers, and no cell is added,
-       removed, resized or moved
+     - ``make signoff-eco-a``, the whole sign-off of
+       ``signoff/wbh.toml -D rev=eco_a`` under the run name wbh-eco_a
+     - SIGNOFF PASS, in which ``[frozen]`` keeps ports, clock tree,
+       placement, base layers, pins, pin order, outline and the M8 and M9
+       layers, and no cell is added, removed, resized or moved
 
 Estimates
 =========
