@@ -31,8 +31,21 @@ The other checks passed as well: size, design, structure, placement, crossings, 
 corners, power, exceptions, constrained, sdc and goals. The not applicable ones are frozen (the base freezes
 nothing), antenna (the kit has no antenna rules), rebuilt (no rebuilt view is listed), levels (no hardened block),
 faults (no planted fault is listed) and record (written, not compared). runs/signoff.csv was written by this run.
-``make signoff`` then ran the own checks (``make signoff-scripts``), which all passed, and went on to the
-revisions (runs/eco_a.rst, runs/eco_b.rst).
+``make signoff`` then ran the own checks (``make signoff-scripts``), which all passed: reset check on the RTL and
+both netlists, scan shift through all 16 chains at 10 ns, Vt share 4.9% SLVT, clock tree (SRAM lead at least
+99.7 ps at SS and 55.6 ps at FF, register skew 19.2 and 18.4 ps) and the placed drop estimate. It went on to the
+revisions with the make rules of that commit. ECO A was built on s24, proved equal to its patched RTL, and passed
+its DEF check (2 spare gates, 7 nets), its XOR check and the bad inputs of both. Its sign-off run of that commit
+took only the frozen, equiv, bench and goals checks, and failed:
+
+.. code-block:: text
+
+   ERROR goals        8 of 9 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+
+The outline goal that joined the locked limits needs the placement check's figure, which that partial run left out.
+``make signoff`` stopped there with exit 2, and ECO B was not run. The make rules now make whole runs of both
+revisions under names of their own (runs/eco_a.rst, runs/eco_b.rst).
 
 Figures
 -------

@@ -102,9 +102,10 @@ timing report on the sign-off extraction with its negative case. It fails
 on anything that signoff/pending does not list. The router's own stop on any violation or open net stands in for
 the sign-off routing check, which took two hours on this layout.
 
-At commit e109bba `make ci` passed in a fresh clone with an empty HOME in 67 minutes on 15 cores, beside sign-off
-runs, with every step after the other; it rebuilt the s3 netlist and the s23 routed DEF byte for byte. Later
-commits change documents, run records, pictures and signoff/pending only.
+At commit cd6528e `make ci` passed in a fresh clone with an empty HOME in 31 minutes on 15 cores (30 min 56 s,
+exit 0), beside the revisions' builds of another `make signoff`. It rebuilt the s3 netlist and the s24 routed
+layout, and its layout checks gave the same slack as signoff_5 (+44.3 ps, +9.2 ps). Later commits change documents
+and run records only. At e109bba, with every step after the other, it had taken 67 minutes.
 
 ### Steps side by side
 
@@ -117,11 +118,10 @@ time. The lanes of `make ci` share the 15 cores of the machine as follows.
 | function | 4 | the sign-off command's function checks (`-j 4`), equivalence of both netlists, the own checks and their bad inputs, the views, the bad input of the scheduler mutants | function checks 525 s at `-j 8`, scheduler bad input 170 s |
 | own | 3 | the bench's bad input, the early sign-off (`-j 3`), the floorplan check and its bad input, the scheduler mutants (three builds of one thread each) | early sign-off 387 s, scheduler mutants 599 s at four builds of two threads |
 
-The layout lane sets the length of the run. Its stages and layout checks took 27.4 minutes in the run at
-e109bba, and synthesis and the GDS took under a minute together (s3 and s23), so `make ci` is expected to take
-about 29 minutes. The function and own
-lanes are estimated at 24 to 27 minutes, since their steps have not yet been timed at the smaller thread counts.
-This estimate has not been checked by a run.
+In the run at cd6528e (from 15:08:35) the layout lane wrote the GDS after 6 minutes and ended with the layout
+checks after 25.5 minutes. The function lane's function checks took 10 minutes, and the lane ended with the views
+after about 16. The own lane ended last, after 31 minutes, with the scheduler mutants (eleven builds of one
+thread, three at a time, 14 minutes), which start once the early sign-off has ended after 17 minutes.
 
 The lanes need GNU make 4.4 or later, which keeps the next step of a lane back with `.WAIT`. Both targets give
 make `-j3 --output-sync=target --keep-going` themselves, so that the output of each step is printed whole when it
