@@ -107,13 +107,12 @@ slow arcs under the fast header, a LEF without ``orn_ready``, and the
    * - spare map
      - as many gates as the DEF's spare cells
 
-The views of layout s23 and of both revisions built on it pass every check
-(26 items each, views folders ``build/views_s23``, ``build/views_s23_eco_a``
-and ``build/views_s23_eco_b``), and so do the views of the next kept layout
-s24 (``build/views_s24``), whose LEF is identical to s23's. The fast model's
-clock-to-output is 0.59 of the slow one at its worst output on s23
-(``wq_data[382]``, 279.4 ps against 472.8 ps at the smallest load and slew).
-The check does not judge the timing in the models beyond that ratio. The
+The views of layout s24 and of both revisions built on it pass every check
+(26 items each, views folders ``build/views_s24``, ``build/views_s24_eco_a``
+and ``build/views_s24_eco_b``), as did those of the earlier layout s23. The
+fast model's clock-to-output is 0.59 of the slow one at its worst output on
+s23 (``wq_data[382]``, 279.4 ps against 472.8 ps at the smallest load and
+slew). The check does not judge the timing in the models beyond that ratio. The
 sign-off slack check judges the timing of the layout itself.
 
 Pins
@@ -435,15 +434,12 @@ ECO B is only ever made on ECO A's database and carries both changes. A
 release without ECO A does not exist. The views of each revision are checked
 as the base's are.
 
-The views of the revisions built on s23 bear this out. Their LEF and both mode
-SDCs are identical to the base's, and their port timing in the models differs
-from the base's by at most 0.01 ps (ECO A) and 1.5 ps (ECO B). The minimum
-``core_clk`` period that the SS model gives for the block's inner paths is
-798.3 ps for the base and ECO A and 831.1 ps for ECO B, whose snoop decode
-leaves 2.2 ps of the 833.3 ps period. At FF all three give 480.5 ps. These
-ECO B figures come from the first ECO B database on s23, which the revision's
-scripts have since built again. Views of a rebuilt database must be written
-and checked again (``make eco-b-views``).
+The views of the revisions built on s24 bear this out. Their LEF and both
+mode SDCs are identical to the base's, byte for byte. On s23 their port timing
+in the models differed from the base's by at most 0.01 ps (ECO A) and 1.5 ps
+(ECO B, in its first build with four spare gates). Views of a rebuilt database
+must be written and checked again (``make eco-a-views``, ``make
+eco-b-views``).
 
 Further metal-only changes
 --------------------------
