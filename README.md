@@ -54,7 +54,7 @@ typical only and their power is only what Liberty states.
 | antenna | no violation | not applicable: the kit has no antenna rules, as the sign-off antenna check states | sign-off antenna check (signoff_5) |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | sign-off equiv and rtl checks; `make ci` |
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check (signoff_5) |
-| hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s24, and on ECO A and ECO B built on s23; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
+| hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s24 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; setup +33.8 ps at SS and hold +9.5 ps at FF in the flow, as the base (s24 base) | runs/eco_a.rst |
 | ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
 
