@@ -294,6 +294,17 @@ on the registers themselves, so a real group a few microns away saves a little l
 timing directive that keeps at least 6 ps more setup slack (s24) on the paths from the snoop registers to the squash
 registers. Neither was tried here, since the base flow is not changed by this work.
 
+On the sign-off extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final timing on the sign-off command's extraction (``make report FINAL_LAYOUT=build/eco_s24/eco_b``,
+runs/timing_1.rst) gives ECO B on s24 a worst setup slack of +44.4 ps at SS and +9.2 ps of hold at FF, against
++44.3 ps and +9.2 ps for the base and +44.4 ps and +9.2 ps for ECO A. The sign-off command's slack check of ECO B
+put the decode path at +44.9 ps. On that extraction the change fits behind the base's worst path, so the base
+leaves room for its two gate levels and its reroute without taking margin from any other path. The 5.8 ps shortfall
+above is on the router's own extraction, which reads 8% more wire capacitance and about 10 ps less setup on every
+path.
+
 Not run
 ~~~~~~~
 
