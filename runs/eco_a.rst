@@ -230,3 +230,7 @@ DEF, XOR and timing checks failed as it must. The bench runs of the patched copy
 patches are unchanged, and no sign-off check was run on ECO A on these bases. The timing is the flow's present
 final timing, not the sign-off extraction.
 
+
+The flow's final timing on the sign-off extraction (``make report FINAL_LAYOUT=build/eco_s24/eco_a``,
+runs/timing_1.rst) gives ECO A on s24 +44.4 ps of setup at SS and +9.2 ps of hold at FF, against +44.3 ps and
++9.2 ps for the base.
