@@ -207,14 +207,15 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 power-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
 
-# make signoff runs the whole sign-off of the base and of both revisions in lanes beside each other, after the
-# base flow. The base lane then runs the own checks and the views, and each revision lane its own checks. Three
-# whole runs at once would not fit into the machine's 48 GB, because each run's own process holds about 11 GB and
-# each of its timing runs 4.5 GB, so ECO B's run starts once the base's has ended.
+# make signoff runs the base and both revisions in lanes beside each other, after the base flow: the builds, the
+# own checks and the views of each lane run beside the others, but the three whole sign-off runs run one after the
+# other. Two of them at once, at 5 jobs each, took the machine's 48 GB down to 2.4 GB free in their first hour, so
+# ECO A's run waits for the base's and ECO B's for ECO A's.
 SIGNOFF_JOBS = 6
-ECO_A_SIGNOFF_JOBS = 5
+ECO_A_SIGNOFF_JOBS = 6
 ECO_B_SIGNOFF_JOBS = 6
-ECO_B_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
+ECO_A_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
+ECO_B_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-eco-a)
 SIGNOFF_RECORD = --record
 SIGNOFF_TIMES = $(SIGNOFF_DIR)/wbh.time $(ECO_DIR)/signoff_a.time $(ECO_DIR)/signoff_b.time
 
@@ -235,7 +236,7 @@ signoff-summary:
 
 signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
 
-signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
+signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT $(ECO_A_SIGNOFF_AFTER) .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
     .WAIT test-eco-a-bench .WAIT eco-a-views
 
 signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT $(ECO_B_SIGNOFF_AFTER) .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \

@@ -68,7 +68,7 @@ each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
-| `make signoff` | the whole flow to GDS, then the whole sign-off of the base and of both revisions side by side, the own checks, the revisions' own checks and the views (see below) |
+| `make signoff` | the whole flow to GDS, then the whole sign-off of the base and of both revisions one after the other, with the own checks, the revisions' builds and own checks and the views beside them (see below) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
 | `make sched-mutants-keep` | the slot write case behind the scheduler's keep in the sign-off mutants check, a listed miss while it fails |
@@ -135,17 +135,18 @@ patched RTL. It then runs three lanes:
 | lane | steps in order |
 |---|---|
 | base | whole sign-off (`-j 6`, with `--record`), the own checks, the views |
-| ECO A | the revision and its GDS, whole sign-off (`-j 5`, with `--record` under the name wbh-eco_a), its own checks, their bad inputs, the patched bench's bad input, its views |
-| ECO B | the revision on ECO A's database, synthesis of its patched RTL, then, once the base's sign-off has ended, whole sign-off (`-j 6`, under the name wbh-eco_b), its own checks and bad inputs, its views |
+| ECO A | the revision and its GDS, then, once the base's sign-off has ended, whole sign-off (`-j 6`, with `--record` under the name wbh-eco_a), its own checks, their bad inputs, the patched bench's bad input, its views |
+| ECO B | the revision on ECO A's database, synthesis of its patched RTL, then, once ECO A's sign-off has ended, whole sign-off (`-j 6`, under the name wbh-eco_b), its own checks and bad inputs, its views |
 
-Three whole runs at once do not fit into the machine's 48 GB: each run's own process held about 11 GB in
-signoff_5, and each of its timing runs 4.5 GB. So the base and ECO A run side by side, and ECO B follows the base.
-Each run writes its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time or
-build/eco/signoff_b.time, and make lists the three files at the end. The make variables `SIGNOFF_JOBS`,
+The builds, own checks and views run beside each other, but the three whole sign-off runs run one after the other.
+Two of them at once, at 5 jobs each, took the machine's 48 GB down to 2.4 GB free within their first 12 minutes,
+and the second was stopped. A whole run took 1 hour 42 minutes at `-j 6` in signoff_5, and most of that is the
+routing and clock checks, which use one or a few cores, so `make signoff` is expected to take about 5 hours 20
+minutes. Each run writes its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time
+or build/eco/signoff_b.time, and make lists the three files at the end. The make variables `SIGNOFF_JOBS`,
 `ECO_A_SIGNOFF_JOBS` and `ECO_B_SIGNOFF_JOBS` set the `-j` of each run, and `make signoff SIGNOFF_RECORD=` leaves
-the recording out. The base's whole run took 1 hour 42 minutes at `-j 6` in signoff_5, beside other work, so
-`make signoff` is expected to take about 4 hours. This order has not yet been run as a whole. signoff_5 was made
-with the earlier `make signoff`, which ran the same base sign-off and own checks one after the other.
+the recording out. This order has not yet been run as a whole. signoff_5 was made with the earlier `make signoff`,
+which ran the same base sign-off and own checks one after the other.
 
 ## Layout of the repository
 
