@@ -17,3 +17,21 @@ wbh,setup_slack_ns,0.04434
 wbh,synth_cells,86552
 wbh,timed_endpoints,96182
 wbh,wire_length_um,1.04741e+06
+wbh-eco_a,bench_harvest_cycles_per_line,1
+wbh-eco_a,bench_notify_to_probe_cycles,9
+wbh-eco_a,bench_row_scan_cycles,1
+wbh-eco_a,bench_scan_lanes,32
+wbh-eco_a,cell_area_um2,16201.7
+wbh-eco_a,core_area_um2,70888.2
+wbh-eco_a,die_area_um2,71081.3
+wbh-eco_a,excepted_endpoints,1172
+wbh-eco_a,exceptions,18
+wbh-eco_a,hold_slack_ns,0.009246
+wbh-eco_a,max_delays_ns,13.3333
+wbh-eco_a,period_ns,0.8333
+wbh-eco_a,power_mw,175.996
+wbh-eco_a,row_scan_ratio,1
+wbh-eco_a,setup_slack_ns,0.044383
+wbh-eco_a,synth_cells,86560
+wbh-eco_a,timed_endpoints,96182
+wbh-eco_a,wire_length_um,1.04743e+06
