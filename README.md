@@ -12,7 +12,7 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 The base layout s24 is **signed off**: one whole run of the sign-off command on it, from a clean checkout of
 commit 53ca666 through `make signoff`, ended SIGNOFF PASS with 28 checks passed and nothing pending
-(runs/signoff_5.rst), and the own checks of that run passed. runs/signoff.csv comes from that run. The revision ECO A
+(runs/signoff_5.rst), and the own checks of that run passed. The rows of wbh in runs/signoff.csv come from that run. The revision ECO A
 passed its own whole run on s24 (runs/signoff_6.rst). ECO B is built on it and passes its own checks and the
 sign-off command's slack check, but has not finished a whole run yet (see Status).
 
