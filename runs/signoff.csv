@@ -35,3 +35,21 @@ wbh-eco_a,setup_slack_ns,0.044383
 wbh-eco_a,synth_cells,86560
 wbh-eco_a,timed_endpoints,96182
 wbh-eco_a,wire_length_um,1.04743e+06
+wbh-eco_b,bench_harvest_cycles_per_line,1
+wbh-eco_b,bench_notify_to_probe_cycles,9
+wbh-eco_b,bench_row_scan_cycles,1
+wbh-eco_b,bench_scan_lanes,32
+wbh-eco_b,cell_area_um2,16201.7
+wbh-eco_b,core_area_um2,70888.2
+wbh-eco_b,die_area_um2,71081.3
+wbh-eco_b,excepted_endpoints,1172
+wbh-eco_b,exceptions,18
+wbh-eco_b,hold_slack_ns,0.009246
+wbh-eco_b,max_delays_ns,13.3333
+wbh-eco_b,period_ns,0.8333
+wbh-eco_b,power_mw,175.996
+wbh-eco_b,row_scan_ratio,1
+wbh-eco_b,setup_slack_ns,0.044383
+wbh-eco_b,synth_cells,86665
+wbh-eco_b,timed_endpoints,96182
+wbh-eco_b,wire_length_um,1.04747e+06

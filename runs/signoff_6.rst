@@ -59,4 +59,20 @@ machine had less than 3 GB free:
      - 2,240 MB
 
 Each run's own process held 11 to 15 GB, so two whole runs do not fit beside each other in the 48 GB, and
-``make signoff`` now runs them one after the other. ECO B's fourth run started alone at 17:40.
+``make signoff`` now runs them one after the other. ECO B's fourth run, at ``-j 6`` and alone, took from 17:40:14
+to 19:34:11 (1 hour 54 minutes) and passed:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 716 s
+   PASS  slack        36 of 36 items passed, 1680 s
+   PASS  ir           2 of 2 items passed, 2646 s
+   PASS  drc          3 of 3 items passed, 3638 s
+   PASS  mutants      3 of 3 items passed, 3733 s
+   PASS  routing      6 of 6 items passed, 6831 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS wbh-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against the base, the goals held 0 cells added, removed, resized or moved and 14 nets rerouted over both changes
+(at most 40), and frozen found no change. Setup is +44.4 ps at SS and hold +9.2 ps at FF, as for ECO A. The run
+wrote its figures to runs/signoff.csv under wbh-eco_b.

@@ -12,9 +12,9 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 The base layout s24 is **signed off**: one whole run of the sign-off command on it, from a clean checkout of
 commit 53ca666 through `make signoff`, ended SIGNOFF PASS with 28 checks passed and nothing pending
-(runs/signoff_5.rst), and the own checks of that run passed. The rows of wbh in runs/signoff.csv come from that run. The revision ECO A
-passed its own whole run on s24 (runs/signoff_6.rst). ECO B is built on it and passes its own checks and the
-sign-off command's slack check, but has not finished a whole run yet (see Status).
+(runs/signoff_5.rst), and the own checks of that run passed. The rows of wbh in runs/signoff.csv come from that run. The revisions ECO A
+and ECO B, built on s24 by their scripts, each passed a whole run of their own (runs/signoff_6.rst). Release 1.0,
+from one `make signoff` of all three, is not made yet (see Status).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ typical only and their power is only what Liberty states.
 | control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check (signoff_5) |
 | hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s24 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
 | ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; +44.4 ps setup and +9.2 ps hold on the sign-off extraction; whole sign-off SIGNOFF PASS, 29 checks passed (s24 base) | runs/eco_a.rst, runs/signoff_6.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | whole sign-off SIGNOFF PASS, 29 checks passed (runs/signoff_6.rst); 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
 
 ## Using it
 
@@ -175,12 +175,10 @@ empty.
 
 Open, or standing in for a check of the command:
 
-- ECO A passed a whole sign-off run on s24 (SIGNOFF PASS wbh-eco_a, 29 checks passed, runs/signoff_6.rst).
-  ECO B has not yet finished a whole run: three runs beside ECO A's were stopped for memory, and the fourth was
-  started alone. On s24 ECO B passes its own checks (spares, XOR below M1, equivalence, flow timing), the report
-  stage gives it +44.4 ps of setup and +9.2 ps of hold on the sign-off extraction, against +44.3 ps and +9.2 ps for
-  the base, and it passed the sign-off command's slack check (+44.9 ps on the decode, +44.4 ps worst). On the
-  router's own extraction ECO B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there.
+- Both revisions passed a whole sign-off run on s24: SIGNOFF PASS wbh-eco_a and wbh-eco_b, 29 checks passed each,
+  frozen and goals clean, +44.4 ps of setup and +9.2 ps of hold (runs/signoff_6.rst). The runs were made one at a
+  time from the ECO databases in build/eco_s24, not within one `make signoff`. On the router's own extraction ECO
+  B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there, and +44.9 ps in sign-off.
 - Release 1.0 is not made: it needs one `make signoff` from a clean checkout with all three whole runs, then
   `signoff run signoff/wbh.toml --release`.
 - The sign-off command's mutants check keeps `wbh_scan_sched` out of its draw ([[mutants.keep]], with a `tool:`
