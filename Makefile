@@ -251,6 +251,12 @@ signoff-base: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
 # both revisions on their own
 signoff-ecos: signoff-lane-eco-a signoff-lane-eco-b
 
+# Release: the steps of make signoff, with the release bars in each of the three whole runs. These compare their
+# figures with runs/signoff.csv (the record check) instead of writing it, and a pending row fails them.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_RECORD=--release
+
 # protocol models, outside continuous integration
 model:
 	model/murphi/run.sh
