@@ -210,12 +210,16 @@ power-sources: $(FLOW_DIR)/final.odb
 # make signoff runs the base and both revisions in lanes beside each other, after the base flow: the builds, the
 # own checks and the views of each lane run beside the others, but the three whole sign-off runs run one after the
 # other. Two of them at once, at 5 jobs each, took the machine's 48 GB down to 2.4 GB free in their first hour, so
-# ECO A's run waits for the base's and ECO B's for ECO A's.
+# ECO A's run waits for the base's and ECO B's for ECO A's. The order is an order-only prerequisite of each run, so
+# that it holds whichever lane reaches the run first: as an entry of ECO A's lane only, it let ECO B's lane start
+# ECO A's run beside the base's.
 SIGNOFF_JOBS = 6
 ECO_A_SIGNOFF_JOBS = 6
 ECO_B_SIGNOFF_JOBS = 6
 ECO_A_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
-ECO_B_SIGNOFF_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),signoff-eco-a)
+ECO_B_SIGNOFF_AFTER = $(if $(filter signoff signoff-ecos,$(MAKECMDGOALS)),signoff-eco-a)
+signoff-eco-a: | $(ECO_A_SIGNOFF_AFTER)
+signoff-eco-b: | $(ECO_B_SIGNOFF_AFTER)
 SIGNOFF_RECORD = --record
 SIGNOFF_TIMES = $(SIGNOFF_DIR)/wbh.time $(ECO_DIR)/signoff_a.time $(ECO_DIR)/signoff_b.time
 
@@ -236,10 +240,10 @@ signoff-summary:
 
 signoff-lane-base: signoff-base .WAIT signoff-scripts .WAIT views
 
-signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT $(ECO_A_SIGNOFF_AFTER) .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
+signoff-lane-eco-a: eco-a-synth .WAIT eco-a .WAIT signoff-eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks \
     .WAIT test-eco-a-bench .WAIT eco-a-views
 
-signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT $(ECO_B_SIGNOFF_AFTER) .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
+signoff-lane-eco-b: eco-b .WAIT eco-b-synth .WAIT signoff-eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks \
     .WAIT test-eco-b-bench .WAIT eco-b-views
 
 signoff-lane-base: PNR_THREADS = 2
