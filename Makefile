@@ -255,6 +255,12 @@ signoff-base: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
 # both revisions on their own
 signoff-ecos: signoff-lane-eco-a signoff-lane-eco-b
 
+# the main figures of the three whole runs side by side (the release table of the README)
+.PHONY: release-table
+release-table:
+	python3 scripts/release_table.py "base=$(SIGNOFF_DIR)/wbh:$(SIGNOFF_DIR)/wbh.time" \
+	    "ECO A=$(ECO_DIR)/signoff_a:$(ECO_DIR)/signoff_a.time" "ECO B=$(ECO_DIR)/signoff_b:$(ECO_DIR)/signoff_b.time"
+
 # Release: the steps of make signoff, with the release bars in each of the three whole runs. These compare their
 # figures with runs/signoff.csv (the record check) instead of writing it, and a pending row fails them.
 .PHONY: release
