@@ -179,8 +179,10 @@ Open, or standing in for a check of the command:
   frozen and goals clean, +44.4 ps of setup and +9.2 ps of hold (runs/signoff_6.rst). The runs were made one at a
   time from the ECO databases in build/eco_s24, not within one `make signoff`. On the router's own extraction ECO
   B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there, and +44.9 ps in sign-off.
-- Release 1.0 is not made: it needs one `make signoff` from a clean checkout with all three whole runs, then
-  `signoff run signoff/wbh.toml --release`.
+- Release 1.0 is not made yet. Its run, signoff_7 (`make release` from a clean checkout of 21eb0f8, runs/signoff_7.rst),
+  passed the base's whole run with the release bars: SIGNOFF PASS wbh, 29 checks passed, every recorded figure
+  equal to runs/signoff.csv, in 2 hours 23 minutes. The revisions' whole runs of that make had not ended when this
+  was written.
 - The sign-off command's mutants check keeps `wbh_scan_sched` out of its draw ([[mutants.keep]], with a `tool:`
   reason). Its version 1.6d, still the installed one, writes the slot-indexed write of `queue_row` as a part-select
   of `port_row` with a negative base (`-20*port_slot`), and Verilator reads it as `port_row` shifted down by the
