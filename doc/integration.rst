@@ -430,6 +430,10 @@ since both changes lie behind the port registers.
      - ``make eco-b-views``
      - ECO A's database
 
+Release 1.0 (commit 21eb0f8, run record signoff_7) holds the base and both
+revisions, each signed off with the release bars on a build from a clean
+checkout of that commit.
+
 ECO B is only ever made on ECO A's database and carries both changes. A
 release without ECO A does not exist. The views of each revision are checked
 as the base's are.

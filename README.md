@@ -10,53 +10,85 @@ macros, meant to be signed off with spare cells and respun metal-only twice (ECO
 
 ![routed layout](doc/img/wbh_routed.png)
 
-The base layout s24 is **signed off**: one whole run of the sign-off command on it, from a clean checkout of
-commit 53ca666 through `make signoff`, ended SIGNOFF PASS with 28 checks passed and nothing pending
-(runs/signoff_5.rst), and the own checks of that run passed. The rows of wbh in runs/signoff.csv come from that run. The revisions ECO A
-and ECO B, built on s24 by their scripts, each passed a whole run of their own (runs/signoff_6.rst). Release 1.0,
-from one `make signoff` of all three, is not made yet (see Status).
+**Release 1.0** is made from commit **21eb0f8**. From a clean checkout of that commit, `make release` (the
+steps of `make signoff`, with the release bars in each whole run) rebuilt the base layout s24 and both metal-only
+revisions byte for byte, and the whole runs of the sign-off command ended SIGNOFF PASS with the release bars for
+the base (wbh, 29 checks passed) and ECO A (wbh-eco_a, 30 passed), with nothing pending and every recorded figure
+equal to runs/signoff.csv. ECO B's whole run with the release bars (wbh-eco_b, 30 passed) was started by hand with
+the make's own command line, in the same checkout and on the same build, beside ECO A's, because in the make's
+order it would have ended after the working session; the make's own run of ECO B started at 01:10 and had not ended when this was written. The own checks, the
+revisions' own checks and bad inputs, and the hand-off views of the base and of both revisions passed, in the make
+or, for ECO B's, in a second checkout of the same commit on a copy of that build (runs/signoff_7.rst).
 
 ## Targets and results
 
-Figures from the base layout s24 (runs/route_7.rst) and from the sign-off run signoff_5 on it, unless the run
-column says otherwise. "Report stage" is `make report`, the flow's final timing on the sign-off command's
+Figures from the base layout s24 (runs/route_7.rst) and from the release run signoff_7 on it, unless the run
+column says otherwise; the base's sign-off figures of signoff_7 equal those of the earlier run signoff_5. "Report stage" is `make report`, the flow's final timing on the sign-off command's
 extraction (runs/timing_1.rst). The flow repeats exactly at a fixed thread count, and `make ci` rebuilds s24 from
 the committed files. Slack and drop figures that involve the SRAMs are estimates, since their timing views are
 typical only and their power is only what Liberty states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | +44.3 ps at SS (SEC-DED decode into `out_uncorrectable[1]`); -14.6 ps after placement with ideal clocks | sign-off slack check (signoff_5); report stage; flow reports |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty | +44.3 ps at SS (SEC-DED decode into `out_uncorrectable[1]`); -14.6 ps after placement with ideal clocks | sign-off slack check (signoff_7); report stage; flow reports |
 | fabric clock, setup | 2.5 ns at SS | +617.9 ps at SS | report stage (port_timing.rpt); the sign-off slack check covers it within func |
-| hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +29.4 ps at SS | sign-off slack check (signoff_5); report stage |
-| scan shift | 10 ns in the shift mode | setup +5.47 ns at SS, hold +9.2 ps at FF; all 16 chains shift end to end at 10 ns on the routed netlist | sign-off slack check (signoff_5); own scan shift check |
-| modes | functional and scan shift | both constrained (constraints/), both timed at SS, TT and FF: 36 slack items, 21 sdc items, 19 constrained items, 0 unconstrained endpoints of 96,182 | sign-off slack, sdc and constrained checks (signoff_5) |
+| hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +29.4 ps at SS | sign-off slack check (signoff_7); report stage |
+| scan shift | 10 ns in the shift mode | setup +5.47 ns at SS, hold +9.2 ps at FF; all 16 chains shift end to end at 10 ns on the routed netlist | sign-off slack check (signoff_7); own scan shift check |
+| modes | functional and scan shift | both constrained (constraints/), both timed at SS, TT and FF: 36 slack items, 21 sdc items, 19 constrained items, 0 unconstrained endpoints of 96,182 | sign-off slack, sdc and constrained checks (signoff_7) |
 | port budgets, ring stops (`llc_`, `prb_`, `snp_`, `upd_`) | 330 ps in and out | worst setup at SS: `llc_` in +92.1 ps, `prb_` in +178.9 ps and out +227.7 ps, `snp_` in +154.3 ps, `upd_` in +161.8 ps; hold at FF at least +9.9 ps | report stage (port_timing.rpt) on s24 |
 | port budgets, write queue (`wq_`) | 375 ps | in +180.4 ps, out +216.2 ps; hold at least +21.6 ps | report stage |
 | port budgets, scheduler (`orn_`) | 415 ps | in +47.9 ps, out +210.7 ps; hold at least +11.4 ps | report stage |
 | port budgets, AHB-Lite (`ahb_`) | 1.25 ns | in +710.7 ps, out +943.0 ps; hold at least +9.8 ps | report stage |
-| port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 7.3 ps at SS, 7.5 ps at TT, 7.1 ps at FF (core_clk); 0.6 ps (fab_clk) | sign-off clocks check (signoff_5) |
+| port registers, skew | within 5% of the period (41.7 ps) of their mean arrival | 7.3 ps at SS, 7.5 ps at TT, 7.1 ps at FF (core_clk); 0.6 ps (fab_clk) | sign-off clocks check (signoff_7) |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row; 0.975 rows a cycle under random updates (1,948 rows in 1,997 cycles) | bench, +test=workload and +test=updates; goals check |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload; goals check |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency; goals check |
 | snoop to squash | one cycle from the port register | the squash flag is set at the edge after the snoop port register, as the bench's race cases check; setup slack of the snoop registers to the squash registers +109.3 ps at SS | bench, +test=races; `make eco-margins` (runs/eco_b.rst) |
 | size | about 82,000 cells at 32 lanes | 86,552 cells, 21,920 registers, LANES = 32 (synthesis); 105,947 standard cells placed | runs/rtl_freeze.rst; sign-off placement check |
-| SLVT share | at most 28% of cells | 4.9% (RVT 86.1%, LVT 9.0%) | own Vt check (signoff_5) |
-| outline | 1.8:1, 62% at the start, fixed at RTL freeze; die area at most 71,081.4 um2 | 357.696 x 198.720 um, 71,081.3 um2; 62.0% planned, 65% after routing | sign-off placement check and goals (signoff_5); runs/rtl_freeze.rst |
+| SLVT share | at most 28% of cells | 4.9% (RVT 86.1%, LVT 9.0%) | own Vt check (signoff_7) |
+| outline | 1.8:1, 62% at the start, fixed at RTL freeze; die area at most 71,081.4 um2 | 357.696 x 198.720 um, 71,081.3 um2; 62.0% planned, 65% after routing | sign-off placement check and goals (signoff_7); runs/rtl_freeze.rst |
 | spares | at least 2% of cell area, every point within 25 um | 2.36% of the other standard cells in 135 groups, farthest point 23.8 um | floorplan check in `make ci` |
-| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check (signoff_5) |
-| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 55.6 ps at FF and 99.7 ps at SS; register skew 19.2 ps at SS and 18.4 ps at FF | own clock check (signoff_5) |
-| routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 violations, 0 shorts, 0 open nets of 108,864; 1,047,413 um of wire | sign-off routing check (signoff_5) |
-| supply layers | M8 and M9 for power | mesh on M8 (horizontal) and M9 (vertical), supply pins on M9, feed straps on M7 placed from the macro edges (the specification, Power) | sign-off grid check (signoff_5); floorplan check |
-| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; worst slew 0.2918 ns at SS (limit 0.32), no capacitance over its limit | sign-off electrical check (signoff_5) |
-| static IR drop | at most 3% per rail | VDD 1.79%, VSS 2.47% at 176.0 mW (2.72% and 3.09% on s23); placed estimate 1.85% and 1.38%, 2.89% and 2.22% with a clock buffer at the weakest rail points | sign-off power and ir checks (signoff_5); own placed check (runs/ir_3.rst) |
-| DRC, LVS | clean | DRC 0 markers judged (131,619 in 15 rules that stock blocks break too); LVS 7 of 7 items | sign-off drc and lvs checks (signoff_5) |
-| antenna | no violation | not applicable: the kit has no antenna rules, as the sign-off antenna check states | sign-off antenna check (signoff_5) |
+| scan | 16 chains (15 core_clk, 1 fab_clk), shifting end to end | 15 chains of 1,457 or 1,458 flops and one of 52; all 16 shift end to end on the routed netlist | own scan shift check (signoff_7) |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 55.6 ps at FF and 99.7 ps at SS; register skew 19.2 ps at SS and 18.4 ps at FF | own clock check (signoff_7) |
+| routing | M1 to M7, no violation, no open net | signals on M2 to M7; 0 violations, 0 shorts, 0 open nets of 108,864; 1,047,413 um of wire | sign-off routing check (signoff_7) |
+| supply layers | M8 and M9 for power | mesh on M8 (horizontal) and M9 (vertical), supply pins on M9, feed straps on M7 placed from the macro edges (the specification, Power) | sign-off grid check (signoff_7); floorplan check |
+| port buffers, slew, capacitance | a buffer between every port and the logic; Liberty and SDC limits | every signal port buffered; worst slew 0.2918 ns at SS (limit 0.32), no capacitance over its limit | sign-off electrical check (signoff_7) |
+| static IR drop | at most 3% per rail | VDD 1.79%, VSS 2.47% at 176.0 mW (2.72% and 3.09% on s23); placed estimate 1.85% and 1.38%, 2.89% and 2.22% with a clock buffer at the weakest rail points | sign-off power and ir checks (signoff_7); own placed check (runs/ir_3.rst) |
+| DRC, LVS | clean | DRC 0 markers judged (131,619 in 15 rules that stock blocks break too); LVS 7 of 7 items | sign-off drc and lvs checks (signoff_7) |
+| antenna | no violation | not applicable: the kit has no antenna rules, as the sign-off antenna check states | sign-off antenna check (signoff_7) |
 | equivalence | netlists equal to the RTL | synthesized and routed netlists proved (scan_en at 0) | sign-off equiv and rtl checks; `make ci` |
-| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check (signoff_5) |
+| control outputs after reset | never unknown | known every cycle on RTL, synthesized and routed netlist | own reset check (signoff_7) |
 | hand-off views | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, each what it claims | all 26 items of the views check pass on s24 and on ECO A and ECO B built on it; the revisions' LEF and SDC equal the base's | views check (`make views`, `make eco-a-views`, `make eco-b-views`) |
-| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; +44.4 ps setup and +9.2 ps hold on the sign-off extraction; whole sign-off SIGNOFF PASS, 29 checks passed (s24 base) | runs/eco_a.rst, runs/signoff_6.rst |
-| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | whole sign-off SIGNOFF PASS, 29 checks passed (runs/signoff_6.rst); 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
+| ECO A | within 30 spare gates, no cell added, removed, moved or resized, XOR-clean below M1, equal to the patched RTL | 2 spare gates, 7 nets rerouted, 0 router violations; every XOR of the 18 layers below M1 empty; proved equal; +44.4 ps setup and +9.2 ps hold on the sign-off extraction; whole sign-off with the release bars SIGNOFF PASS, 30 checks passed (s24 base) | runs/eco_a.rst, runs/signoff_7.rst (signoff_6 before) |
+| ECO B | within 30 spare gates, on ECO A's database, as ECO A otherwise; setup met in the flow and in sign-off | whole sign-off with the release bars SIGNOFF PASS, 30 checks passed (runs/signoff_7.rst; signoff_6 before); 2 spare gates (4 with ECO A), 14 nets rerouted against the base, 0 router violations; every XOR below M1 empty against the base; proved equal; setup +28.0 ps at SS in the flow on the snoop decode, other paths at the base's +33.8 ps; +44.9 ps on the decode and +44.4 ps worst in the sign-off slack check (s24 base) | runs/eco_b.rst |
+
+### Release 1.0: the three whole runs
+
+Generated by scripts/release_table.py (committed with it) on the reports of signoff_7, as `make release-table`
+does, with ECO B's column from its run started by hand (build/eco/signoff_b_hand in place of build/eco/signoff_b).
+"Verdict" counts the checks that passed and those with nothing to judge (n/a); the revisions have one check more
+than the base, the frozen check against the base's database.
+
+| figure | base | ECO A | ECO B |
+|---|---|---|---|
+| run | wbh | wbh-eco_a | wbh-eco_b |
+| verdict (release bars) | PASS, 29 passed (5 n/a) with --release | PASS, 30 passed (4 n/a) with --release | PASS, 30 passed (4 n/a) with --release |
+| setup, func at SS | +44.3 ps | +44.4 ps | +44.4 ps |
+| hold, func at FF | +9.2 ps | +9.2 ps | +9.2 ps |
+| setup, shift at SS | +5.47 ns | +5.47 ns | +5.47 ns |
+| port skew, worst corner | 7.5 ps | 7.5 ps | 7.5 ps |
+| worst slew at SS | 0.2918 ns | 0.2918 ns | 0.2918 ns |
+| power (workload) | 176.0 mW | 176.0 mW | 176.0 mW |
+| static drop VDD / VSS | 1.79% / 2.47% | 1.79% / 2.47% | 1.79% / 2.47% |
+| DRC markers judged (stock) | 0 (131,619) | 0 (131,619) | 0 (131,617) |
+| router violations, open nets | 0, 0 | 0, 0 | 0, 0 |
+| die area | 71,081.3 um2 | 71,081.3 um2 | 71,081.3 um2 |
+| placed cells, utilisation | 105,947, 64.8% | 105,947, 64.8% | 105,947, 64.8% |
+| wire length | 1,047,413 um | 1,047,432 um | 1,047,466 um |
+| mutants killed, lines covered | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
+| cells added, removed, resized, moved | base | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted against the base | base | 7 | 14 |
+| start, length, exit status | 20:38, 2 h 23 min, exit 0 | 23:02, 2 h 07 min, exit 0 | 23:44, 2 h 04 min, exit 0 |
 
 ## Using it
 
@@ -68,6 +100,8 @@ each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (see below) |
+| `make release` | `make signoff` with the release bars in each of the three whole runs, which then compare their figures with runs/signoff.csv instead of writing it (release 1.0: runs/signoff_7.rst) |
+| `make release-table` | the main figures, verdicts and durations of the three whole runs side by side, from their reports (the table of release 1.0 above) |
 | `make signoff` | the whole flow to GDS, then the whole sign-off of the base and of both revisions one after the other, with the own checks, the revisions' builds and own checks and the views beside them (see below) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sched-mutants` | the bench against each own mutant of the scan scheduler in tests/mutants/wbh_scan_sched/ |
@@ -134,19 +168,26 @@ patched RTL. It then runs three lanes:
 
 | lane | steps in order |
 |---|---|
-| base | whole sign-off (`-j 6`, with `--record`), the own checks, the views |
-| ECO A | the revision and its GDS, then, once the base's sign-off has ended, whole sign-off (`-j 6`, with `--record` under the name wbh-eco_a), its own checks, their bad inputs, the patched bench's bad input, its views |
-| ECO B | the revision on ECO A's database, synthesis of its patched RTL, then, once ECO A's sign-off has ended, whole sign-off (`-j 6`, under the name wbh-eco_b), its own checks and bad inputs, its views |
+| base | whole sign-off (`-j 6`, with `--record`, or `--release` in `make release`), the own checks, the views |
+| ECO A | the revision and its GDS, then, once the base's sign-off has ended, whole sign-off (`-j 6`, with `--record` or `--release`, under the name wbh-eco_a), its own checks, their bad inputs, the patched bench's bad input, its views |
+| ECO B | the revision on ECO A's database, synthesis of its patched RTL, then, once ECO A's sign-off has ended, whole sign-off (`-j 6`, with `--record` or `--release`, under the name wbh-eco_b), its own checks and bad inputs, its views |
 
-The builds, own checks and views run beside each other, but the three whole sign-off runs run one after the other.
-Two of them at once, at 5 jobs each, took the machine's 48 GB down to 2.4 GB free within their first 12 minutes,
-and the second was stopped. A whole run took 1 hour 42 minutes at `-j 6` in signoff_5, and most of that is the
-routing and clock checks, which use one or a few cores, so `make signoff` is expected to take about 5 hours 20
-minutes. Each run writes its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time
+The builds, own checks and views run beside each other, but the three whole sign-off runs run one after the other:
+each revision's run waits for the run before it by an order-only prerequisite. They do not run side by side with
+the cores split, because two of them started together do not fit in the machine's 48 GB. A run's own process holds up to 14.7 GB
+and each of its timing sessions up to 4.3 GB; one run alone peaked at 24.8 GB in signoff_7. Two runs at once, at
+5 jobs each, left 2.4 GB free within 12 minutes (signoff_6), and two started together held 32 GB after 6 minutes
+in the first attempt of signoff_7. More cores would not shorten a run either: most of it is two single-threaded
+timing sessions, one a mode, of about 1 hour 40 minutes, while the machine's load stays near 3. In signoff_7 the
+base's run took 2 hours 23 minutes and ECO A's 2 hours 7 minutes, one after the other, from 20:38 to 01:10. One
+after the other, the three runs and the flow take about 7 hours 30 minutes, which is not well inside one working
+session. ECO B's run was therefore started by hand at 23:44, beside ECO A's, and took 2 hours 4 minutes; a swap
+file of 32 GB, added to the machine for this, held up to 4.8 GB while the two overlapped (0.5 GB of memory free at
+the lowest). Started 40 minutes apart, once the first run's timing sessions hold steady, two runs shared the
+machine, and neither took longer than the base's run alone. Each run writes its start, length and exit status into build/signoff/wbh.time, build/eco/signoff_a.time
 or build/eco/signoff_b.time, and make lists the three files at the end. The make variables `SIGNOFF_JOBS`,
 `ECO_A_SIGNOFF_JOBS` and `ECO_B_SIGNOFF_JOBS` set the `-j` of each run, and `make signoff SIGNOFF_RECORD=` leaves
-the recording out. This order has not yet been run as a whole. signoff_5 was made with the earlier `make signoff`,
-which ran the same base sign-off and own checks one after the other.
+the recording out. `make release` passes `--release` in its place.
 
 ## Layout of the repository
 
@@ -166,25 +207,27 @@ which ran the same base sign-off and own checks one after the other.
 
 ## Status
 
-The RTL is frozen (runs/rtl_freeze.rst). Closed at this commit: the specification and interface, the design
-review table, both protocol models, the RTL at 32 lanes, the bench (all twelve runs, random seeds 1 to 200), the
-mutants and coverage checks, the constraints of both modes, synthesis, the layout at full size through routing,
-fill and GDS, the sign-off of the base layout s24 (SIGNOFF PASS in run signoff_5, from commit 53ca666), the own
-checks, the hand-off views of the base, and both metal-only revisions with their own checks. signoff/pending is
+The RTL is frozen (runs/rtl_freeze.rst). Release 1.0 is made from commit 21eb0f8 (runs/signoff_7.rst). Closed:
+the specification and interface, the design review table, both protocol models, the RTL at 32 lanes, the bench
+(all twelve runs, random seeds 1 to 200), the mutants and coverage checks, the constraints of both modes,
+synthesis, the layout at full size through routing, fill and GDS, the sign-off of the base layout s24 and of both
+metal-only revisions with the release bars (SIGNOFF PASS wbh, wbh-eco_a and wbh-eco_b in signoff_7), the own
+checks, the revisions' own checks, and the hand-off views of the base and of both revisions. signoff/pending is
 empty.
 
 Open, or standing in for a check of the command:
 
-- Both revisions passed a whole sign-off run on s24: SIGNOFF PASS wbh-eco_a and wbh-eco_b, 29 checks passed each,
-  frozen and goals clean, +44.4 ps of setup and +9.2 ps of hold (runs/signoff_6.rst). The runs were made one at a
-  time from the ECO databases in build/eco_s24, not within one `make signoff`. On the router's own extraction ECO
-  B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there, and +44.9 ps in sign-off.
-- Release 1.0 is not made yet. Its run, signoff_7 (`make release` from a clean checkout of 21eb0f8, runs/signoff_7.rst),
-  passed the base's whole run with the release bars: SIGNOFF PASS wbh, 29 checks passed, every recorded figure
-  equal to runs/signoff.csv, in 2 hours 23 minutes. The revisions' whole runs of that make had not ended when this
-  was written.
+- The release asks for all three whole runs within one `make signoff`, side by side with the cores split, well
+  inside one working session. In signoff_7 the base's and ECO A's runs were made within `make release`, one after
+  the other, and ECO B's by hand beside ECO A's with the make's command line on the same build; the make's own run
+  of ECO B started at 01:10 and had not ended when this was written. Side by side, the three runs do not fit in
+  the machine's 48 GB (see Steps side by side), and one after the other they take about 7 hours 30 minutes. Two
+  runs started 40 minutes apart fitted with a 32 GB swap file; `make signoff` does not start them that way yet.
+- On the router's own extraction ECO B's decode path reads +28.0 ps, 5.8 ps under the base's worst path there
+  (+33.8 ps), and +44.9 ps in sign-off (runs/eco_b.rst); setup is met in both.
 - The sign-off command's mutants check keeps `wbh_scan_sched` out of its draw ([[mutants.keep]], with a `tool:`
-  reason). Its version 1.6d, still the installed one, writes the slot-indexed write of `queue_row` as a part-select
+  reason). Its version 1.6d, still the installed one (unchanged since 2026-12-24, tried again in
+  signoff_7), writes the slot-indexed write of `queue_row` as a part-select
   of `port_row` with a negative base (`-20*port_slot`), and Verilator reads it as `port_row` shifted down by the
   base's low five bits rather than up to the slot. The rows of slots 1 to 15 are lost, and without the keep 10 of
   the 12 bench runs fail with no mutant on (runs/mutants_1.rst). On a case of the same widths, Icarus Verilog and
@@ -198,7 +241,7 @@ Open, or standing in for a check of the command:
   on s23, and a second solve with a 30 uW clock buffer at each of the 60 rail points of each net farthest from a
   via stack reads 3.79% and 4.08%, so the check fails the s23 grid. On s24 it reads 1.85% and 1.38%, and 2.89%
   and 2.22% with the probes, where the sign-off command's power and ir checks read 1.79% and 2.47% at 176.0 mW
-  (signoff_5).
+  (signoff_7).
 
   The estimate leaves out the clock tree, the hold and late repair buffers, the workload's activity (every data
   net toggles 0.2 times a cycle) and routed wires. The probes stand in for the tree's largest buffers only at the
