@@ -50,4 +50,4 @@ signoff_6_eco_a,signoff (eco_a on s24),0.0444,0,0.0092,not run,0 (DRC deck),1620
 signoff_6_eco_b,signoff (eco_b on s24),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
 signoff_7_base,signoff release (s24),0.0443,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
 signoff_7_eco_a,signoff release (eco_a on s24),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
-signoff_7_eco_b,signoff release (eco_b on s24; run by hand),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
+signoff_7_eco_b,signoff release (eco_b on s24),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)

@@ -91,12 +91,42 @@ bad inputs failed as they must (a moved cell, spare use over the limit, a moved 
 below the base's worst, a missing figure, and the base RTL under ECO A's testbench), and its views passed all 26
 items.
 
-ECO B: whole run with the release bars, started by hand
---------------------------------------------------------
+ECO B: whole run with the release bars
+--------------------------------------
 
-The base's run took 2 hours 23 minutes, 40 minutes more than in signoff_5, so with the three runs one after the
-other the make would have ended after the working session. ECO B's run was therefore started by hand at 23:44:07,
-in the same checkout and on the same build, with the make's own command line and an output folder of its own:
+Once ECO A's run had ended, ECO B's lane started its whole run at 01:10:27
+(``signoff run signoff/wbh.toml -D rev=eco_b ... -j 6 --release --out build/eco/signoff_b``). It took 7,216 s
+(2 hours 0 minutes), exit 0:
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wbh-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals held 0 cells added, removed, resized or moved and 14 nets rerouted over both changes (at most 40), the
+frozen check found no change against the base, setup is +44.4 ps and hold +9.2 ps, and the record check found the
+recorded figures of wbh-eco_b equal. ECO B's lane then passed its own checks on the same build: no cell added, removed, resized or moved,
+4 spare gates over both changes (limit 60), 14 nets rerouted; all 18 layers below M1 equal to the base's GDS;
+setup 28.0 ps at SS in the flow's timing on the change, 33.8 ps on other paths against the base's 33.8 ps, hold
+9.5 ps; equivalent to the patched RTL. Its bad inputs failed as they must, ECO B's testbench failed ECO A's RTL
+on a read-for-ownership, and its views passed all 26 items. The make ended at 03:27:14 with exit 0, after 6 hours
+53 minutes, and listed:
+
+.. code-block:: text
+
+   build/signoff/wbh: started 2026-12-25 20:38:52, 8603 s (143 min), exit 0
+   build/eco/signoff_a: started 2026-12-25 23:02:15, 7670 s (127 min), exit 0
+   build/eco/signoff_b: started 2026-12-26 01:10:27, 7216 s (120 min), exit 0
+   make release exit 0
+
+A fourth run, started by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's run took 2 hours 23 minutes, 40 minutes more than in signoff_5, and it was then unclear whether the make,
+with its three runs one after the other, would end within the working session. ECO B's run was therefore also
+started by hand at 23:44:07, in the same checkout and on the same build, with the make's own command line and an
+output folder of its own:
 
 .. code-block:: text
 
@@ -107,34 +137,21 @@ in the same checkout and on the same build, with the make's own command line and
 It ran beside ECO A's run, which was then 42 minutes in and had started its two long timing sessions. A 32 GB swap
 file was added to the machine first. Memory in use reached 47.8 GB at 23:58 (0.5 GB free, 3.0 GB in swap) and
 swap held up to 4.8 GB. Neither run took longer than the base's run alone in this make (2 hours 23 minutes):
-ECO A's took 2 hours 7 minutes (1 hour 51 minutes in signoff_6). ECO B's run took 7,499 s (2 hours 4 minutes), exit 0:
+ECO A's took 2 hours 7 minutes (1 hour 51 minutes in signoff_6). The hand-started run took 7,499 s (2 hours 4
+minutes), exit 0, and ended ``SIGNOFF PASS wbh-eco_b: 30 passed`` with the same figures and checks.
 
-.. code-block:: text
-
-   PASS  frozen       9 of 9 items passed, 1042 s
-   PASS  clocks       16 of 16 items passed, 6899 s
-   PASS  sdc          21 of 21 items passed, 6902 s
-   PASS  goals        9 of 9 items passed, 0 s
-   PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF PASS wbh-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The goals held 0 cells added, removed, resized or moved and 14 nets rerouted over both changes (at most 40), the
-frozen check found no change against the base, setup is +44.4 ps and hold +9.2 ps, and the record check found
-the recorded figures of wbh-eco_b equal.
-
-The make's own run of ECO B started at 01:10, once ECO A's had ended, and had not ended when this record was
-written. ECO B's own checks were therefore run in a second checkout of 21eb0f8 whose build was a copy of this
-one's synthesis and base flow (``make -j1 eco-b-checks test-eco-b-checks test-eco-b-bench eco-b-views``, from
-01:10 to 01:29). It rebuilt ECO A and ECO B there (ECO B's final.def equal to the release build's) and passed: no
-cell added, removed, resized or moved, 4 spare gates over both changes (limit 60), 14 nets rerouted; all 18
-layers below M1 equal to the base's GDS; setup 28.0 ps at SS in the flow's timing on the change, 33.8 ps on other
-paths against the base's 33.8 ps, hold 9.5 ps; equivalent to the patched RTL; the bad inputs failed, and ECO B's
-testbench failed ECO A's RTL on a read-for-ownership; the views passed all 26 items.
+ECO B's own checks were also run in a second checkout of 21eb0f8 whose build was a copy of this one's synthesis
+and base flow (``make -j1 eco-b-checks test-eco-b-checks test-eco-b-bench eco-b-views``, from 01:10 to 01:29). It
+rebuilt ECO A and ECO B there (ECO B's final.def equal to the release build's) and passed: no cell added,
+removed, resized or moved, 4 spare gates over both changes (limit 60), 14 nets rerouted; all 18 layers below M1
+equal to the base's GDS; setup 28.0 ps at SS in the flow's timing on the change, 33.8 ps on other paths against
+the base's 33.8 ps, hold 9.5 ps; equivalent to the patched RTL; the bad inputs failed, and ECO B's testbench
+failed ECO A's RTL on a read-for-ownership; the views passed all 26 items.
 
 The three runs
 --------------
 
-From ``scripts/release_table.py`` on the three reports (ECO B's from build/eco/signoff_b_hand):
+From ``scripts/release_table.py`` on the three reports of the make:
 
 .. code-block:: text
 
@@ -157,4 +174,4 @@ From ``scripts/release_table.py`` on the three reports (ECO B's from build/eco/s
    | mutants killed, lines covered | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
    | cells added, removed, resized, moved | base | 0, 0, 0, 0 | 0, 0, 0, 0 |
    | nets rerouted against the base | base | 7 | 14 |
-   | start, length, exit status | 20:38, 2 h 23 min, exit 0 | 23:02, 2 h 07 min, exit 0 | 23:44, 2 h 04 min, exit 0 |
+   | start, length, exit status | 20:38, 2 h 23 min, exit 0 | 23:02, 2 h 07 min, exit 0 | 01:10, 2 h 00 min, exit 0 |
