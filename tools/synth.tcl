@@ -62,7 +62,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/wbh_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 write_netlist $out/wbh.v

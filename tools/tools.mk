@@ -28,7 +28,7 @@ SIM_GATE_OPTIONS = -nospecify
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS := 4
-SYNTH_INPUTS = $(DESIGN_JSON) $(DESIGN_RTL) constraints/wbh_func.sdc tools/synth.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(DESIGN_RTL) $(FUNC_SDC) tools/synth.tcl
 
 # The stamp is rewritten only when the inputs' content, LANES or the tool's version change, so that a new
 # checkout or a touched file does not start synthesis again.
@@ -40,7 +40,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-inputs
 $(SYNTH_DIR)/wbh.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) SYNTH_RTL="$(DESIGN_RTL)" \
-	SYNTH_INC="$(DESIGN_INC)" SYNTH_DEFINES="$(DESIGN_DEFINES)" \
+	SYNTH_INC="$(DESIGN_INC)" SYNTH_DEFINES="$(DESIGN_DEFINES)" SYNTH_SDC=$(FUNC_SDC) \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
