@@ -3,6 +3,7 @@ include flow/config.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include flow/views.mk
+include g5600.mk
 
 .PHONY: all FORCE
 all: synth place picture check-floorplan
@@ -47,7 +48,7 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 # GDS of the final layout, merged with the cells' own
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/settings.py
-	python3 flow/stream.py --def $(FLOW_DIR)/final.def --settings flow/config.tcl --out $@ \
+	python3 flow/stream.py --def $(FLOW_DIR)/final.def --settings $(FLOW_CONFIG) --out $@ \
 	    > $(FLOW_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/stream.log; exit 1; }
 
 .PHONY: gds
@@ -60,7 +61,7 @@ FINAL_LAYOUT ?= $(FLOW_DIR)
 REPORT_DIR ?= $(FINAL_LAYOUT)/report
 OPENROAD ?= openroad
 
-$(REPORT_DIR)/final.spef: $(FINAL_LAYOUT)/final.def flow/extract.tcl flow/config.tcl
+$(REPORT_DIR)/final.spef: $(FINAL_LAYOUT)/final.def flow/extract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)/logs
 	FLOW_DIR=$(FINAL_LAYOUT) REPORT_DIR=$(@D) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(@D)/logs/extract.log flow/extract.tcl \
@@ -92,7 +93,7 @@ $(FLOW_DIR)/stamps/picture_$(1).sha256: FORCE | $(2)
 
 $(3): $(FLOW_DIR)/stamps/picture_$(1).sha256
 	@mkdir -p $$(@D) $(FLOW_DIR)/logs
-	python3 flow/picture.py --def $(2) --settings flow/config.tcl --png $$@ $(4) > $(FLOW_DIR)/logs/picture_$(1).log 2>&1
+	python3 flow/picture.py --def $(2) --settings $(FLOW_CONFIG) --png $$@ $(4) > $(FLOW_DIR)/logs/picture_$(1).log 2>&1
 endef
 
 $(eval $(call picture,placed,$(FLOW_DIR)/7_place.def,$(PICTURE)))
@@ -106,7 +107,7 @@ pictures: $(PICTURE) $(ROUTED_PICTURE)
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --chains $(FLOW_DIR)/scan_chains.txt \
-	    --settings flow/config.tcl
+	    --settings $(FLOW_CONFIG)
 
 .PHONY: test-check-floorplan
 test-check-floorplan: $(FLOW_DIR)/7_place.odb
@@ -205,7 +206,7 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 
 # feed points of the supplies for the power and drop checks (generated, committed with its generator)
 power-sources: $(FLOW_DIR)/final.odb
-	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out signoff/wbh.power.toml
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out $(POWER_TOML)
 
 # make signoff runs the base and both revisions in lanes beside each other, after the base flow: the builds, the
 # own checks and the views of each lane run beside the others, but the three whole sign-off runs run one after the

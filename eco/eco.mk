@@ -41,7 +41,7 @@ $(ECO_A_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco_a.tcl flow/eco_common.tcl
 $(ECO_A_DIR)/final.def $(ECO_A_DIR)/final.v $(ECO_A_DIR)/final.spef: $(ECO_A_DIR)/final.odb ;
 
 $(ECO_A_DIR)/final.gds: $(ECO_A_DIR)/final.odb flow/stream.py flow/settings.py
-	python3 flow/stream.py --def $(ECO_A_DIR)/final.def --settings flow/config.tcl --out $@ \
+	python3 flow/stream.py --def $(ECO_A_DIR)/final.def --settings $(FLOW_CONFIG) --out $@ \
 	    > $(ECO_A_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(ECO_A_DIR)/logs/stream.log; exit 1; }
 
 eco-a: $(ECO_A_DIR)/final.gds
@@ -118,7 +118,7 @@ $(ECO_B_DIR)/final.odb: $(ECO_A_DIR)/final.odb flow/eco_b.tcl flow/eco_snoop.tcl
 $(ECO_B_DIR)/final.def $(ECO_B_DIR)/final.v $(ECO_B_DIR)/final.spef: $(ECO_B_DIR)/final.odb ;
 
 $(ECO_B_DIR)/final.gds: $(ECO_B_DIR)/final.odb flow/stream.py flow/settings.py
-	python3 flow/stream.py --def $(ECO_B_DIR)/final.def --settings flow/config.tcl --out $@ \
+	python3 flow/stream.py --def $(ECO_B_DIR)/final.def --settings $(FLOW_CONFIG) --out $@ \
 	    > $(ECO_B_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(ECO_B_DIR)/logs/stream.log; exit 1; }
 
 eco-b: $(ECO_B_DIR)/final.gds

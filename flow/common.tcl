@@ -1,4 +1,4 @@
-source flow/config.tcl
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 
 proc read_libraries {} {
     global tech_lef cell_lefs macro_lefs corner_libs macro_libs

@@ -1,4 +1,4 @@
-source flow/config.tcl
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 set report_dir $::env(REPORT_DIR)
 
 read_lef $tech_lef

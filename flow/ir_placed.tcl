@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 # to its Liberty power, as the sign-off does.
 set sram_floor 3.0e-3
 set macro_extra [dict create]
-set settings [open signoff/wbh.power.toml]
+set settings [open [expr {[info exists ::env(POWER_TOML)] ? $::env(POWER_TOML) : "signoff/wbh.power.toml"}]]
 foreach line [split [read $settings] \n] {
     if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)} $line -> cell milliwatts]} {
         dict set macro_extra $cell [expr {$milliwatts * 1e-3}]

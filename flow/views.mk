@@ -35,11 +35,11 @@ $(3)/wbh.gds: $(2)/final.gds
 
 $(3)/wbh_spares.csv: $(2)/final.def scripts/spare_map.py
 	@mkdir -p $(3)
-	python3 scripts/spare_map.py --def $(2)/final.def --settings flow/config.tcl --out $$@
+	python3 scripts/spare_map.py --def $(2)/final.def --settings $(FLOW_CONFIG) --out $$@
 
 .PHONY: $(1)
 $(1): $(addprefix $(3)/,$(VIEW_FILES))
-	$(VIEWS_PYTHON) scripts/check_views.py --views $(3) --def $(2)/final.def --limits signoff/wbh.limits.toml \
+	$(VIEWS_PYTHON) scripts/check_views.py --views $(3) --def $(2)/final.def --limits $(LIMITS_TOML) \
 	    --report $(3)/check_views.rpt
 endef
 

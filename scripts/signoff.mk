@@ -4,7 +4,7 @@ SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 SCRIPTS_DIR ?= build/scripts
 SCRIPTS_THREADS = 4
-SCRIPTS_SDC = constraints/wbh_func.sdc constraints/wbh_shift.sdc
+SCRIPTS_SDC = $(FUNC_SDC) $(SHIFT_SDC)
 
 # clock report of the routed layout with its parasitics: $(call clock_report,REPORT)
 define clock_report
@@ -20,7 +20,7 @@ IR_PLACED_REPORT = $(IR_PLACED_DIR)/ir_placed.rpt
 
 $(IR_PLACED_REPORT): PNR_THREADS = $(SCRIPTS_THREADS)
 
-$(IR_PLACED_REPORT): $(FLOW_DIR)/7_place.odb flow/ir_placed.tcl scripts/power_sources.py signoff/wbh.power.toml \
+$(IR_PLACED_REPORT): $(FLOW_DIR)/7_place.odb flow/ir_placed.tcl scripts/power_sources.py $(POWER_TOML) \
     $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	@rm -f $@; \
@@ -30,7 +30,7 @@ $(IR_PLACED_REPORT): $(FLOW_DIR)/7_place.odb flow/ir_placed.tcl scripts/power_so
 
 .PHONY: ir-placed
 ir-placed: $(IR_PLACED_REPORT)
-	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT)
+	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT) --limits $(LIMITS_TOML)
 
 .PHONY: signoff-scripts test-signoff-scripts
 
@@ -40,16 +40,16 @@ signoff-scripts test-signoff-scripts: $(IR_PLACED_REPORT)
 signoff-scripts:
 	@mkdir -p $(SCRIPTS_DIR)
 	@status=0; \
-	python3 scripts/check_reset_x.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" --rtl \
+	python3 scripts/check_reset_x.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" --design $(DESIGN_JSON) --rtl \
 	    --netlist synth=$(SYNTH_DIR)/wbh.v --netlist final=$(FLOW_DIR)/final.v --out $(SCRIPTS_DIR)/reset_x \
 	    || status=1; \
-	python3 scripts/check_scan_shift.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" \
+	python3 scripts/check_scan_shift.py --simulator "$(SIM_CHECK_RUN)" --gate-options="$(SIM_GATE_OPTIONS)" --design $(DESIGN_JSON) \
 	    --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt --out $(SCRIPTS_DIR)/scan_shift \
 	    || status=1; \
-	python3 scripts/check_vt_share.py --def $(FLOW_DIR)/final.def || status=1; \
+	python3 scripts/check_vt_share.py --def $(FLOW_DIR)/final.def --settings $(FLOW_CONFIG) || status=1; \
 	$(call clock_report,$(SCRIPTS_DIR)/clock_tree.rpt); \
-	python3 scripts/check_clock_tree.py --report $(SCRIPTS_DIR)/clock_tree.rpt --sdc $(SCRIPTS_SDC) || status=1; \
-	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT) || status=1; \
+	python3 scripts/check_clock_tree.py --report $(SCRIPTS_DIR)/clock_tree.rpt --sdc $(SCRIPTS_SDC) --settings $(FLOW_CONFIG) || status=1; \
+	python3 scripts/check_ir_placed.py --report $(IR_PLACED_REPORT) --limits $(LIMITS_TOML) || status=1; \
 	exit $$status
 
 test-signoff-scripts:
