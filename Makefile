@@ -256,7 +256,7 @@ signoff-base: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
 # both revisions on their own
 signoff-ecos: signoff-lane-eco-a signoff-lane-eco-b
 
-# the main figures of the three whole runs side by side (the release table of the README)
+# the main figures of the three whole runs side by side (wbh flow, section Release 1.0 runs)
 .PHONY: release-table
 release-table:
 	python3 scripts/release_table.py "base=$(SIGNOFF_DIR)/wbh:$(SIGNOFF_DIR)/wbh.time" \
