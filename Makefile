@@ -133,13 +133,16 @@ SCHED_MUTANT_ENV = SCHED_MUTANT_JOBS=$(OWN_JOBS) SCHED_MUTANT_THREADS=1
 
 # make ci and make signoff go on past a failed step, so that every result is seen. A -j given to make replaces
 # theirs.
-ifneq ($(filter ci signoff signoff-ecos,$(MAKECMDGOALS)),)
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+MAKEFLAGS += -j6 --output-sync=target --keep-going
+endif
+ifneq ($(filter signoff signoff-ecos,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j3 --output-sync=target --keep-going
 endif
 
 .PHONY: ci ci-start ci-end ci-lane-layout ci-lane-function ci-lane-own bench function early layout-checks \
     equivalence-final model power-sources
-ci: ci-start .WAIT ci-lane-layout ci-lane-function ci-lane-own .WAIT ci-end
+ci: ci-start .WAIT ci-lane-layout ci-lane-function ci-lane-own ci-lane-grade .WAIT ci-end
 
 ci-start ci-end:
 	@date "+$@ %F %T"

@@ -6,7 +6,42 @@ G5600_VARS = DESIGN_JSON=design_5600.json FUNC_SDC=constraints/wbh_5600_func.sdc
     FLOW_CONFIG=flow/config_5600.tcl LIMITS_TOML=signoff/wbh_5600.limits.toml POWER_TOML=signoff/wbh_5600.power.toml \
     SIGNOFF_CONFIG=signoff/wbh_5600.toml SYNTH_DIR=$(G5600_DIR)/synth FLOW_DIR=$(G5600_DIR)/flow \
     SIGNOFF_DIR=$(G5600_DIR)/signoff EQ_DIR=$(G5600_DIR)/eq SCRIPTS_DIR=$(G5600_DIR)/scripts \
-    VIEWS_DIR=$(G5600_DIR)/views PICTURE=doc/img/wbh_5600_placed.png ROUTED_PICTURE=doc/img/wbh_5600_routed.png
+    VIEWS_DIR=$(G5600_DIR)/views ECO_DIR=$(G5600_DIR)/eco \
+    PICTURE=doc/img/wbh_5600_placed.png ROUTED_PICTURE=doc/img/wbh_5600_routed.png
 
 g5600-%: FORCE
 	$(MAKE) --no-print-directory $(G5600_VARS) $*
+
+# make ci: the grade's flow through detailed routing, then its early sign-off, the sign-off command's checks of
+# its sources and routed layout, and the proof of its last netlist, side by side
+GRADE_CHECKS = lock,design,bench,$(LAYOUT_CHECKS)
+GRADE_CHECK_JOBS = 4
+
+.PHONY: ci-lane-grade grade-ci-steps grade-layout-checks
+ci-lane-grade:
+	$(MAKE) --no-print-directory $(G5600_VARS) grade-ci-steps
+
+grade-ci-steps: synth .WAIT place .WAIT gds .WAIT early grade-layout-checks equivalence-final
+
+grade-layout-checks: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(GRADE_CHECK_JOBS) --only $(GRADE_CHECKS) \
+	    --out $(SIGNOFF_DIR)/layout
+
+# the grade's whole run (make signoff-5600, outside make ci), then its own checks, the floorplan check and its
+# views; make release-5600 gives the whole run the release bars
+GRADE_SIGNOFF_JOBS = 6
+GRADE_RECORD = --record
+
+.PHONY: signoff-5600 release-5600 grade-signoff-lane grade-signoff
+signoff-5600:
+	$(MAKE) --no-print-directory --keep-going $(G5600_VARS) GRADE_RECORD=$(GRADE_RECORD) grade-signoff-lane
+
+release-5600:
+	$(MAKE) --no-print-directory signoff-5600 GRADE_RECORD=--release
+
+grade-signoff-lane: grade-signoff .WAIT signoff-scripts .WAIT check-floorplan .WAIT views
+grade-signoff-lane: PNR_THREADS = 2
+
+grade-signoff: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
+	$(call timed,$(SIGNOFF_DIR)/wbh_5600.time,$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) \
+	    -j $(GRADE_SIGNOFF_JOBS) $(GRADE_RECORD) --out $(SIGNOFF_DIR)/wbh_5600)

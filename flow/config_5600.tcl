@@ -1,3 +1,9 @@
 # layout settings of the DDR5-5600 grade (core_clk at 1.4 GHz): those of release 1.0, with the changes below
 
 source flow/config.tcl
+
+# clock tree
+# The harvest buffer's SRAMs have over 350 ps to spare behind their outputs at 714.3 ps, while the paths into
+# their address and enable pins miss, so the tree gives them less lead than the banks. 90 ps keeps them about
+# 85 ps ahead at SS and 45 ps at FF.
+set sram_clock_leads {{^u_harvest_buf[./]} 90}

@@ -10,7 +10,21 @@ set clock_net [[$block findBTerm core_clk] getNet]
 # The SRAM clock pins are asked for a negative latency, which the builder builds into the tree as skew and then
 # removes, so that each SRAM leads the registers around it.
 set_wire_rc -clock -layer M5
-set_clock_latency -$sram_clock_lead [sram_clock_pins]
+if {[info exists sram_clock_leads]} {
+    # the first pattern that matches an SRAM's name gives its lead, the others take sram_clock_lead
+    foreach pin [sram_clock_pins] {
+        set lead $sram_clock_lead
+        foreach {pattern own_lead} $sram_clock_leads {
+            if {[regexp $pattern [get_full_name [get_cells -of_objects $pin]]]} {
+                set lead $own_lead
+                break
+            }
+        }
+        set_clock_latency -$lead $pin
+    }
+} else {
+    set_clock_latency -$sram_clock_lead [sram_clock_pins]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     {*}$clock_tree_tool_options
 
