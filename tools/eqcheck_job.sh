@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tools/eqcheck_job.sh NETLIST STAGES WORK
-# Proves NETLIST, a synthesized or routed netlist of wbh, equal to the RTL of design.json. Exits 0 only on a proof.
+# Proves NETLIST, a synthesized or routed netlist of wbh, equal to the RTL of design.json, read with its defines.
+# Exits 0 only on a proof.
 set -euo pipefail
 
 netlist=$1
@@ -27,9 +28,13 @@ mkdir -p "$work/in"
 
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 mapfile -t include < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("inc") or []))' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("defines") or []))' "$design")
 read_args=(--unit-per-file -G "LANES=$lanes")
 for dir in "${include[@]}"; do
     [ -n "$dir" ] && read_args+=(-I "$dir")
+done
+for define in "${defines[@]}"; do
+    [ -n "$define" ] && read_args+=(-D "$define")
 done
 mapfile -t cell_libs < <(grep -v '/fakeram' "$libraries")
 mapfile -t macro_libs < <(grep '/fakeram' "$libraries")
