@@ -163,9 +163,12 @@ test-bench:
 	BENCH_THREADS=$(OWN_JOBS) tests/check_bench_reset.sh
 
 # own mutants of the scan scheduler, which the sign-off mutants check keeps
+SCHED_MUTANTS ?= tests/mutants/wbh_scan_sched
+SCHED_MUTANT_DIR ?= build/schedmut
+
 .PHONY: sched-mutants test-sched-mutants sched-mutants-keep
 sched-mutants:
-	$(SCHED_MUTANT_ENV) tests/check_sched_mutants.sh
+	$(SCHED_MUTANT_ENV) tests/check_sched_mutants.sh $(SCHED_MUTANTS) $(SCHED_MUTANT_DIR)
 
 test-sched-mutants:
 	$(SCHED_MUTANT_ENV) tests/check_sched_mutants_bad.sh

@@ -173,3 +173,67 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
        length covers the core side's capture and its return to idle.
      - ``+test=fab_reset``, ``+test=both_resets``, in each cycle of a
        transfer
+
+DDR5-5600 grade
+===============
+
+The plan of the DDR5-5600 grade, with ``core_clk`` at 1.4 GHz (714.3 ps), was
+reviewed in the same way against its budgets. That review numbers its
+findings R13 to R15, so they are kept in a table of their own, apart from the
+R13 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - ECO B's changed snoop decode reads +28.0 ps and ECO A's changed
+       credit compare +82.1 ps in the flow's timing on s24. At 714.3 ps they
+       become -91.0 ps and -36.9 ps, so neither metal-only change would pass
+       its own timing check on the grade.
+     - high
+     - The grade's snoop decode keeps about +85 ps and its credit compare
+       about +35 ps in the flow's timing, and the spare groups beside those
+       registers may hold LVT or SLVT gates. These are targets of the
+       layout and stay out of the locked limits.
+     - the ECO A and ECO B scripts on the grade's routed database, with
+       their own checks (spares, XOR below M1, equivalence, flow timing),
+       whose figures the grade's layout records
+   * - R14
+     - Port budgets scaled with the period (283, 321 and 356 ps) relax the
+       specification, because the neighbours' clock-to-output, the wire and
+       the chip's skew do not shrink. With the budgets kept, a placed report
+       at 714.3 ps misses ``orn_valid`` by 71.1 ps, of which 221 ps is wire
+       and inverters from the west pin to the scheduler, and the ``llc_rsp``
+       return by 26.9 ps.
+     - high
+     - The budgets stay at 330, 375 and 415 ps and 1.25 ns. In the grade
+       alone (``PORT_REGISTERS`` = 1), ``orn_valid``, ``orn_row`` and the
+       ``llc_rsp`` return load only registers beside their pins, and
+       ``orn_ready`` is loaded from registered state with a skid entry in the
+       open-row queue. The first probe comes 10 cycles after the handshake,
+       within the bound.
+     - the grade's testbench at 714.3 ps in the sign-off bench check (all
+       twelve runs, ``notify_to_probe_cycles`` 10 in ``+test=latency``, the
+       pass-through sweeps and ``R11_snoop_with_return`` in
+       ``+test=races``), equivalence of the grade's synthesized netlist
+       (``make g5600-equivalence``), and the grade's sdc and slack checks on
+       its port budgets once it is laid out
+   * - R15
+     - At 215 mW the VSS drop of s24 scales from 17.3 mV to 21.1 mV (3.02%).
+       The worst points of both rails lie in the port band within 4 um of a
+       via stack, where 897 uW are drawn within 5 um, so more M7 feed straps
+       in the channels do not lower them.
+     - medium
+     - The M8 and M9 mesh and its feeds are sized for 215 mW with the port
+       band's current at 1.25 times its value at 1.2 GHz, and both rails
+       reach 2.8% or less on the placed estimate before routing. The 584
+       return pin registers of the grade stand in that band as well.
+     - the placed drop check (``make g5600-ir-placed``) and the sign-off
+       ``power`` and ``ir`` checks on the grade, with each SRAM at 3.5 mW,
+       whose figures the grade's layout records

@@ -841,3 +841,54 @@ bit r set, so a word of zeros has a check byte of zeros. The decoder
 The check is applied after the merge of the pass-through and the buffer read,
 so it covers the LLC's transfer and the buffer storage, and ``wq_ecc`` is
 recomputed from the corrected data.
+
+DDR5-5600 grade
+===============
+
+The DDR5-5600 grade runs ``core_clk`` at 1.4 GHz (714.3 ps) and takes
+``orn_valid``, ``orn_row`` and the ``llc_rsp`` return into registers beside
+their pins. Its ports, encodings, registers and resets are those above, and so
+are the transfer rules, except where the table below differs. The registers
+are listed in *wbh specification*, section DDR5-5600 grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - item
+     - release 1.0
+     - DDR5-5600 grade
+   * - ``core_clk``
+     - 1.2 GHz (833.3 ps)
+     - 1.4 GHz (714.3 ps)
+   * - ``orn_ready`` high
+     - when the open-row queue has a free entry
+     - when the queue has a free entry besides the one kept for a
+       notification transferred in the cycle before
+   * - notification handshake to the row's first ``prb_valid``, under the
+       conditions of *wbh specification*, section Notification path
+     - 9 cycles
+     - 10 cycles
+   * - ``llc_rsp_valid`` to ``wq_valid`` of a line that passes straight on
+     - 5 cycles
+     - 6 cycles
+   * - last cycle in which a snoop squashes
+     - h - 2
+     - h - 2
+   * - ``ROWS`` and rows queued in ``STATUS``
+     - count a notification from the second edge after its handshake
+     - from the third edge
+
+A notification is transferred in every cycle in which ``orn_valid`` and
+``orn_ready`` are both high, as above, and ``orn_ready`` is still a register
+output. It is loaded from registered state only, so it cannot know of a
+transfer in the cycle in which it is loaded. While it is high and
+``CTRL.ENABLE`` is 1, it stays high only if two entries are free, and it can
+therefore be low for one cycle while one entry is free. The queue still takes
+16 rows. The scheduler must not read the queue's state from ``orn_ready``.
+
+A snoop in the cycle of a line return, or in the cycle after it, squashes the
+harvest as in section Where requests meet. The outcome of a snoop in cycle c
+for a probe in cycle p and a hand-off in cycle h follows the table of section
+Snoops and squash without change, because the extra cycle lies between the
+return and the hand-off.

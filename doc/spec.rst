@@ -1009,6 +1009,200 @@ the RTL of ECO A.
        placement, base layers, pins, pin order, outline and the M8 and M9
        layers, and no cell is added, removed, resized or moved
 
+DDR5-5600 grade
+===============
+
+The grade pairs the block with a DDR5-5600 channel, whose DRAM clock of
+2.8 GHz gives a ``core_clk`` of 1.4 GHz (714.3 ps). It is built from the same
+RTL with the description ``design_5600.json``, which defines
+``WBH_PORT_REGISTERS``. That define sets the default of the top parameter
+``PORT_REGISTERS`` to 1. Release 1.0 is built without it, with
+``PORT_REGISTERS`` at 0, and its synthesized netlist (``make synth``) is the
+same byte for byte as that of the release build. The grade keeps ``LANES`` at
+32, the ports, the outline and every cycle target of section Throughput.
+
+The port budgets keep their external delays in picoseconds, because the
+neighbours' clock-to-output time, the wire between the blocks and the chip's
+clock skew do not shrink with the period. The block's side of each boundary
+path is therefore 119 ps shorter than at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - ports
+     - external delay
+     - block's side at 714.3 ps
+   * - ``llc_rsp_*``, ``prb_*``, ``snp_*``, ``upd_*``
+     - 330 ps
+     - 359 ps
+   * - ``wq_*``
+     - 375 ps
+     - 314 ps
+   * - ``orn_*``
+     - 415 ps
+     - 274 ps
+   * - ``ahb_*``
+     - 1.25 ns
+     - 1.225 ns
+
+Port registers
+--------------
+
+A placed report at 714.3 ps (*wbh design review*, R14 of the grade) showed
+two inputs that the layout cannot close.
+``orn_valid`` missed by 71.1 ps, and 221 ps of that path is wire and inverters
+from the west pin to the scheduler, where the handshake decides the slot state
+and ``orn_ready``. The ``llc_rsp`` return missed by 26.9 ps into its register
+and the id decode ahead of it. With ``PORT_REGISTERS`` at 1 each of these pins
+loads only a register placed beside it, and the logic that read the pin reads
+that register one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 26 26
+
+   * - register
+     - bits
+     - loaded from
+     - read by
+   * - ``u_scan_sched.g_orn_port.valid``
+     - 1
+     - ``orn_valid``
+     - handshake
+   * - ``u_scan_sched.g_orn_port.ready``
+     - 1
+     - ``orn_ready``
+     - handshake
+   * - ``u_scan_sched.g_orn_port.row``
+     - 20
+     - ``orn_row``
+     - handshake register (``port_row``)
+   * - ``u_scan_sched.g_orn_port.mode``
+     - 1
+     - ``accept_mode``, the ``CTRL.ENABLE`` that ``orn_ready`` was loaded with
+     - slot allocation
+   * - ``u_harvest_buf.return_valid``, ``return_id``, ``return_dirty``,
+       ``return_data``, ``return_ecc``
+     - 584
+     - ``llc_rsp_valid``, ``llc_rsp_id``, ``llc_rsp_dirty``,
+       ``llc_rsp_data``, ``llc_rsp_ecc``
+     - return register (``rsp_*``) and its id decode
+
+The grade therefore has 607 registers more than release 1.0. Synthesis of
+the grade (``make g5600-synth``) gives 89,453 standard cells with 22,527
+registers, against 86,552 and 21,920 for release 1.0.
+
+Notification handshake
+----------------------
+
+A notification is transferred, as before, in a cycle in which ``orn_valid``
+and ``orn_ready`` are both high. The port register keeps ``orn_valid``
+together with the ``orn_ready`` that was presented in the same cycle, and the
+scheduler takes the transfer from the AND of the two one cycle later. The
+transfer is then allocated or discarded with the enable that ``orn_ready`` was
+computed with, which the port register carries as ``mode``, so that a
+notification taken while the queue was full is still always one that is
+discarded.
+
+``orn_ready`` stays a register output. Its next value is formed from
+registers only (the slot state, the freed rows, the port register, the
+clearing walk and the enable), so no input and no path from the pins reaches
+it. A transfer in cycle n reaches the slot logic in cycle n + 1, after the
+``orn_ready`` of cycle n + 1 has been loaded, so one slot is kept for it. That
+slot is the skid entry. While ``orn_ready`` is high with ``CTRL.ENABLE`` at 1,
+it stays high only if two slots are free after the allocation of the current
+cycle, and otherwise one free slot is enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - state at edge n + 1
+     - ``orn_ready`` in cycle n + 1
+   * - walk not done, or core reset (early stage)
+     - 0
+   * - ``CTRL.ENABLE`` = 0
+     - 1
+   * - ``orn_ready`` = 1 and ``accept_mode`` = 1 in cycle n
+     - 1 if two or more slots are free after the allocation of cycle n
+   * - otherwise
+     - 1 if a slot is free after the allocation of cycle n
+
+The queue still takes 16 rows. A notification is never taken without a slot,
+and none is lost or counted twice. With exactly one slot free and no transfer
+in a cycle in which ``orn_ready`` is high, ``orn_ready`` falls for one cycle
+and then rises again.
+
+Line return and squash
+----------------------
+
+A line waits one cycle in the pin register before it reaches the return
+register and its gate, so the path from the return to the hand-off is one
+cycle longer. The pin register needs no snoop compare of its own, because the
+entry of a line in it is still live. A squashing snoop in the cycle of the
+return sets the entry's squash flag before the line reaches the return gate,
+which drops it. A snoop in the next cycle, while the line waits in the pin
+register, sets the flag at the edge at which the line passes the return gate,
+and the line is then blocked at the ``wq`` port register, as a line is in
+release 1.0 when the snoop comes in the cycle of its return. The rule
+of *wbh interfaces and registers*, section Snoops and squash, holds unchanged
+relative to the hand-off. A snoop up to cycle h - 2 squashes, and one in cycle
+h - 1 or later does not. With 64 entries the LLC's own share of the 64-cycle
+round trip of section Throughput falls by one cycle.
+
+Latency in cycles
+-----------------
+
+The notification path gains its port register as edge 1, and the register
+that release 1.0 calls the ``orn`` port register becomes the handshake
+register at edge 2. Edges 3 to 10 are edges 2 to 9 of section Notification
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, 32 lanes
+     - release 1.0
+     - grade
+     - target
+   * - notification handshake to first ``prb_valid``
+     - 9
+     - 10
+     - 10 or fewer
+   * - probe to pass-through hand-off, in the calibration of
+       ``+test=races``
+     - 7
+     - 8
+     -
+   * - first returned credit to the hand-off of a buffered line
+     - 9
+     - 9
+     -
+   * - snoop register to squash flag
+     - 1
+     - 1
+     - 1
+   * - rows handled in 1,997 cycles of update traffic, busiest bank
+       written 53 times
+     - 1,948
+     - 1,947
+     - 1,920 or more
+   * - cycles per line handed off (``harvest_cycles_per_line``)
+     - 1
+     - 1
+     - 1
+
+The figures are those of the testbench on the RTL (``+test=latency``,
+``+test=races``, ``+test=updates`` and ``+test=workload``) at 833.3 ps for
+release 1.0 and at 714.3 ps for the grade, in the sign-off command's bench
+check of each. The grade takes the tenth cycle that the bound allows, so it
+leaves no edge for a repeater on the broadcast or on the hit return, and at 16
+lanes a row whose hits lie only in second-read banks would take 11 cycles. The
+``ROWS`` counter and the rows-queued field of ``STATUS`` count
+a row one cycle later than in release 1.0.
+
 Estimates
 =========
 

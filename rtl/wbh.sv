@@ -1,5 +1,10 @@
 module wbh #(
     parameter int LANES = 32,
+`ifdef WBH_PORT_REGISTERS
+    parameter bit PORT_REGISTERS = 1'b1,
+`else
+    parameter bit PORT_REGISTERS = 1'b0,
+`endif
     localparam int BANKS = 32 / LANES
 ) (
     input  logic          core_clk,
@@ -159,7 +164,8 @@ module wbh #(
 
     // scan scheduler
     wbh_scan_sched #(
-        .LANES (LANES)
+        .LANES          (LANES),
+        .PORT_REGISTERS (PORT_REGISTERS)
     ) u_scan_sched (
         .clk           (core_clk),
         .rst           (core_rst),
@@ -634,7 +640,9 @@ module wbh #(
     );
 
     // line returns, buffer and write-queue port
-    wbh_harvest_buf u_harvest_buf (
+    wbh_harvest_buf #(
+        .PORT_REGISTERS (PORT_REGISTERS)
+    ) u_harvest_buf (
         .clk                  (core_clk),
         .rst                  (core_rst),
         .rst_early            (core_rst_early),

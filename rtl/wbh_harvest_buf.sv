@@ -1,4 +1,6 @@
-module wbh_harvest_buf (
+module wbh_harvest_buf #(
+    parameter bit PORT_REGISTERS = 1'b0
+) (
     input  logic            clk,
     input  logic            rst,
     input  logic            rst_early,
@@ -86,7 +88,40 @@ module wbh_harvest_buf (
         return index;
     endfunction
 
-    // return port register
+    // return pin registers
+    // A line that waits here needs no snoop compare of its own. Its entry is
+    // still live, so a snoop in the same cycle sets the squash flag that the
+    // return gate reads a cycle later.
+    logic         return_valid;
+    logic [5:0]   return_id;
+    logic         return_dirty;
+    logic [511:0] return_data;
+    logic [63:0]  return_ecc;
+
+    if (PORT_REGISTERS) begin : g_return_port
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                return_valid <= 1'b0;
+            end else begin
+                return_valid <= llc_rsp_valid;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            return_id <= llc_rsp_id;
+            return_dirty <= llc_rsp_dirty;
+            return_data <= llc_rsp_data;
+            return_ecc <= llc_rsp_ecc;
+        end
+    end else begin : g_return_pins
+        assign return_valid = llc_rsp_valid;
+        assign return_id = llc_rsp_id;
+        assign return_dirty = llc_rsp_dirty;
+        assign return_data = llc_rsp_data;
+        assign return_ecc = llc_rsp_ecc;
+    end
+
+    // return register
     // The id is also kept decoded, so that the entry lookups below are
     // and-or trees rather than wide multiplexers on the id bits.
     logic               rsp_valid;
@@ -100,17 +135,17 @@ module wbh_harvest_buf (
         if (rst) begin
             rsp_valid <= 1'b0;
         end else begin
-            rsp_valid <= llc_rsp_valid;
+            rsp_valid <= return_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        rsp_id <= llc_rsp_id;
-        rsp_dirty <= llc_rsp_dirty;
-        rsp_data <= llc_rsp_data;
-        rsp_ecc <= llc_rsp_ecc;
+        rsp_id <= return_id;
+        rsp_dirty <= return_dirty;
+        rsp_data <= return_data;
+        rsp_ecc <= return_ecc;
         for (int e = 0; e < ENTRIES; e++) begin
-            rsp_select[e] <= llc_rsp_id == 6'(e);
+            rsp_select[e] <= return_id == 6'(e);
         end
     end
 

@@ -1,5 +1,6 @@
 module wbh_scan_sched #(
     parameter int LANES = 32,
+    parameter bit PORT_REGISTERS = 1'b0,
     localparam int BANKS = 32 / LANES,
     localparam int QUEUE_DEPTH = 8
 ) (
@@ -69,8 +70,40 @@ module wbh_scan_sched #(
     assign st_walk_done = walk_done;
 
     // notification port
-    assign handshake = orn_valid & orn_ready;
-    assign allocate = handshake & accept_mode;
+    // With port registers the pins load only these registers. The handshake
+    // is taken a cycle later from the registered valid and the ready that was
+    // presented with it, under the enable that ready was computed with.
+    logic [19:0] handshake_row;
+
+    if (PORT_REGISTERS) begin : g_orn_port
+        logic        valid;
+        logic        ready;
+        logic        mode;
+        logic [19:0] row;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                valid <= 1'b0;
+                ready <= 1'b0;
+            end else begin
+                valid <= orn_valid;
+                ready <= orn_ready;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            mode <= accept_mode;
+            row <= orn_row;
+        end
+
+        assign handshake = valid & ready;
+        assign allocate = handshake & mode;
+        assign handshake_row = row;
+    end else begin : g_orn_pins
+        assign handshake = orn_valid & orn_ready;
+        assign allocate = handshake & accept_mode;
+        assign handshake_row = orn_row;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -83,7 +116,7 @@ module wbh_scan_sched #(
     end
 
     always_ff @(posedge clk) begin
-        port_row <= orn_row;
+        port_row <= handshake_row;
         port_slot <= free_slot;
     end
 
@@ -116,13 +149,41 @@ module wbh_scan_sched #(
         end
     end
 
+    // room for the next notification, for both outcomes of the handshake
+    logic room_hold;
+    logic room_take;
+
+    if (PORT_REGISTERS) begin : g_room_skid
+        // A notification taken while ready is high reaches the slots a cycle
+        // late, so ready stays high only while a second slot is free for it.
+        // That slot is the skid entry, and the queue still takes 16 rows.
+        logic        reserve;
+        logic [15:0] skid_hold;
+        logic [15:0] skid_take;
+
+        assign reserve = orn_ready & accept_mode;
+
+        always_comb begin
+            skid_hold = busy_hold;
+            skid_hold[free_slot_hold] = 1'b1;
+            skid_take = busy_take;
+            skid_take[free_slot_take] = 1'b1;
+        end
+
+        assign room_hold = reserve ? ~&skid_hold : ~&busy_hold;
+        assign room_take = reserve ? ~&skid_take : ~&busy_take;
+    end else begin : g_room
+        assign room_hold = ~&busy_hold;
+        assign room_take = ~&busy_take;
+    end
+
     // ready is computed with the enable it is sampled with, so a notification
     // taken while the queue is full is always one that is discarded
     always_ff @(posedge clk) begin
         if (rst_early) begin
             orn_ready <= 1'b0;
         end else begin
-            orn_ready <= walk_done & (~cfg_enable | (allocate ? ~&busy_take : ~&busy_hold));
+            orn_ready <= walk_done & (~cfg_enable | (allocate ? room_take : room_hold));
         end
     end
 

@@ -85,7 +85,8 @@ def main():
 
     runs = []
     if arguments.rtl:
-        runs.append(("rtl", [os.path.join(arguments.rtl_root, path) for path in design["files"]], []))
+        defines = [f"+define+{name}" for name in design.get("defines") or []]
+        runs.append(("rtl", [os.path.join(arguments.rtl_root, path) for path in design["files"]], defines))
     for entry in arguments.netlist:
         label, _, path = entry.partition("=")
         runs.append((label, [path], shlex.split(arguments.gate_options)))

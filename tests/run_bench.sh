@@ -13,13 +13,14 @@ rtl_dir=${RTL_DIR:-rtl}
 cell_model=${CELL_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 mkdir -p "$out"
 
-# sources and runs from design.json
+# sources, defines and runs from design.json
 python3 - "$out" "$rtl_dir" "${DESIGN_JSON:-design.json}" <<'EOF'
 import json, sys
 out, rtl_dir, design_json = sys.argv[1:4]
 design = json.load(open(design_json))
 bench = design["bench"]
-files = ["macros/%s.sv" % name for name in design.get("macros") or []]
+files = ["+define+%s" % name for name in design.get("defines") or []]
+files += ["macros/%s.sv" % name for name in design.get("macros") or []]
 files += [rtl_dir + name[3:] if name.startswith("rtl/") else name for name in design["files"]]
 files += bench["files"]
 open(out + "/files.f", "w").write("\n".join(files) + "\n")
