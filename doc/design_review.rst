@@ -177,10 +177,9 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
 DDR5-5600 grade
 ===============
 
-The plan of the DDR5-5600 grade, with ``core_clk`` at 1.4 GHz (714.3 ps), was
-reviewed in the same way against its budgets. That review numbers its
-findings R13 to R15, so they are kept in a table of their own, apart from the
-R13 above.
+The findings on the plan of the DDR5-5600 grade, with ``core_clk`` at 1.4 GHz
+(714.3 ps), are numbered R13 to R15 of their own and stand in this table,
+apart from the R13 above.
 
 .. list-table::
    :header-rows: 1

@@ -136,9 +136,16 @@ proc repair_setup_and_hold {} {
     global hold_margin sram_hold_uncertainty
     set sram_pins [sram_clock_pins]
     allow_repair_cells 1
-    repair_timing -setup
-    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_pins
-    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists ::repair_setup_margin]} {
+        # setup slack kept in hand for the routed wires, also against the delay that hold repair adds
+        repair_timing -setup -setup_margin $::repair_setup_margin
+        set_clock_uncertainty -hold $sram_hold_uncertainty $sram_pins
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $::repair_setup_margin
+    } else {
+        repair_timing -setup
+        set_clock_uncertainty -hold $sram_hold_uncertainty $sram_pins
+        repair_timing -hold -hold_margin $hold_margin
+    }
     unset_clock_uncertainty -hold $sram_pins
     allow_repair_cells 0
 }

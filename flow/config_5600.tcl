@@ -7,3 +7,12 @@ source flow/config.tcl
 # their address and enable pins miss, so the tree gives them less lead than the banks. 90 ps keeps them about
 # 85 ps ahead at SS and 45 ps at FF.
 set sram_clock_leads {{^u_harvest_buf[./]} 90}
+
+# placement and repair
+# At 1.4 GHz the routed wires took 5 to 8 ps from ports into port registers whose inputs carry hold buffers, and
+# hold buffers added at global route had been sized against setup slack with nothing in hand (g5600_2). Placement
+# keeps 15 ps, the tree and global route repairs keep 20 ps of setup slack, and hold is repaired with 10 ps in hand,
+# since detailed routing took up to 6 ps of hold from the west port registers.
+set setup_margin 15
+set repair_setup_margin 20
+set hold_margin 10
