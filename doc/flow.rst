@@ -117,7 +117,9 @@ Make targets
    * - ``make eco-a``, ``make eco-b``
      - ECO A on the base routed database ``$(FLOW_DIR)/final.odb``, into
        build/eco/eco_a/ with its GDS, and ECO B on ECO A's into
-       build/eco/eco_b/; each target below has its ``eco-b`` twin
+       build/eco/eco_b/; each target below has its ``eco-b`` twin, and
+       ``make g5600-eco-a`` makes them on the grade's database with the
+       grade's RTL patched
    * - ``make eco-a-bench``
      - the twelve testbench runs on the copy patched with eco/eco_a.patch
    * - ``make eco-a-checks``
@@ -132,8 +134,9 @@ Make targets
      - the bad inputs on which those checks and the patched testbench must
        fail
    * - ``make eco-margins``
-     - setup slack at SS of the snoop decode on the base, and the cost of ECO
-       B's change at the nearest spare groups, into build/eco/margins/
+     - setup slack at SS of the snoop decode and of the credit compare on the
+       base, and the cost of ECO B's and ECO A's changes at the nearest spare
+       groups, into build/eco/margins/
    * - ``make signoff-ecos``
      - both revisions, their whole sign-off, their own checks and their bad
        inputs (outside continuous integration)

@@ -1,4 +1,5 @@
-# metal-only revisions of the routed base layout $(FLOW_DIR)/final.odb, each in its own folder under ECO_DIR
+# metal-only revisions of the routed base layout $(FLOW_DIR)/final.odb, each in its own folder under ECO_DIR, with
+# the RTL of DESIGN_JSON patched
 
 ECO_DIR ?= build/eco
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -13,18 +14,18 @@ ECO_A_DESIGN = $(ECO_A_SRC)/design.json
     test-eco-a-checks signoff-eco-a
 
 # patched copy of the RTL, model and testbench
-$(ECO_A_DESIGN): eco/eco_a.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv scripts/eco_design.py
+$(ECO_A_DESIGN): eco/eco_a.patch $(DESIGN_JSON) $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv scripts/eco_design.py
 	rm -rf $(ECO_A_SRC)
 	mkdir -p $(ECO_A_SRC)
 	cp -r rtl model tb $(ECO_A_SRC)/
 	patch -p1 -s -d $(ECO_A_SRC) < eco/eco_a.patch
-	python3 scripts/eco_design.py --copy $(ECO_A_SRC) --out $@
+	python3 scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO_A_SRC) --out $@
 
 eco-a-bench: $(ECO_A_DESIGN)
 	DESIGN_JSON=$(ECO_A_DESIGN) BENCH_DIR=$(ECO_A_DIR)/bench tests/run_bench.sh
 
 test-eco-a-bench: $(ECO_A_DESIGN)
-	tests/check_eco_a_bench.sh $(ECO_A_SRC) $(ECO_A_DIR)/tests
+	DESIGN_JSON=$(DESIGN_JSON) tests/check_eco_a_bench.sh $(ECO_A_SRC) $(ECO_A_DIR)/tests
 
 # the patched RTL synthesized, which sign-off's equiv compares with the revision's netlist
 eco-a-synth: $(ECO_A_DESIGN)
@@ -32,7 +33,7 @@ eco-a-synth: $(ECO_A_DESIGN)
 
 # the change on a copy of the base database
 $(ECO_A_DIR)/final.odb: PNR_THREADS = 4
-$(ECO_A_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco_a.tcl flow/eco_common.tcl $(FLOW_COMMON)
+$(ECO_A_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco_a.tcl flow/eco_credit.tcl flow/eco_common.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_A_DIR)/logs
 	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_A_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
 	$(PNR_RUN) -log $(ECO_A_DIR)/logs/eco_a.log flow/eco_a.tcl > /dev/null || { tail -n 20 $(ECO_A_DIR)/logs/eco_a.log; exit 1; }
@@ -55,7 +56,7 @@ eco-a-def: $(ECO_A_DIR)/final.odb
 
 eco-a-xor: $(ECO_A_DIR)/final.gds $(FLOW_DIR)/final.gds
 	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_A_DIR)/final.gds \
-	    --report $(ECO_A_DIR)/reports/eco_xor.rpt
+	    --settings $(FLOW_CONFIG) --report $(ECO_A_DIR)/reports/eco_xor.rpt
 
 # setup and hold in the flow's own timing, and no path outside the change below the base's worst
 eco-a-timing: $(ECO_A_DIR)/final.odb
@@ -90,20 +91,20 @@ ECO_B_DESIGN = $(ECO_B_SRC)/design.json
 .PHONY: eco-b eco-b-bench test-eco-b-bench eco-b-synth eco-b-checks eco-b-def eco-b-xor eco-b-timing eco-b-equivalence \
     test-eco-b-checks signoff-eco-b
 
-$(ECO_B_DESIGN): eco/eco_a.patch eco/eco_b.patch design.json $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv \
+$(ECO_B_DESIGN): eco/eco_a.patch eco/eco_b.patch $(DESIGN_JSON) $(DESIGN_RTL) model/wbh_model_pkg.sv tb/wbh_tb.sv \
     scripts/eco_design.py
 	rm -rf $(ECO_B_SRC)
 	mkdir -p $(ECO_B_SRC)
 	cp -r rtl model tb $(ECO_B_SRC)/
 	patch -p1 -s -d $(ECO_B_SRC) < eco/eco_a.patch
 	patch -p1 -s -d $(ECO_B_SRC) < eco/eco_b.patch
-	python3 scripts/eco_design.py --copy $(ECO_B_SRC) --out $@
+	python3 scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO_B_SRC) --out $@
 
 eco-b-bench: $(ECO_B_DESIGN)
 	DESIGN_JSON=$(ECO_B_DESIGN) BENCH_DIR=$(ECO_B_DIR)/bench tests/run_bench.sh
 
 test-eco-b-bench: $(ECO_B_DESIGN) $(ECO_A_DESIGN)
-	tests/check_eco_b_bench.sh $(ECO_B_SRC) $(ECO_A_SRC) $(ECO_B_DIR)/tests
+	DESIGN_JSON=$(DESIGN_JSON) tests/check_eco_b_bench.sh $(ECO_B_SRC) $(ECO_A_SRC) $(ECO_B_DIR)/tests
 
 eco-b-synth: $(ECO_B_DESIGN)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_B_DESIGN) SYNTH_DIR=$(ECO_B_DIR)/synth
@@ -134,7 +135,7 @@ eco-b-def: $(ECO_B_DIR)/final.odb
 
 eco-b-xor: $(ECO_B_DIR)/final.gds $(FLOW_DIR)/final.gds
 	$(ECO_PYTHON) scripts/check_eco_xor.py --base $(FLOW_DIR)/final.gds --eco $(ECO_B_DIR)/final.gds \
-	    --report $(ECO_B_DIR)/reports/eco_xor.rpt
+	    --settings $(FLOW_CONFIG) --report $(ECO_B_DIR)/reports/eco_xor.rpt
 
 eco-b-timing: $(ECO_B_DIR)/final.odb
 	python3 scripts/check_eco_timing.py --base $(FLOW_DIR)/reports/final_summary.rpt \
@@ -157,13 +158,14 @@ signoff-eco-b: $(ECO_B_DIR)/final.gds eco-b-synth
 	    -D synth=$(ECO_B_DIR)/synth -D flow=$(ECO_B_DIR) -D base=$(FLOW_DIR) -j $(ECO_B_SIGNOFF_JOBS) \
 	    $(SIGNOFF_RECORD) --out $(ECO_DIR)/signoff_b)
 
-# setup margins of the snoop decode on the base, with ECO B's change and its spares moved, on estimated wires
+# setup margins of the snoop decode and the credit compare on the base, with each change made and its spares moved,
+# on estimated wires
 .PHONY: eco-margins
 eco-margins: $(ECO_DIR)/margins/reports/margins.rpt
 
 $(ECO_DIR)/margins/reports/margins.rpt: PNR_THREADS = 4
 $(ECO_DIR)/margins/reports/margins.rpt: $(FLOW_DIR)/final.odb flow/eco_margins.tcl flow/eco_snoop.tcl flow/eco_common.tcl \
-    $(FLOW_COMMON)
+    flow/eco_credit.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_DIR)/margins/logs
 	FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/margins FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) PNR_SETUP=$(PNR_SETUP) \
 	$(PNR_RUN) -log $(ECO_DIR)/margins/logs/margins.log flow/eco_margins.tcl > /dev/null || \

@@ -2,6 +2,14 @@
 
 source flow/config.tcl
 
+# spares
+# The snoop port registers and the credit counter each get a group of SLVT gates of their own, so that ECO B's two
+# gate levels behind the snoop decode and ECO A's credit compare still fit into 714.3 ps.
+set fast_spare_groups {
+    {^u_race_tracker\.snoop_(valid|type)} SL
+    {^u_harvest_buf\.credit_count} SL
+}
+
 # clock tree
 # The harvest buffer's SRAMs have over 350 ps to spare behind their outputs at 714.3 ps, while the paths into
 # their address and enable pins miss, so the tree gives them less lead than the banks. 90 ps keeps them about

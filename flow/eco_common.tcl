@@ -6,8 +6,13 @@ file mkdir $reports
 set touched {}
 set spares_used {}
 
-# A spare is free while every input sits on its group's tie nets and its output is open.
+# A spare is free while every input sits on its group's tie nets and its output is open. A spare of a faster Vt
+# counts as nearer than it stands by its credit (um), so that a fast group a few microns further than an RVT group
+# still takes the change.
+set spare_vt_credit {R 0.0 L 2.5 SL 5.0}
+
 proc free_spare {kind x y} {
+    global spare_vt_credit
     set best ""
     set best_distance 1e12
     foreach inst [[ord::get_db_block] getInsts] {
@@ -29,6 +34,9 @@ proc free_spare {kind x y} {
         }
         set box [$inst getBBox]
         set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+            set distance [expr {$distance - [um [dict get $spare_vt_credit $vt]]}]
+        }
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -69,6 +77,25 @@ proc wire_spare {inst inputs output_net} {
     $inst setDoNotTouch 1
     lappend touched $output_net
     lappend spares_used $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: [$net getName] has no driver"
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
 }
 
 proc move_pin {iterm net} {

@@ -8,15 +8,6 @@ proc snoop_register {pattern} {
     error "eco: no register u_race_tracker.$pattern"
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "eco: [$net getName] has no driver"
-}
-
 proc squash_registers {} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {

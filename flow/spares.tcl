@@ -142,6 +142,35 @@ set farthest [tcl::mathfunc::max {*}[lmap point $points {lindex $point 2}]]
 puts [format "spares: %d groups (%d on macro edges, %d on the grid, %d filling in), farthest core point %.1f um" \
           [llength $sites] $edge_sites $grid_sites $added $farthest]
 
+# fast groups
+# A configuration may name register sets (fast_spare_groups, a pattern and a Vt each). Each set gets a group of its
+# own at the centre of its registers, with the gates of spare_cells in that Vt, so that a late change behind those
+# registers costs less delay. Without the setting every group keeps the masters of spare_cells.
+set fast_sites [dict create]
+if {[info exists fast_spare_groups]} {
+    foreach {pattern vt} $fast_spare_groups {
+        set xs {}
+        set ys {}
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName]]} {
+                set box [$inst getBBox]
+                lappend xs [expr {[dbu [$box xMin]] / 2.0 + [dbu [$box xMax]] / 2.0}]
+                lappend ys [expr {[dbu [$box yMin]] / 2.0 + [dbu [$box yMax]] / 2.0}]
+            }
+        }
+        if {[llength $xs] == 0} {
+            error "spares: no instance matches $pattern"
+        }
+        set rx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set ry [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set gap [nearest $rx $ry]
+        dict set fast_sites [llength $sites] $vt
+        lappend sites [list $rx $ry]
+        puts [format "spares: group %d of %s gates at the %d cells of %s (%.1f, %.1f), %.1f um from the nearest other" \
+                  [expr {[llength $sites] - 1}] $vt [llength $xs] $pattern $rx $ry $gap]
+    }
+}
+
 # groups
 # Inputs are tied low and the gates kept from repair. The flops stay free for the tree builder.
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -166,6 +195,9 @@ foreach site $sites {
     set x $x0
     set y $y0
     foreach {name count} $spare_cells {
+        if {[dict exists $fast_sites $index]} {
+            regsub {_R$} $name _[dict get $fast_sites $index] name
+        }
         set master [$db findMaster $name]
         for {set k 0} {$k < $count} {incr k} {
             set kind [string tolower [lindex [split $name _] 0]]

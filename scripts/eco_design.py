@@ -16,11 +16,16 @@ def main():
     arguments = parser.parse_args()
 
     def moved(path, folder=arguments.copy):
-        return path if not path.startswith(COPIED) or folder == "." else f"{folder}/{path}"
+        return path if not f"{path.rstrip('/')}/".startswith(COPIED) or folder == "." else f"{folder}/{path}"
 
     design = json.load(open(arguments.design))
+    # defines and every other entry stay as the description gives them
     design["files"] = [moved(path, arguments.rtl_from or arguments.copy) for path in design["files"]]
+    if design.get("inc"):
+        design["inc"] = [moved(path, arguments.rtl_from or arguments.copy) for path in design["inc"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    if design["bench"].get("inc"):
+        design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
     design["model"] = moved(design["model"])
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -7,7 +7,8 @@ work=${2:-build/eco/eco_a/tests}/bench_base_rtl
 rm -rf "$work"
 mkdir -p "$work"
 
-python3 scripts/eco_design.py --copy "$source_dir" --out "$work/design.json" --rtl-from . || exit 1
+python3 scripts/eco_design.py --design "${DESIGN_JSON:-design.json}" --copy "$source_dir" --out "$work/design.json" \
+    --rtl-from . || exit 1
 DESIGN_JSON=$work/design.json BENCH_DIR=$work tests/run_bench.sh > "$work/summary.txt"
 status=$?
 

@@ -18,7 +18,10 @@ python3 scripts/check_eco_def.py --base "$base_dir/final.def" --eco "$work/moved
 moved=$?
 rm -f "$work/moved.def"
 
-python3 scripts/check_eco_def.py --base "$base_dir/final.def" --eco "$eco_dir/final.def" --max-spares 1 \
+# a spare limit one below the revision's use
+used=$(awk '$1 == "spare_gates" {print $2}' "$work/good.txt")
+limit=$(( ${used:-1} - 1 ))
+python3 scripts/check_eco_def.py --base "$base_dir/final.def" --eco "$eco_dir/final.def" --max-spares $limit \
     > "$work/spares.txt"
 spares=$?
 
@@ -32,8 +35,8 @@ if [ $moved -eq 0 ] || ! grep -q "^FAIL eco def: .* 1 moved cells" "$work/moved.
     echo "FAIL the revision with a moved cell passes the DEF check"
     status=1
 fi
-if [ $spares -eq 0 ] || ! grep -q "^FAIL eco def: [0-9]* spare gates used, limit 1" "$work/spares.txt"; then
-    echo "FAIL the revision passes a spare limit of 1"
+if [ $spares -eq 0 ] || ! grep -q "^FAIL eco def: [0-9]* spare gates used, limit $limit\$" "$work/spares.txt"; then
+    echo "FAIL the revision passes a spare limit of $limit"
     status=1
 fi
 [ $status -eq 0 ] && echo "PASS check_eco_def fails on a moved cell and on spare use over the limit"
