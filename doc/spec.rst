@@ -738,6 +738,165 @@ the halo of the east data column and was cut along it, so the last 10 um of
 the harvest channel had no VSS stack and VSS read 3.09% on s23. The straps
 placed from the macro edges mend that in every channel (run route_7).
 
+DDR5-5600 grade
+---------------
+
+The grade runs core_clk at 1.4 GHz on the release grid with three changes: a
+finer M8 mesh over the port band, the other M8 straps in pairs beside the feed
+rows, and a smaller halo of the macros' own grid. The M9 straps and the feed
+points are those of release 1.0. The grid is sized for 215 mW, with the port
+band drawing 1.25 times its current at 1.2 GHz, which is the clock ratio of
+1.17 with room for the grade's own port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - power at 1.4 GHz
+     - value
+     - basis
+   * - 38 SRAMs at their Liberty power, 2.69 pJ a cycle at 714.3 ps and
+       0.129 mW of leakage (3.895 mW each)
+     - 148.0 mW
+     - Liberty
+   * - logic of release 1.0 (176.0 mW less 127.6 mW of SRAMs, run
+       signoff_7) scaled by 834/714.3
+     - 56.5 mW
+     - estimate
+   * - total, to which the grade's timing repair and Vt mix add
+     - 204.5 mW
+     - estimate
+   * - sizing value
+     - 215 mW
+     - limit
+   * - port band (cells below y = 20 um) under the workload of run
+       signoff_7
+     - 15.4 mW
+     - run grid_5600
+   * - port band at 1.25 times that
+     - 19.3 mW
+     - limit
+
+Each SRAM's Liberty power at the grade's clock is above the 3.5 mW that the
+drop checks take at least, so the grade's sign-off settings carry no
+``power.macro_mw``. They are written from the placed DEF with that floor,
+which the placed estimate also takes.
+
+On the release grid, at 215 mW and with the port band at 1.25 times, the worst
+port band points read 16.7 mV on VDD at (147.83, 17.82) and 13.5 mV on VSS at
+(152.09, 12.15) (run grid_5600). Both lie within 4 um of a via stack. With the
+resistance of one part after another set close to zero, the VDD drop there
+splits into 6.2 mV in the M8 and M9 mesh, 1.8 mV along the M7 strap, 4.1 mV in
+the via stacks and 4.6 mV in the rails, and the VSS drop into 4.7, 1.1, 3.9
+and 3.8 mV. More M7 straps in the channels would only shorten the rails.
+
+From the core's south edge up to y = 23.47 um the M8 straps of each net
+therefore stand 5 um apart instead of 10 um, 1.4 um wide (ten straps). That is
+1.75 times the M8 width per micron of height, and it puts an M8 crossing of
+each net within 2.5 um of every point of an M7 strap instead of 5 um. The drop
+along a loaded M7 run goes with the square of its length, so the M7 share
+falls to about a quarter. The width is the largest that keeps the kit's 1.0 um
+spacing of wide M8 at 2.5 um between straps. The band crosses only the lower
+edge of the data and check macros, as the release strap at y = 21.97 um did.
+
+The sign-off command read VSS higher than the router's grid analysis, by 6.5
+mV at the release's worst VSS point (17.3 against 10.8 mV, runs signoff_7 and
+grid_5600) and by about 2 to 6 mV over most of the core, while VDD agreed
+within 1 mV. Its current files show the current of every VSS feed point
+running up its M9 strap to the next VSS M8 strap, and none down. With evenly
+spaced straps that strap stood 6.7 um above the feed rows (y = 20.26 + 40k
+um), where the next VDD strap stood 1.7 um above them. Above the band the M8
+straps therefore stand in pairs, a VDD strap 0.6 um above each feed row and a
+VSS strap 2.8 um above it, still 10 um apart for each net. The band's straps
+at y = 20.97 and 23.47 um do the same for the first feed row. The regular
+straps start at least 2.5 um clear of the band, because the grid generator
+dropped, without a message, an M8 strap that stood 2.0 um from a strap of the
+other set.
+
+The macros' own grid keeps a halo of 0.9 um instead of 1 um. With 1 um, the
+via stack of the first VDD rail above the data columns (y = 115.02 um) would
+reach 0.007 um into the halo, so the M7 straps over the columns began at the
+next VDD rail, and the cells of that row drew their VDD current along the rail
+from the channels, 35 um apart. The placed estimate's probe on that row read
+2.93% on the grade before the change.
+
+The grid takes no routing track of M2 to M5 or M7. The M8 straps over the
+macros carry the macros' via stacks to M8 (1,402 instead of 1,394), which now
+stand at other heights, so 139 M6 tracks over the macros are newly touched and
+134 freed. Two changes were tried and left out because of their tracks. An M8
+mesh at 5 um over the whole core read the same in the port band but took 131
+more M6 tracks over the macros, where the hit bits and the row broadcast cross
+the wings. Four cuts on each level of the via stacks instead of two lowered
+the port band points by a further 1.4 mV but touched 378 more M3 tracks and
+279 more M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - placed estimate of the grade, make g5600-ir-placed (run
+       grid_5600)
+     - release grid
+     - grade grid
+   * - power, slow corner, 0.2 toggles a cycle
+     - 214.7 mW
+     - 214.5 mW
+   * - VDD
+     - 2.15%, SRAM pin of the check macro (230.10, 30.82)
+     - 1.91%, SRAM pin of the state macro (230.10, 52.80)
+   * - VDD with probes
+     - 2.93% at (138.11, 115.02)
+     - 1.92%, the same pin
+   * - VSS
+     - 1.60%, SRAM pin of the check macro (230.10, 30.43)
+     - 1.69%, the same pin
+   * - VSS with probes
+     - 2.25% at (249.32, 39.15)
+     - 2.17% at (249.32, 55.89)
+   * - worst port band point, VDD and VSS
+     - 0.99% and 0.85%
+     - 0.87% and 0.69%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - release layout, 215 mW, port band at 1.25 times, router's grid
+       analysis (run grid_5600)
+     - release grid
+     - grade grid
+   * - VDD, worst point
+     - 17.1 mV (2.44%) at (153.76, 76.14)
+     - 17.1 mV (2.44%), the same point
+   * - VDD, worst port band point
+     - 16.7 mV (2.39%) at (147.82, 17.82)
+     - 14.2 mV (2.02%) at (154.44, 9.72)
+   * - VSS, worst point
+     - 16.4 mV (2.35%) at (176.63, 66.69)
+     - 16.5 mV (2.36%), the same point
+   * - VSS, worst port band point
+     - 13.5 mV (1.93%) at (152.09, 12.15)
+     - 11.8 mV (1.68%), the same point
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - release layout, workload at 1.2 GHz (176.0 mW), sign-off ir check
+     - release grid (run signoff_7)
+     - grade grid (run grid_5600)
+   * - VDD
+     - 1.79%, 12.5 mV at (147.83, 17.82)
+     - 1.60%, 11.2 mV at (153.87, 76.14)
+   * - VSS
+     - 2.47%, 17.3 mV at (152.09, 12.15)
+     - 1.62%, 11.4 mV at (156.71, 9.99)
+
+The worst points outside the port band are clock leaf buffers at the edges of
+the harvest channel, which the grade's grid leaves as they are. The grade
+itself has no routed layout yet, so its own sign-off ir check is still to be
+run.
+
 Spare cells
 ===========
 

@@ -83,13 +83,25 @@ set strap_width 1.6
 set feed_width 0.544
 set strap_pitch 20.0
 set mesh_pitch 10.0
+set mesh_width $strap_width
+# gap (um) from a VDD strap of the M8 mesh to the VSS strap above it, and the first VDD strap's centre above the
+# core's south edge
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set mesh_offset [expr {$mesh_pitch / 4.0 - $mesh_width / 2.0}]
+# M8 pitch and width from the core's south edge up to band_mesh_top (um)
+set band_mesh_pitch $mesh_pitch
+set band_mesh_width $mesh_width
+set band_mesh_top $port_band
 set feed_pitch 10.0
 # gap (um) between a channel's outer M7 feed strap and the macro halo
 set feed_halo_clearance 0.5
 # a core strap ending this close (um) to a macro edge is taken as cut at that edge
 set strap_cut_reach 3.0
 set macro_strap_width 0.216
+set macro_grid_halo $macro_halo
 set macro_strap_pitch 4.0
+# power (mW) each SRAM counts at, at least, in the placed drop estimate
+set sram_floor_mw 3.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 20
 

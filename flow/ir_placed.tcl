@@ -67,9 +67,9 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM power
-# Each SRAM counts at no less than the 3 mW of the power budget, and the sign-off settings' macro_mw is added
-# to its Liberty power, as the sign-off does.
-set sram_floor 3.0e-3
+# Each SRAM counts at no less than the power budget's floor, and the sign-off settings' macro_mw is added to its
+# Liberty power, as the sign-off does.
+set sram_floor [expr {$sram_floor_mw * 1e-3}]
 set macro_extra [dict create]
 set settings [open [expr {[info exists ::env(POWER_TOML)] ? $::env(POWER_TOML) : "signoff/wbh.power.toml"}]]
 foreach line [split [read $settings] \n] {

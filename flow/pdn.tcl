@@ -94,8 +94,25 @@ foreach x $feeds {
     incr index
 }
 puts "pdn: [llength $feeds] M7 feed straps in [llength $spans] spans"
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2.0 - $strap_width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0 - $strap_width / 2.0}]
+
+# M8 mesh
+# The mesh may be finer over the port band, where its straps start inside the core. The regular straps then
+# follow in their own phase, at least 2.5 um clear, because the grid generator dropped, without a message, an M8
+# strap that stood 2.0 um from one of the other set.
+set offset $mesh_offset
+if {$band_mesh_pitch < $mesh_pitch} {
+    set band_offset [expr {max($band_mesh_pitch / 4.0 - $band_mesh_width / 2.0, $band_mesh_width / 2.0)}]
+    set band_pairs [expr {int(floor(($band_mesh_top - $band_offset) / $band_mesh_pitch - 0.5)) + 1}]
+    add_pdn_stripe -grid core -layer M8 -width $band_mesh_width \
+        -spacing [expr {$band_mesh_pitch / 2.0 - $band_mesh_width}] -pitch $band_mesh_pitch -offset $band_offset \
+        -number_of_straps $band_pairs
+    set band_top [expr {$band_offset + ($band_pairs - 0.5) * $band_mesh_pitch + $band_mesh_width / 2.0}]
+    set clear [expr {$band_top + 2.5 + $mesh_width / 2.0}]
+    set offset [expr {$mesh_offset + $mesh_pitch * ceil(($clear - $mesh_offset) / $mesh_pitch)}]
+    puts "pdn: $band_pairs pairs of M8 straps at $band_mesh_pitch um over the port band"
+}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset
+
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 4.0 - $strap_width / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -105,7 +122,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
-define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo $macro_halo -starts_with POWER
+define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo $macro_grid_halo -starts_with POWER
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
