@@ -123,8 +123,9 @@ FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # the router's violations and open nets stop the detailed routing stage. The whole sign-off adds the rest.
 LAYOUT_CHECKS = placement,macros,grid,slack
 
-# make ci runs three lanes side by side on 15 cores, one step at a time in each: the layout (8 cores, the flow's
-# own count), the function checks followed by the netlist and own layout checks (4), and the other own checks (3).
+# make ci runs four lanes side by side on 15 cores, one step at a time in each: the layout (8 cores, the flow's
+# own count), the function checks followed by the netlist and own layout checks (4), the other own checks (3), and
+# the DDR5-5600 grade (g5600.mk), whose flow also takes 8 and whose last steps run side by side.
 # A .WAIT keeps the next step of a lane, with its prerequisites, back until the step before it has ended.
 LAYOUT_JOBS = 8
 FUNCTION_JOBS = 4
@@ -211,8 +212,9 @@ equivalence-final: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/wbh.v
 	$(EQ_RUN) $(FLOW_DIR)/final.v $(SYNTH_DIR)/stages $(EQ_DIR)/final
 
 # feed points of the supplies for the power and drop checks (generated, committed with its generator)
+POWER_SOURCES_OPTIONS ?=
 power-sources: $(FLOW_DIR)/final.odb
-	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --out $(POWER_TOML)
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def $(POWER_SOURCES_OPTIONS) --out $(POWER_TOML)
 
 # make signoff runs the base and both revisions in lanes beside each other, after the base flow: the builds, the
 # own checks and the views of each lane run beside the others, but the three whole sign-off runs run one after the

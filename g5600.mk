@@ -12,6 +12,10 @@ G5600_VARS = DESIGN_JSON=design_5600.json FUNC_SDC=constraints/wbh_5600_func.sdc
     PICTURE=doc/img/wbh_5600_placed.png ROUTED_PICTURE=doc/img/wbh_5600_routed.png \
     SCHED_MUTANTS=tests/mutants/wbh_scan_sched_5600 SCHED_MUTANT_DIR=$(G5600_DIR)/schedmut
 
+# each SRAM at no less than 3.5 mW in the drop checks, its Liberty power taken at the grade's period
+G5600_SRAM_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+G5600_VARS += POWER_SOURCES_OPTIONS='--sram-mw 3.5 --period-ns 0.7143 --liberty $(G5600_SRAM_LIBERTY)'
+
 g5600-%: FORCE
 	$(MAKE) --no-print-directory $(G5600_VARS) $*
 
@@ -30,8 +34,9 @@ grade-layout-checks: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(GRADE_CHECK_JOBS) --only $(GRADE_CHECKS) \
 	    --out $(SIGNOFF_DIR)/layout
 
-# the grade's whole run (make signoff-5600, outside make ci), then its own checks, the floorplan check and its
-# views; make release-5600 gives the whole run the release bars
+# the grade's whole run (make signoff-5600, outside make ci), then its own checks, the floorplan check, its views,
+# and both metal-only scripts on its routed database with their own checks and bad inputs; make release-5600 gives
+# the whole run the release bars
 GRADE_SIGNOFF_JOBS = 6
 GRADE_RECORD = --record
 
@@ -42,7 +47,8 @@ signoff-5600:
 release-5600:
 	$(MAKE) --no-print-directory signoff-5600 GRADE_RECORD=--release
 
-grade-signoff-lane: grade-signoff .WAIT signoff-scripts .WAIT check-floorplan .WAIT views
+grade-signoff-lane: grade-signoff .WAIT signoff-scripts .WAIT check-floorplan .WAIT views .WAIT test-check-views \
+    .WAIT eco-a .WAIT eco-a-checks .WAIT test-eco-a-checks .WAIT eco-b .WAIT eco-b-checks .WAIT test-eco-b-checks
 grade-signoff-lane: PNR_THREADS = 2
 
 grade-signoff: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/wbh.v
