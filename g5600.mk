@@ -19,16 +19,23 @@ G5600_VARS += POWER_SOURCES_OPTIONS='--sram-mw 3.5 --period-ns 0.7143 --liberty 
 g5600-%: FORCE
 	$(MAKE) --no-print-directory $(G5600_VARS) $*
 
-# make ci: the grade's flow through detailed routing, then its early sign-off, the sign-off command's checks of
-# its sources and routed layout, and the proof of its last netlist, side by side
+# make ci: the grade's flow through detailed routing, its early sign-off and the proof of its last netlist, then
+# the sign-off command's checks of its sources and routed layout. Those wait for the base's layout checks in make
+# ci, so that the two runs of the slack check do not hold the machine's memory at the same time.
 GRADE_CHECKS = lock,design,bench,$(LAYOUT_CHECKS)
 GRADE_CHECK_JOBS = 4
+GRADE_CHECKS_AFTER = $(if $(filter ci,$(MAKECMDGOALS)),layout-checks)
 
-.PHONY: ci-lane-grade grade-ci-steps grade-layout-checks
-ci-lane-grade:
+.PHONY: ci-lane-grade grade-ci-build grade-ci-checks grade-ci-steps grade-layout-checks
+ci-lane-grade: grade-ci-build .WAIT grade-ci-checks
+
+grade-ci-build:
 	$(MAKE) --no-print-directory $(G5600_VARS) grade-ci-steps
 
-grade-ci-steps: synth .WAIT place .WAIT gds .WAIT early grade-layout-checks equivalence-final
+grade-ci-checks: | $(GRADE_CHECKS_AFTER)
+	$(MAKE) --no-print-directory $(G5600_VARS) grade-layout-checks
+
+grade-ci-steps: synth .WAIT place .WAIT gds .WAIT early equivalence-final
 
 grade-layout-checks: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(GRADE_CHECK_JOBS) --only $(GRADE_CHECKS) \
