@@ -51,3 +51,12 @@ signoff_6_eco_b,signoff (eco_b on s24),0.0444,0,0.0092,not run,0 (DRC deck),1620
 signoff_7_base,signoff release (s24),0.0443,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
 signoff_7_eco_a,signoff release (eco_a on s24),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
 signoff_7_eco_b,signoff release (eco_b on s24),0.0444,0,0.0092,not run,0 (DRC deck),16202 (standard cells only)
+g5600_1,place (grade; release RTL),-0.2721,-5.27,-0.0058,not run,not run,45320
+g5600_1,tree (grade; release RTL),-0.3141,-9.93,0.0031,not run,not run,not recorded
+g5600_1_x2,route (grade; orn_ inputs set aside by a scratch constraint),0.0301,0,0.0084,0 edges short,0 (router),not recorded
+g5600_2,route (grade; port registers),-0.0051,-0.0235,0.0081,0 edges short,0 (router),not recorded
+g5600_2,report (grade; port registers),-0.0078,-0.0616,0.0072,not run,not run,not run
+g5600_2_x6,report (grade; repair margins),0.0320,0,0.0069,0 edges short,0 (router),not recorded
+g5600_3,place (grade g3),0.0241,0,-0.0054,not run,not run,45672
+g5600_3,route (grade g3),0.0454,0,0.0063,0 edges short,0 (router),46530
+g5600_3,report (grade g3),0.0488,0,0.0063,not run,not run,not run
