@@ -143,6 +143,15 @@ Make targets
    * - ``make g5600-TARGET``
      - ``TARGET`` for the DDR5-5600 grade, with its files and into
        build/g5600/
+   * - ``make signoff-5600``
+     - the grade's whole sign-off with ``--record`` into
+       build/g5600/signoff/wbh_5600/ (start, length and exit status in
+       build/g5600/signoff/wbh_5600.time), then its own checks, the
+       floorplan check, its views with their bad inputs, and ECO A and ECO B
+       on its routed database with their checks and bad inputs (outside
+       continuous integration)
+   * - ``make release-5600``
+     - ``make signoff-5600`` with the release bars in the whole run
 
 Continuous integration
 ======================
@@ -160,6 +169,17 @@ its negative case. It fails on anything that signoff/pending does not list.
 The router's own stop on any violation or open net stands in for the sign-off
 routing check, which took two hours on this layout.
 
+At commit 974a0df, with the grade's lane, ``make ci`` passed in a fresh clone
+with an empty HOME in 58 minutes (3,480 s, exit 0), beside the grade's whole
+sign-off run (signoff_g1), which held about 18 GB of the machine's memory. The
+grade's GDS was written after 9 minutes, its early sign-off ended after 25, and
+its checks of the sources and the routed layout, which wait for the base's
+layout checks, ran from minute 34 to 58 (slack check 1,412 s). They read the
+grade's setup slack at +47.8 ps and hold at +4.5 ps. The release 1.0 layout that
+this run rebuilt has the same final.def and final.v as the release build of
+signoff_7 (sha256 compared after the run), and its layout checks read +44.3 ps
+and +9.2 ps as before.
+
 At commit cd6528e ``make ci`` passed in a fresh clone with an empty HOME in 31
 minutes on 15 cores (30 min 56 s, exit 0), beside the revisions' builds of
 another ``make signoff``. It rebuilt the s3 netlist and the s24 routed layout,
@@ -171,8 +191,9 @@ step after the other, it had taken 67 minutes.
 Lanes of make ci
 ----------------
 
-``make ci`` runs its steps in three lanes side by side, and each lane runs one
-step at a time. The lanes share the 15 cores of the machine as follows.
+``make ci`` runs its steps in four lanes side by side, and each lane runs one
+step at a time. The lanes share the 15 cores of the machine as follows. The
+fourth lane builds the DDR5-5600 grade (``ci-lane-grade`` in g5600.mk).
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +221,14 @@ step at a time. The lanes share the 15 cores of the machine as follows.
        thread each)
      - early sign-off 387 s, scheduler mutants 599 s at four builds of two
        threads
+   * - grade
+     - 8
+     - the grade's synthesis and layout stages through GDS, then its early
+       sign-off (``-j 3``) beside the proof of its routed netlist, then, once
+       the base's layout checks have ended, the sign-off command's lock,
+       design, bench, placement, macros, grid and slack checks (``-j 4``)
+     - in the run at 974a0df: GDS after 9 min, early sign-off 16 min,
+       checks 24 min (slack 1,412 s)
 
 In the run at cd6528e (from 15:08:35) the layout lane wrote the GDS after 6
 minutes and ended with the layout checks after 25.5 minutes. The function

@@ -21,10 +21,10 @@ $(3)/wbh_%.lib $(3)/wbh_%.spef: $(2)/final.odb flow/views.tcl $(FLOW_COMMON)
 	FLOW_DIR=$(2) VIEWS_DIR=$(3) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) VIEW_CORNER=$$* \
 	$(PNR_RUN) -log $(3)/logs/corner_$$*.log flow/views.tcl > /dev/null || { tail -n 20 $(3)/logs/corner_$$*.log; exit 1; }
 
-$(3)/wbh_%.sdc: constraints/wbh_%.sdc $(foreach corner,$(VIEW_CORNERS),$(3)/wbh_$(corner).spef) flow/views_mode.tcl \
+$(3)/wbh_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(foreach corner,$(VIEW_CORNERS),$(3)/wbh_$(corner).spef) flow/views_mode.tcl \
     $(FLOW_COMMON)
 	@mkdir -p $(3)/logs
-	FLOW_DIR=$(2) VIEWS_DIR=$(3) FUNC_SDC=$(FUNC_SDC) THREADS=$(PNR_THREADS) VIEW_MODE=$$* \
+	FLOW_DIR=$(2) VIEWS_DIR=$(3) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(PNR_THREADS) VIEW_MODE=$$* \
 	$(PNR_RUN) -log $(3)/logs/mode_$$*.log flow/views_mode.tcl > /dev/null || { tail -n 20 $(3)/logs/mode_$$*.log; exit 1; }
 
 $(3)/wbh.lef $(3)/wbh.v: $(3)/wbh_func.sdc ;
@@ -50,7 +50,8 @@ $(eval $(call views,eco-b-views,$(ECO_B_VIEWS_DB_DIR),$(ECO_B_VIEWS_DIR)))
 # the views check must fail on views that claim what they are not
 .PHONY: test-check-views
 test-check-views: views
-	VIEWS_PYTHON=$(VIEWS_PYTHON) tests/check_views.sh $(VIEWS_DB_DIR) $(VIEWS_DIR) $(VIEWS_DIR)/tests
+	VIEWS_PYTHON=$(VIEWS_PYTHON) VIEWS_LIMITS=$(LIMITS_TOML) VIEWS_SETTINGS=$(FLOW_CONFIG) \
+	    tests/check_views.sh $(VIEWS_DB_DIR) $(VIEWS_DIR) $(VIEWS_DIR)/tests
 
 # the base's spare map for the integration notes (generated, committed with scripts/spare_map.py)
 .PHONY: spare-map

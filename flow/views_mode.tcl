@@ -14,8 +14,10 @@ foreach corner {slow fast} {
 
 # The port delays count from the registers' mean clock arrival, so the mode's constraints are read on the built
 # tree and written out with the reference pins that they resolve to.
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/wbh_shift.sdc"}]
+set mode_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
 set ::clock_tree_built 1
-read_sdc constraints/wbh_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $views/work/wbh_$mode.sdc
 

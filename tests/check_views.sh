@@ -6,10 +6,13 @@ database=${1:-build/flow}
 views=${2:-$database/views}
 work=${3:-$views/tests}
 python=${VIEWS_PYTHON:-python3}
+limits=${VIEWS_LIMITS:-signoff/wbh.limits.toml}
+settings=${VIEWS_SETTINGS:-flow/config.tcl}
 rm -rf "$work"
 mkdir -p "$work"
 
-"$python" scripts/check_views.py --views "$views" --def "$database/final.def" > "$work/good.txt"
+"$python" scripts/check_views.py --views "$views" --def "$database/final.def" --limits "$limits" --settings "$settings" \
+    > "$work/good.txt"
 good=$?
 tail -n 1 "$work/good.txt"
 status=0
@@ -23,7 +26,8 @@ for case in fast_from_slow:"liberty fast clock-to-output" lef_pin_removed:"lef p
     name=${case%%:*}
     expected=${case#*:}
     python3 tests/cases/views_doctored.py "$name" "$views" "$work/$name" || exit 1
-    "$python" scripts/check_views.py --views "$work/$name" --def "$database/final.def" > "$work/$name.txt"
+    "$python" scripts/check_views.py --views "$work/$name" --def "$database/final.def" --limits "$limits" \
+        --settings "$settings" > "$work/$name.txt"
     bad=$?
     grep "^FAIL views $expected:" "$work/$name.txt"
     if [ $bad -eq 0 ] || ! grep -q "^FAIL views $expected:" "$work/$name.txt"; then
