@@ -200,9 +200,11 @@ apart from the R13 above.
        about +35 ps in the flow's timing, and the spare groups beside those
        registers may hold LVT or SLVT gates. These are targets of the
        layout and stay out of the locked limits.
-     - the ECO A and ECO B scripts on the grade's routed database, with
-       their own checks (spares, XOR below M1, equivalence, flow timing),
-       whose figures the grade's layout records
+     - the ECO A and ECO B scripts on the grade's routed database g3, with
+       their own checks (spares, XOR below M1, equivalence, flow timing) and
+       bad inputs: decode +98.8 ps and credit compare +102.3 ps on the base,
+       ECO B's changed path +47.3 ps and ECO A's +102.2 ps in the flow's
+       timing (runs g5600_3 and eco_5600)
    * - R14
      - Port budgets scaled with the period (283, 321 and 356 ps) relax the
        specification, because the neighbours' clock-to-output, the wire and
@@ -233,6 +235,7 @@ apart from the R13 above.
        band's current at 1.25 times its value at 1.2 GHz, and both rails
        reach 2.8% or less on the placed estimate before routing. The 584
        return pin registers of the grade stand in that band as well.
-     - the placed drop check (``make g5600-ir-placed``) and the sign-off
-       ``power`` and ``ir`` checks on the grade, with each SRAM at 3.5 mW,
-       whose figures the grade's layout records
+     - the placed drop check (``make g5600-ir-placed``: VDD 1.91%, VSS
+       1.69%, 2.28% with probes, on g3) and the sign-off ``power`` and ``ir``
+       checks on the grade, with each SRAM at no less than 3.5 mW (runs
+       grid_5600, g5600_3 and signoff_g1)

@@ -471,3 +471,77 @@ way ECO A and ECO B are (*wbh specification*, section Metal-only respin):
 
 Free spares are those whose inputs all sit on their group's tie nets and whose
 output is open. The spare map of the released views lists them.
+
+DDR5-5600 grade
+===============
+
+The grade is the same block for a DDR5-5600 channel, with ``core_clk`` at
+1.4 GHz (714.3 ps). It keeps the outline, the pins and their order, the supply
+straps, the modes and every cycle count of release 1.0, so it takes the same
+place in the chip. Its views come from its own routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - part
+     - database or file
+     - made by
+   * - GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC of
+       both modes, spare map
+     - build/g5600/flow/ (layout g3), views in build/g5600/views/
+     - ``make g5600-views``
+   * - functional constraints
+     - constraints/wbh_5600_func.sdc
+     - committed; the shift mode uses constraints/wbh_shift.sdc as release
+       1.0 does
+   * - ECO A and ECO B of the grade
+     - build/g5600/eco/eco_a/, build/g5600/eco/eco_b/
+     - ``make g5600-eco-a``, ``make g5600-eco-b`` (their views,
+       ``make g5600-eco-a-views`` and ``make g5600-eco-b-views``, have not
+       been run on the grade)
+
+The grade's LEF has release 1.0's outline and signal pins, on the same layers
+and at the same places. Its supply pins differ only in the ends of the M8
+straps on the west and east edges, because the grade's M8 mesh is finer over
+the port band. The M9 straps, where the chip's grid joins the block, are the
+same. A top that swaps the grade in must read its own Liberty and SPEF,
+because the port timing and the clock latency differ.
+
+Budgets
+-------
+
+The port budgets keep their external delays in picoseconds, so the
+neighbours' clock-to-output time, the wire between the blocks and the chip's
+skew have the same room as at 1.2 GHz, and the block's side of each boundary
+path is 119 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - external delay
+     - left to the block at 714.3 ps (less 25 ps uncertainty)
+     - worst setup on g3 (report stage)
+   * - ``llc_``, ``prb_``, ``snp_``, ``upd_``
+     - 330 ps
+     - 359 ps
+     - ``llc_`` in +65.8 ps, ``upd_`` in +55.8 ps, ``prb_`` out +146.8 ps
+   * - ``wq_``
+     - 375 ps
+     - 314 ps
+     - in +55.7 ps, out +70.7 ps
+   * - ``orn_``
+     - 415 ps
+     - 274 ps
+     - in +48.8 ps, out +75.9 ps
+   * - ``ahb_``
+     - 1.25 ns (``fab_clk``, 2.5 ns)
+     - 1.225 ns
+     - in +676.9 ps, out +1011.5 ps
+
+The ``orn_`` inputs and the ``llc_`` line return of the grade load only
+registers beside their pins, and ``orn_ready`` comes from a register. A
+notification reaches its first probe in 10 cycles, the last cycle of the
+bound (*wbh interfaces and registers*, section DDR5-5600 grade).

@@ -225,3 +225,28 @@ Not run
 - On g1 the revisions were made before ``free_spare`` gave fast spares their credit. The nearest AO22 was the SLVT
   one of group 114 there, so the credit would not change the choice. Their own checks and bad inputs ran there as
   on g2, with the same results (ECO A equivalent once the compare's load moved instead of the term pin).
+
+On the kept layout g3
+---------------------
+
+Both scripts ran on g3, the grade's layout with its port registers, fast spare groups and grid (run g5600_3),
+with ``make -k g5600-eco-a g5600-eco-a-checks g5600-test-eco-a-checks g5600-eco-b g5600-eco-b-checks
+g5600-test-eco-b-checks`` on 2026-12-26 from commit 974a0df. Every check passed and every bad input failed.
+
+.. code-block:: text
+
+   ECO A  spare_gates 2 spare_140_nor2x2_1 spare_140_invx4_1
+          PASS eco def: no cell added, removed, resized or moved, 2 spare gates used (limit 30), 7 nets rerouted
+          PASS eco xor: 18 layers below M1 equal to the base
+          PASS eco timing: setup 45.4 ps at SS (change 102.2 ps, other paths 45.4 ps against the base's 45.4 ps), hold 6.2 ps
+          eqcheck job: equivalent
+   ECO B  spare_gates 2 spare_139_nor2x2_1 spare_139_ao22x2_0
+          PASS eco def: no cell added, removed, resized or moved, 4 spare gates used (limit 60), 14 nets rerouted
+          PASS eco xor: 18 layers below M1 equal to the base
+          PASS eco timing: setup 45.4 ps at SS (change 47.3 ps, other paths 45.4 ps against the base's 45.4 ps), hold 6.2 ps
+          eqcheck job: equivalent
+
+On g3 ``make g5600-eco-margins`` read the snoop decode at +98.8 ps and the credit compare at +102.3 ps, both
+above the grade's aims of about +85 ps and +35 ps. ECO A took the NOR2 and inverter of the SLVT group beside the
+credit counter, because g3's synthesis builds the compare with a term pin, as release 1.0's does. Neither
+revision had a whole sign-off run on the grade, which the grade does not ask for.
