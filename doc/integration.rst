@@ -545,3 +545,34 @@ The ``orn_`` inputs and the ``llc_`` line return of the grade load only
 registers beside their pins, and ``orn_ready`` comes from a register. A
 notification reaches its first probe in 10 cycles, the last cycle of the
 bound (*wbh interfaces and registers*, section DDR5-5600 grade).
+
+Power of the grade
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 18 32
+
+   * - pin
+     - current
+     - static drop
+     - share of 3%
+     - worst point
+   * - ``VDD``
+     - 296 mA
+     - 2.04% (14.3 mV)
+     - 68%
+     - ``rebuffer3249`` (153.8, 82.1)
+   * - ``VSS``
+     - 296 mA
+     - 1.97% (13.8 mV)
+     - 66%
+     - ``clkbuf_leaf_358_core_clk`` (141.3, 11.1)
+
+The figures come from the power and ir checks of the whole run signoff_g1 on
+layout g3: 206.9 mW at 0.7 V in the TT corner over the bench's workload at
+714.3 ps, of which the SRAMs draw 148.2 mW at their Liberty power (3.9 mW
+each, above the 3.5 mW that the drop checks take at least). The feed points
+are those of release 1.0, 90 a rail, so each feed carries about 3.3 mA. As for
+release 1.0, every figure is an estimate, because the SRAM power is only what
+their Liberty states.

@@ -60,3 +60,4 @@ g5600_2_x6,report (grade; repair margins),0.0320,0,0.0069,0 edges short,0 (route
 g5600_3,place (grade g3),0.0241,0,-0.0054,not run,not run,45672
 g5600_3,route (grade g3),0.0454,0,0.0063,0 edges short,0 (router),46530
 g5600_3,report (grade g3),0.0488,0,0.0063,not run,not run,not run
+signoff_g1,signoff record (grade g3),0.0478,0,0.0045,not run,0 (DRC deck),16807 (standard cells only)

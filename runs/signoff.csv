@@ -53,3 +53,21 @@ wbh-eco_b,setup_slack_ns,0.044383
 wbh-eco_b,synth_cells,86665
 wbh-eco_b,timed_endpoints,96182
 wbh-eco_b,wire_length_um,1.04747e+06
+wbh_5600,bench_harvest_cycles_per_line,1
+wbh_5600,bench_notify_to_probe_cycles,10
+wbh_5600,bench_row_scan_cycles,1
+wbh_5600,bench_scan_lanes,32
+wbh_5600,cell_area_um2,16807.4
+wbh_5600,core_area_um2,70888.2
+wbh_5600,die_area_um2,71081.3
+wbh_5600,excepted_endpoints,1172
+wbh_5600,exceptions,18
+wbh_5600,hold_slack_ns,0.004494
+wbh_5600,max_delays_ns,13.2143
+wbh_5600,period_ns,0.7143
+wbh_5600,power_mw,206.893
+wbh_5600,row_scan_ratio,1
+wbh_5600,setup_slack_ns,0.047828
+wbh_5600,synth_cells,89453
+wbh_5600,timed_endpoints,98610
+wbh_5600,wire_length_um,1.07575e+06

@@ -12,7 +12,7 @@ for DDR5-4800. The DDR5-5600 grade runs it at 1.4 GHz in the same outline.
 | release | configuration | commit | state |
 |---|---|---|---|
 | 1.0 | DDR5-4800, `core_clk` 1.2 GHz, base layout s24 with ECO A and ECO B | 21eb0f8 | released |
-| 1.1 | DDR5-5600 grade, `core_clk` 1.4 GHz, `make g5600-TARGET` into build/g5600/ | not yet made | in progress |
+| 1.1 | DDR5-5600 grade, `core_clk` 1.4 GHz, `make g5600-TARGET` into build/g5600/ | not yet made | layout g3 at 4d82f5c: whole run SIGNOFF FAIL on one check (slew), 27 checks passed |
 
 From a clean checkout of 21eb0f8, `make release` rebuilt s24 and both revisions byte for byte, and its three whole
 runs of the sign-off command ended SIGNOFF PASS with the release bars (wbh 29 checks passed, wbh-eco_a 30,
@@ -21,44 +21,45 @@ wbh-eco_b 30). The make ended with exit 0 after 6 hours 53 minutes (runs/signoff
 ## Targets and results
 
 Release 1.0 figures are from s24 (runs/route_7.rst) and signoff_7 unless the run says otherwise. Every figure of
-each row is in *wbh release 1.0 results*, section Targets. The grade's columns will be filled from its own layout.
+each row is in *wbh release 1.0 results*, section Targets. The grade's figures are from its layout g3 (runs/g5600_3.rst)
+and the whole run signoff_g1 on it (runs/signoff_g1.rst).
 
 | target | specification | release 1.0 measured | release 1.0 run | DDR5-5600 grade measured | grade run |
 |---|---|---|---|---|---|
-| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty (grade 714.3 ps) | +44.3 ps at SS | sign-off slack check (signoff_7) | not yet measured | |
-| fabric clock, setup | 2.5 ns at SS | +617.9 ps at SS | report stage (port_timing.rpt) | not yet measured | |
-| hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +29.4 ps at SS | sign-off slack check (signoff_7) | not yet measured | |
-| scan shift | 10 ns in the shift mode | setup +5.47 ns at SS, hold +9.2 ps at FF | sign-off slack check (signoff_7) | not yet measured | |
-| modes | functional and scan shift | 0 unconstrained endpoints of 96,182 | sign-off slack, sdc and constrained checks (signoff_7) | not yet measured | |
-| ports `llc_`, `prb_`, `snp_`, `upd_` | 330 ps in and out | `llc_` in +92.1 ps at SS | report stage | not yet measured | |
-| ports `wq_` | 375 ps | in +180.4 ps, out +216.2 ps | report stage | not yet measured | |
-| ports `orn_` | 415 ps | in +47.9 ps, out +210.7 ps | report stage | not yet measured | |
-| ports `ahb_` | 1.25 ns | in +710.7 ps, out +943.0 ps | report stage | not yet measured | |
-| port register skew | within 5% of the period (41.7 ps, grade 35.7 ps) | 7.5 ps at TT (core_clk) | sign-off clocks check (signoff_7) | not yet measured | |
-| row scan | one row every 32/LANES free bank cycles | 1 cycle a row | bench, +test=workload and +test=updates; goals check | not yet measured | |
-| harvest | one line a cycle | 1 cycle a line | bench, +test=workload; goals check | not yet measured | |
-| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency; goals check | not yet measured | |
-| snoop to squash | one cycle from the port register | squash at the next edge, +109.3 ps at SS | bench, +test=races; `make eco-margins` (runs/eco_b.rst) | not yet measured | |
-| size | about 82,000 cells at 32 lanes | 86,552 cells | runs/rtl_freeze.rst | not yet measured | |
-| SLVT share | at most 28% of cells | 4.9% | own Vt check (signoff_7) | not yet measured | |
-| outline | die area at most 71,081.4 um2 | 71,081.3 um2 | sign-off placement check and goals (signoff_7) | not yet measured | |
-| spares | at least 2% of cell area, every point within 25 um | 2.36%, farthest point 23.8 um | floorplan check in `make ci` | not yet measured | |
-| scan | 16 chains, shifting end to end | all 16 shift end to end | own scan shift check (signoff_7) | not yet measured | |
-| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 55.6 ps at FF and 99.7 ps at SS | own clock check (signoff_7) | not yet measured | |
-| routing | M1 to M7, no violation, no open net | 0 violations, 0 open nets | sign-off routing check (signoff_7) | not yet measured | |
-| supply layers | M8 and M9 | mesh on M8 and M9 | sign-off grid check (signoff_7) | not yet measured | |
-| slew, capacitance | Liberty and SDC limits | worst slew 0.2918 ns at SS | sign-off electrical check (signoff_7) | not yet measured | |
-| static IR drop | at most 3% per rail (grade: SRAM 3.5 mW) | VDD 1.79%, VSS 2.47% at 176.0 mW | sign-off power and ir checks (signoff_7) | not yet measured | |
-| DRC, LVS | clean | DRC 0 markers judged, LVS 7 of 7 | sign-off drc and lvs checks (signoff_7) | not yet measured | |
-| antenna | no violation | not applicable | sign-off antenna check (signoff_7) | not yet measured | |
-| equivalence | netlists equal to the RTL | both proved | sign-off equiv and rtl checks | not yet measured | |
-| outputs after reset | never unknown | known every cycle | own reset check (signoff_7) | not yet measured | |
-| hand-off views | each view what it claims | all 26 items pass | views check | not yet measured | |
-| ECO A | within 30 spare gates, metal only | 2 spare gates, SIGNOFF PASS, 30 checks passed | runs/eco_a.rst, runs/signoff_7.rst | not yet measured | |
-| ECO B | as ECO A, on ECO A's database | 2 spare gates (4 with ECO A), SIGNOFF PASS, 30 checks passed | runs/eco_b.rst | not yet measured | |
+| core clock, setup | 833.3 ps at SS, 5% OCV, 25 ps uncertainty (grade 714.3 ps) | +44.3 ps at SS | sign-off slack check (signoff_7) | +47.8 ps at SS | sign-off slack check (signoff_g1) |
+| fabric clock, setup | 2.5 ns at SS | +617.9 ps at SS | report stage (port_timing.rpt) | +502.1 ps at SS | report stage on g3 (runs/g5600_3.rst) |
+| hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +29.4 ps at SS | sign-off slack check (signoff_7) | +4.5 ps at FF, +25.0 ps at SS | sign-off slack check (signoff_g1) |
+| scan shift | 10 ns in the shift mode | setup +5.47 ns at SS, hold +9.2 ps at FF | sign-off slack check (signoff_7) | setup +5.43 ns at SS, hold +4.5 ps at FF | sign-off slack check (signoff_g1); own scan shift check |
+| modes | functional and scan shift | 0 unconstrained endpoints of 96,182 | sign-off slack, sdc and constrained checks (signoff_7) | 0 unconstrained endpoints of 98,610 | sign-off slack, sdc and constrained checks (signoff_g1) |
+| ports `llc_`, `prb_`, `snp_`, `upd_` | 330 ps in and out | `llc_` in +92.1 ps at SS | report stage | `llc_` in +65.8 ps, `upd_` in +55.8 ps at SS | report stage (g5600_3) |
+| ports `wq_` | 375 ps | in +180.4 ps, out +216.2 ps | report stage | in +55.7 ps, out +70.7 ps | report stage (g5600_3) |
+| ports `orn_` | 415 ps | in +47.9 ps, out +210.7 ps | report stage | in +48.8 ps, out +75.9 ps | report stage (g5600_3) |
+| ports `ahb_` | 1.25 ns | in +710.7 ps, out +943.0 ps | report stage | in +676.9 ps, out +1011.5 ps | report stage (g5600_3) |
+| port register skew | within 5% of the period (41.7 ps, grade 35.7 ps) | 7.5 ps at TT (core_clk) | sign-off clocks check (signoff_7) | 9.9 ps (core_clk) | sign-off clocks check (signoff_g1) |
+| row scan | one row every 32/LANES free bank cycles | 1 cycle a row | bench, +test=workload and +test=updates; goals check | 1 cycle a row | bench; goals check (signoff_g1) |
+| harvest | one line a cycle | 1 cycle a line | bench, +test=workload; goals check | 1 cycle a line | bench; goals check (signoff_g1) |
+| notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency; goals check | 10 cycles (port register) | bench, +test=latency; goals check (signoff_g1) |
+| snoop to squash | one cycle from the port register | squash at the next edge, +109.3 ps at SS | bench, +test=races; `make eco-margins` (runs/eco_b.rst) | squash at the next edge, decode +98.8 ps in the flow | bench, +test=races; `make g5600-eco-margins` (g5600_3) |
+| size | about 82,000 cells at 32 lanes | 86,552 cells | runs/rtl_freeze.rst | 89,453 cells; 111,336 placed | synthesis; sign-off placement check (signoff_g1) |
+| SLVT share | at most 28% of cells | 4.9% | own Vt check (signoff_7) | 11.1% | own Vt check (g5600_3) |
+| outline | die area at most 71,081.4 um2 | 71,081.3 um2 | sign-off placement check and goals (signoff_7) | 71,081.3 um2, the same outline | sign-off placement check and goals (signoff_g1) |
+| spares | at least 2% of cell area, every point within 25 um | 2.36%, farthest point 23.8 um | floorplan check in `make ci` | 2.40%, farthest point 23.8 um | floorplan check (g5600_3) |
+| scan | 16 chains, shifting end to end | all 16 shift end to end | own scan shift check (signoff_7) | all 16 shift end to end | own scan shift check (g5600_3) |
+| SRAM clock lead | at least 40 ps at FF, about 80 ps at SS | at least 55.6 ps at FF and 99.7 ps at SS | own clock check (signoff_7) | at least 41.3 ps at FF and 76.6 ps at SS | own clock check (g5600_3) |
+| routing | M1 to M7, no violation, no open net | 0 violations, 0 open nets | sign-off routing check (signoff_7) | 0 violations, 0 open nets | sign-off routing check (signoff_g1) |
+| supply layers | M8 and M9 | mesh on M8 and M9 | sign-off grid check (signoff_7) | mesh on M8 and M9, finer M8 over the port band | sign-off grid check (signoff_g1); runs/grid_5600.rst |
+| slew, capacitance | Liberty and SDC limits | worst slew 0.2918 ns at SS | sign-off electrical check (signoff_7) | **open**: 12 pins over the limit at SS, worst 0.3307 ns | sign-off electrical check (signoff_g1); signoff/pending |
+| static IR drop | at most 3% per rail (grade: SRAM 3.5 mW) | VDD 1.79%, VSS 2.47% at 176.0 mW | sign-off power and ir checks (signoff_7) | VDD 2.04%, VSS 1.97% at 206.9 mW | sign-off power and ir checks (signoff_g1) |
+| DRC, LVS | clean | DRC 0 markers judged, LVS 7 of 7 | sign-off drc and lvs checks (signoff_7) | DRC 0 markers judged, LVS 7 of 7 | sign-off drc and lvs checks (signoff_g1) |
+| antenna | no violation | not applicable | sign-off antenna check (signoff_7) | not applicable | sign-off antenna check (signoff_g1) |
+| equivalence | netlists equal to the RTL | both proved | sign-off equiv and rtl checks | both proved | sign-off equiv and rtl checks (signoff_g1); `make ci` |
+| outputs after reset | never unknown | known every cycle | own reset check (signoff_7) | known every cycle | own reset check (g5600_3) |
+| hand-off views | each view what it claims | all 26 items pass | views check | all 26 items pass | views check (`make g5600-views`) |
+| ECO A | within 30 spare gates, metal only | 2 spare gates, SIGNOFF PASS, 30 checks passed | runs/eco_a.rst, runs/signoff_7.rst | 2 spare gates, change +102.2 ps in the flow, proved | runs/eco_5600.rst |
+| ECO B | as ECO A, on ECO A's database | 2 spare gates (4 with ECO A), SIGNOFF PASS, 30 checks passed | runs/eco_b.rst | 2 spare gates (4 with ECO A), change +47.3 ps in the flow, proved | runs/eco_5600.rst |
 
 For the grade the core clock is 714.3 ps, the port budgets stay the same in picoseconds, and each SRAM is counted
-at 3.5 mW in the drop check. Cycle counts and the other limits are those of release 1.0.
+at no less than 3.5 mW in the drop check (its Liberty power at 714.3 ps, 3.9 mW, stands above that). Cycle counts and the other limits are those of release 1.0.
 
 ## Status
 
@@ -77,7 +78,11 @@ Open:
 - The placed static drop is the project's own estimate (runs/ir_3.rst), and the routed ir check decides.
 - The SEC-DED decode has the least setup margin, +44.3 ps (signoff_5).
 - The router's extraction reads about 10 ps less setup than sign-off (runs/timing_1.rst).
-- The DDR5-5600 grade is in progress and has no figures yet.
+- DDR5-5600 grade (release 1.1 not yet made): `make signoff-5600` from a clean checkout of 4d82f5c ran the whole
+  sign-off with `--record` on layout g3 in 141 minutes and ended SIGNOFF FAIL: 27 checks passed, and the electrical
+  check found 12 pins over the 0.32 ns slew limit at SS (worst 0.3307 ns), all on one net that timing repair left
+  on an INVx1 driving 11 inverters (runs/signoff_g1.rst, signoff/pending). The release run with `--release` has not
+  been made. `make ci` takes 58 minutes with the grade's lane (doc/flow.rst), not near 30.
 
 ## Using it
 
