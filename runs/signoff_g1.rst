@@ -41,13 +41,16 @@ Cause of the slew miss
 ----------------------
 
 All 12 pins are the input of ten inverters and the output of their driver on one net, ``net14917``. Its driver
-``rebuffer14917`` is an INVx1 (RVT) that timing repair placed after global route, and it drives 11 inverters spread
-over about 30 um of the port band. The flow's own reports after routing and after the sign-off extraction list no
-slew violator, so the limit was never reached on the flow's side; the sign-off timer reads 0.3307 ns at SS, 3%
-over the limit, while the slew at TT (0.2156 ns) and FF are far under it.
+``rebuffer14917`` is an INVx1 (RVT), placed by the timing repair of the placement stage, that drives 11 inverters
+spread over about 30 um of the port band. It belongs to the scan enable tree: its input net also feeds
+``scan_en`` buffers and the SE pins of ``u_harvest_buf.out_data`` registers. The flow times the functional mode,
+where ``scan_en`` is held at 0, and its reports after routing and after the sign-off extraction list no slew
+violator; the repair of slew at global route, which the flow adds for that tree (flow/global_route.tcl), left this
+net under the limit with its margin on the global routes. The sign-off timer reads 0.3307 ns at SS, 3% over the
+limit, while the slew at TT (0.2156 ns) and FF is far under it.
 
-Fix (not yet made): size the driver for its load before routing, by repairing slew once more after the global
-route stage's timing repair in the grade, or by a scripted change of that driver on the routed database. The row
+Fix (not yet made): size the scan enable tree's drivers for their loads on the routed wires, by a scripted change
+of the driver on the routed database or a larger slew margin on that tree at global route. The row
 stands in signoff/pending until a run shows it gone.
 
 Not run: the release bars (``--release``), and the own checks and ECO scripts in this make before its end was
