@@ -80,8 +80,8 @@ Open:
 - The router's extraction reads about 10 ps less setup than sign-off (runs/timing_1.rst).
 - DDR5-5600 grade (release 1.1 not yet made): `make signoff-5600` from a clean checkout of 4d82f5c ran the whole
   sign-off with `--record` on layout g3 in 141 minutes and ended SIGNOFF FAIL: 27 checks passed, and the electrical
-  check found 12 pins over the 0.32 ns slew limit at SS (worst 0.3307 ns), all on one net that timing repair left
-  on an INVx1 driving 11 inverters (runs/signoff_g1.rst, signoff/pending). The release run with `--release` has not
+  check found 12 pins over the 0.32 ns slew limit at SS (worst 0.3307 ns), all on one net of the scan enable tree,
+  an INVx1 driving 11 inverters (runs/signoff_g1.rst, signoff/pending). The release run with `--release` has not
   been made. `make ci` takes 58 minutes with the grade's lane (doc/flow.rst), not near 30.
 
 ## Using it
