@@ -177,13 +177,28 @@ module wbh_scan_sched #(
         assign room_take = ~&busy_take;
     end
 
+    // At 16 lanes each lane reads two banks for a row, so the lanes take a row
+    // only every second cycle. Ready is then low in the cycle after one in
+    // which a notification may take a slot: after a handshake that allocates,
+    // or with port registers, where that handshake is seen a cycle late, after
+    // every cycle in which ready was high in the accepting mode.
+    logic pace;
+
+    if (BANKS == 1) begin : g_pace_off
+        assign pace = 1'b0;
+    end else if (PORT_REGISTERS) begin : g_pace_skid
+        assign pace = orn_ready & accept_mode;
+    end else begin : g_pace
+        assign pace = allocate;
+    end
+
     // ready is computed with the enable it is sampled with, so a notification
     // taken while the queue is full is always one that is discarded
     always_ff @(posedge clk) begin
         if (rst_early) begin
             orn_ready <= 1'b0;
         end else begin
-            orn_ready <= walk_done & (~cfg_enable | (allocate ? room_take : room_hold));
+            orn_ready <= walk_done & (~cfg_enable | (~pace & (allocate ? room_take : room_hold)));
         end
     end
 
