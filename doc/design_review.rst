@@ -9,9 +9,11 @@ clocks, power and the design's own hazards) and kept only faults that it
 could show. That review gave findings R1 to R12. A second review of the
 protocol gave cases S1 to S4, which the ``prb_done`` report and the squash
 re-check at the ``wq`` port register fix. R13 was found later, by the
-testbench's updates run on the RTL, and is listed in the same form. Each row
-gives the failing case, its severity, the fix now in the specification and
-the run that covers it. Bench runs are named by their ``+test`` argument.
+testbench's updates run on the RTL, and is listed in the same form. M1 is a
+miss of the RTL against the requirements that is still open in release 1.0
+and the DDR5-5600 grade. Each row gives the failing case, its severity, the
+fix in the specification and the run that covers it. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +175,20 @@ the run that covers it. Bench runs are named by their ``+test`` argument.
        length covers the core side's capture and its return to idle.
      - ``+test=fab_reset``, ``+test=both_resets``, in each cycle of a
        transfer
+   * - M1
+     - The requirements give the harvest buffer one 8 KB row (128 lines) in
+       four 64 x 256 data macros, one 128 x 64 macro of check bits and one of
+       address and state. A buffered line must stay checked against snoops,
+       which takes a tracker entry per line, and the tracker has the required
+       64 entries. The buffer slot is the 6-bit entry id, so words 32 to 63
+       of every data macro and 64 to 127 of both 128 x 64 macros are never
+       addressed, and while the write queue withholds credits at most 64
+       lines of an open row, less those in flight, can be held.
+     - medium
+     - Open in release 1.0 and the grade. A 128-entry tracker, or a snoop
+       compare on the buffer side for lines without an entry, meets the
+       requirement. Either is an RTL change and needs a new layout.
+     - none, the capacity is stated in the specification, section Units
 
 DDR5-5600 grade
 ===============

@@ -265,18 +265,27 @@ step. The core reset must be a channel reset because of three properties of
 the interface:
 
 * ``llc_rsp``, ``snp``, ``upd`` and ``wq_credit_return`` cannot be refused,
-  and the block ignores them while it is in reset.
+  and the block ignores them while it is in reset. Every input counts only
+  from the cycle that begins at the third rising edge of ``core_clk`` at which
+  ``core_rst_n`` is high.
 * The block's credit count starts at 0, so the write queue must return all
-  of its free entries as credits after the reset, and must hold none from
-  before it.
+  of its free entries as credits after the reset, from that cycle on, and
+  must hold none from before it. No probe issues until it has returned at
+  least 4 (12 after ECO A).
 * The block forgets its outstanding harvests. The ring stop's reset must clear
   every harvest-pending mark in the LLC, which leaves those lines dirty and
   loses no data.
 
 The block still presents transfers at the first three ``core_clk`` edges after
 ``core_rst_n`` falls, and the neighbours must take them. Harvesting goes on
-through a fabric reset with the configuration that the core domain holds. The
-details are in *wbh interfaces and registers*, section Resets.
+through a fabric reset with the configuration that the core domain holds.
+
+The subordinate's own reset acts only after its synchroniser, and a core
+register write takes ``ahb_hwdata`` when its crossing starts, which can be as
+late as the third rising edge of ``fab_clk`` after ``fab_rst_n`` falls. A
+manager that shares ``fab_rst_n`` must therefore hold ``ahb_hwdata`` of a
+write in its data phase up to that edge, or the write can land with other
+data. The details are in *wbh interfaces and registers*, section Resets.
 
 Duties of the LLC and the write queue
 =====================================

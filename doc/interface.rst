@@ -361,14 +361,18 @@ Notifications
 -------------
 
 A notification is transferred in every cycle in which ``orn_valid`` and
-``orn_ready`` are both high. ``orn_ready`` is a register output and is high
-only when the 16-entry open-row queue has a free entry, the set-state clearing
-walk has finished and the core domain is out of reset. The scheduler may hold
+``orn_ready`` are both high. ``orn_ready`` is a register output. It is high
+only when the set-state clearing walk has finished, the core domain is out of
+reset, and either ``CTRL.ENABLE`` is 0 or the 16-entry open-row queue has a
+free entry. At 16 lanes each lane reads two banks for a row, so ``orn_ready``
+is also low in the cycle after a handshake that allocates a queue entry, and
+rows are taken no faster than one every 2 cycles. The scheduler may hold
 ``orn_valid`` high and change ``orn_row`` in any cycle. A row's queue entry is
 freed when every lane has reported and the row's last hit has been probed. A
 row notified twice takes two entries, and each is scanned and harvested on its
-own. With ``CTRL.ENABLE`` = 0 notifications are accepted and discarded, and no
-probe issues.
+own. With ``CTRL.ENABLE`` = 0 notifications are accepted and discarded, even
+with a full queue, and no probe issues. Rows queued when ``ENABLE`` is written
+0 stay queued, and their hits are probed once ``ENABLE`` is 1 again.
 
 Probes
 ------
@@ -513,14 +517,16 @@ reorder data.
 Write queue and credits
 -----------------------
 
-The block keeps an 8-bit count of free credits, 0 after a core reset, that
-rises by one in each cycle with ``wq_credit_return`` high and falls by one in
-each cycle with ``wq_valid`` high. Up to any cycle, the number of hand-offs
-never exceeds the number of credits returned in earlier cycles since the
-reset. The write queue must never hold more than
-255 credits for the block. A credit taken by a line that is blocked at the
-``wq`` port register by a squash is given back inside the block and never
-appears as a hand-off.
+The block keeps an 8-bit count of free credits, 0 after a core reset. A
+credit returned in cycle k is counted from cycle k + 3. A line takes its
+credit when it is committed to leave, at the pass-through or the buffer read,
+four cycles before its ``wq_valid``. ``STATUS[7:0]`` and the probe threshold
+read this count. Up to any cycle, the number of hand-offs never exceeds the
+number of credits returned in earlier cycles since the reset. The write queue
+must never hold more than 255 credits for the block. A credit taken by a line
+that is blocked at the ``wq`` port register by a squash never appears as a
+hand-off. It is given back inside the block and counted again from the cycle
+after the one in which the hand-off would have been presented.
 
 Each hand-off carries the address from the line's tracker entry, the data
 after SEC-DED correction and check bytes recomputed from that data. A word
@@ -646,7 +652,51 @@ after a core reset.
      - 0
      -
 
-An event in the same core cycle as a ``CLEAR`` write may be counted or lost.
+A counter or ``STATUS`` field holds an event of cycle n from the cycle given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - register or field
+     - event in cycle n
+     - held from cycle
+   * - ``ROWS``
+     - notification handshake
+     - n + 3
+   * - rows queued
+     - handshake that allocates a queue entry
+     - n + 2
+   * - ``PROBES``
+     - ``prb_valid``
+     - n + 2
+   * - ``LINES``
+     - ``wq_valid``
+     - n + 2
+   * - ``SQUASHES``
+     - done report of the squashed harvest
+     - n + 2
+   * - ``DROPS``
+     - ``llc_rsp_valid`` of the dropped return
+     - n + 3
+   * - ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``
+     - hand-off, or the cycle in which a blocked line's hand-off would have
+       been presented
+     - n + 1
+   * - live entries
+     - ``prb_valid``
+     - n, up to the cycle before the harvest's done report
+   * - free credits
+     - see section Write queue and credits
+     -
+
+``SQUASHES`` counts every harvest whose entry a squashing snoop hit while the
+entry was live, also one that ends with a clean return, which ``DROPS`` counts
+as well. The ECC counters count the words of every line that reaches the
+SEC-DED check, also a line that is then blocked at the ``wq`` port register by
+a squash. An event in the same core cycle as a ``CLEAR`` write may be counted
+or lost.
 
 Where requests meet
 ===================
@@ -681,8 +731,10 @@ Where requests meet
      - The scan may see it or not (order free). An update to a lane's bank in
        its read cycle delays that lane's read by one cycle.
      - ``+test=updates``
-   * - update while the clearing walk runs (before ``STATUS`` bit 20 is 1)
-     - The update is dropped, and the walk leaves every word 0.
+   * - update while the clearing walk runs
+     - An update in the second cycle before ``orn_ready`` first rises after
+       the reset, or later, is kept, and earlier ones are dropped. The walk
+       leaves every word 0.
      - ``+test=core_reset``
    * - two rows dirty in the same columns
      - Each line has its own entry and slot, and both are harvested in any
@@ -701,7 +753,7 @@ Where requests meet
      - No probe issues. Returns go on and wait in the buffer while no credit
        is free.
      - ``+test=credits``
-   * - credit return and hand-off in the same cycle
+   * - a returned credit counted in the cycle in which a line takes one
      - The count does not change.
      - ``+test=credits``
    * - line return with no live entry
@@ -755,7 +807,10 @@ be harvested once more after the reset.
        with ``ahb_hreadyout`` at 1. The crossing's data registers are not
        reset.
      - Harvesting goes on with the configuration the core holds. A core
-       register write in flight takes effect whole or not at all.
+       register write in flight takes effect whole or not at all, with the
+       ``ahb_hwdata`` that the subordinate sees when the crossing starts,
+       which can be as late as the third rising edge of ``fab_clk`` after
+       ``fab_rst_n`` falls.
    * - both
      - each its own length
      - as both rows above, with the releases in either order
@@ -772,9 +827,18 @@ acknowledge (one more cycle), about 13.3 ns in all, so that the core side is
 idle before the fabric side leaves reset. A reset shorter than its minimum may
 leave the crossing out of step.
 
-An access in the first cycle after a reset is handled as follows: a
-notification is not accepted until the walk has finished, and an AHB access in
-the first ``fab_clk`` cycle after the fabric reset is served normally.
+Every core input is ignored before the cycle that begins at the third rising
+edge of ``core_clk`` at which ``core_rst_n`` is high, and counts from that
+cycle on. A credit returned earlier is lost. The write queue returns its
+credits from that cycle on, and no probe issues unless it gives the block at
+least 4 of them (12 after ECO A). A notification is not accepted until the
+walk has finished, and an AHB access in the first ``fab_clk`` cycle after the
+fabric reset is served normally.
+
+The walk leaves every set-state word 0, and the LLC sends updates only for
+changes. Lines that were dirty before the reset are therefore probed only
+after the LLC sends their word again, which it may do from the second cycle
+before ``orn_ready`` first rises (section Where requests meet).
 
 Rules for the LLC and the write queue
 =====================================
@@ -801,7 +865,8 @@ models check them together with the block's own rules.
    every change of valid, dirty or tag in the four LRU-end ways of a set.
 6. The write queue takes a line in every cycle with ``wq_valid`` high, returns
    a credit for each entry it frees, returns its free entries as credits after
-   the channel reset, and holds at most 255 credits for the block. It may
+   the channel reset from the first cycle in which the block's inputs count
+   (section Resets), and holds at most 255 credits for the block. It may
    discard a poisoned line, since the LLC still holds the line dirty.
 
 SEC-DED code
@@ -809,10 +874,100 @@ SEC-DED code
 
 Each 64-bit word of a line has a check byte of a (72,64) Hsiao code. The
 parity-check matrix is H = [D I], where I is the 8 x 8 identity for the check
-bits and the columns of D are the constant table ``COLUMN`` of module
-``wbh_secded_enc``. Check bit r is the XOR of the data bits whose column has
-bit r set, so a word of zeros has a check byte of zeros. The decoder
-``wbh_secded_dec`` reads its columns from the same encoder.
+bits and D holds the 64 data columns of the table below. Each column is a hex
+byte whose bit r is the entry of check bit r, and data bit 8m + j stands in
+the row of bits 8m to 8m + 7 under +j. Check bit r is the XOR of the data bits
+whose column has bit r set, so a word of zeros has a check byte of zeros. For
+example, data bit 0 has column 0x07 and enters check bits 0, 1 and 2, so the
+word 0x0000000000000001 has the check byte 0x07. The block's encoders and
+decoders use these columns, and the LLC must use them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
+
+   * - data bits
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0 to 7
+     - 0x07
+     - 0x0B
+     - 0x13
+     - 0x23
+     - 0x43
+     - 0x83
+     - 0x0D
+     - 0x15
+   * - 8 to 15
+     - 0x25
+     - 0x45
+     - 0x85
+     - 0x19
+     - 0x29
+     - 0x49
+     - 0x89
+     - 0x31
+   * - 16 to 23
+     - 0x51
+     - 0x91
+     - 0x61
+     - 0xA1
+     - 0xC1
+     - 0x0E
+     - 0x16
+     - 0x26
+   * - 24 to 31
+     - 0x46
+     - 0x86
+     - 0x1A
+     - 0x2A
+     - 0x4A
+     - 0x8A
+     - 0x32
+     - 0x52
+   * - 32 to 39
+     - 0x92
+     - 0x62
+     - 0xA2
+     - 0xC2
+     - 0x1C
+     - 0x2C
+     - 0x4C
+     - 0x8C
+   * - 40 to 47
+     - 0x34
+     - 0x54
+     - 0x94
+     - 0x64
+     - 0xA4
+     - 0xC4
+     - 0x38
+     - 0x58
+   * - 48 to 55
+     - 0x98
+     - 0x68
+     - 0xA8
+     - 0xC8
+     - 0x70
+     - 0xB0
+     - 0xD0
+     - 0xE0
+   * - 56 to 63
+     - 0x1F
+     - 0x3E
+     - 0x7C
+     - 0xF8
+     - 0xF1
+     - 0xE3
+     - 0xC7
+     - 0x8F
+
 
 .. list-table::
    :header-rows: 1
@@ -861,10 +1016,12 @@ are listed in *wbh specification*, section DDR5-5600 grade.
    * - ``core_clk``
      - 1.2 GHz (833.3 ps)
      - 1.4 GHz (714.3 ps)
-   * - ``orn_ready`` high
-     - when the open-row queue has a free entry
+   * - ``orn_ready`` high, with the walk finished and ``CTRL.ENABLE`` = 1
+     - when the open-row queue has a free entry, and at 16 lanes no handshake
+       allocated an entry in the cycle before
      - when the queue has a free entry besides the one kept for a
-       notification transferred in the cycle before
+       notification transferred in the cycle before, and at 16 lanes
+       ``orn_ready`` was low in the cycle before
    * - notification handshake to the row's first ``prb_valid``, under the
        conditions of *wbh specification*, section Notification path
      - 9 cycles
@@ -875,17 +1032,20 @@ are listed in *wbh specification*, section DDR5-5600 grade.
    * - last cycle in which a snoop squashes
      - h - 2
      - h - 2
-   * - ``ROWS`` and rows queued in ``STATUS``
-     - count a notification from the second edge after its handshake
-     - from the third edge
+   * - ``ROWS``, rows queued in ``STATUS`` and ``DROPS``
+     - hold an event from the cycle of section Registers
+     - from one cycle later
 
 A notification is transferred in every cycle in which ``orn_valid`` and
 ``orn_ready`` are both high, as above, and ``orn_ready`` is still a register
 output. It is loaded from registered state only, so it cannot know of a
 transfer in the cycle in which it is loaded. While it is high and
 ``CTRL.ENABLE`` is 1, it stays high only if two entries are free, and it can
-therefore be low for one cycle while one entry is free. The queue still takes
-16 rows. The scheduler must not read the queue's state from ``orn_ready``.
+therefore be low for one cycle while one entry is free. At 16 lanes it is low
+in every cycle after one in which it was high with ``CTRL.ENABLE`` = 1, so
+rows are taken no faster than one every 2 cycles, as in release 1.0. The
+queue still takes 16 rows. The scheduler must not read the queue's state from
+``orn_ready``.
 
 A snoop in the cycle of a line return, or in the cycle after it, squashes the
 harvest as in section Where requests meet. The outcome of a snoop in cycle c

@@ -121,11 +121,11 @@ and synchronisers are used only through their wrappers.
        256-cycle clearing walk after a core reset.
    * - ``wbh_scan_lane`` (``LANES``)
      - Queues eight broadcast rows (the head row under read and a seven-entry
-       ring behind it), reads its bank (two banks in turn at 16 lanes),
-       compares the four tags and registers four hit bits and four column[1:0]
-       fields, marked with the row's queue slot. A lane
-       that loses a cycle to an update catches up on its own. Each lane has its
-       own clock gate.
+       ring behind it), reads its bank (at 16 lanes lane l reads banks 2l and
+       2l + 1, the even bank first), compares the four tags and registers four
+       hit bits and four column[1:0] fields, marked with the row's queue slot.
+       A lane that loses a cycle to an update catches up on its own. Each lane
+       has its own clock gate.
    * - ``wbh_candidate``
      - Keeps the hit vectors of every queued row (16 rows of 128 hits with their
        column bits), written by row slot as the lanes report, and offers one
@@ -141,11 +141,12 @@ and synchronisers are used only through their wrappers.
      - 64 entries of line address and state, each compared with every snoop in
        the cycle after the ``snp`` port register.
    * - ``wbh_harvest_buf``
-     - The line path: pass-through, 128 buffer slots in four ``fakeram7_64x256``
-       data macros (two pairs, one line per pair word), one
-       ``fakeram7_128x64`` of check bits and one of address and state, the
-       merge, SEC-DED check and correction, re-encoding, the ``wq`` port
-       register, the credit count and the ``prb_done`` reports.
+     - The line path: pass-through, a buffer of 64 lines, one slot per tracker
+       entry, in four ``fakeram7_64x256`` data macros (two pairs, one line per
+       pair word, words 0 to 31 used), one ``fakeram7_128x64`` of check bits
+       and one of address and state (words 0 to 63 used), the merge, SEC-DED
+       check and correction, re-encoding, the ``wq`` port register, the credit
+       count and the ``prb_done`` reports.
    * - ``wbh_secded_enc``, ``wbh_secded_dec``
      - (72,64) Hsiao encoder and decoder, eight of each on the line path.
    * - ``wbh_core_regs``
@@ -178,6 +179,15 @@ line that waits in the buffer can still be overtaken by a newer write-back of
 the same line. At most 64 harvests are therefore in flight. The slot of a line
 is fixed by its entry, so a slot is free whenever its entry is free and no
 second free list is kept.
+
+The buffer therefore holds at most 64 lines, because a buffered line keeps its
+tracker entry for the snoop compare and the tracker has 64 entries. The data
+macros are addressed with {0, slot[5:1]} and the check and state macros with
+{0, slot}, so words 32 to 63 of every data macro and words 64 to 127 of both
+``fakeram7_128x64`` macros are never used. While the write queue withholds
+credits, at most 64 lines of an open row, less those still in flight, can
+wait in the buffer. The requirements give the buffer a whole 8 KB row of 128
+lines, so this is an open miss (*wbh design review*, M1).
 
 Pipelines
 =========
@@ -235,10 +245,13 @@ edge 7 counts them from a flag set at edge 6, and a new row still wins there.
 
 At 16 lanes each lane reads its second bank one cycle after the first, so a
 row whose only hits lie in second-read banks reaches ``prb_valid`` in cycle
-10. The mapping has no stage of its own, so a repeater that placement needs on
-the broadcast or on the hit return adds an edge that no other stage can give
-back. At 32 lanes that makes 10 cycles, still within the bound, and at 16
-lanes it makes 11 for such a row. A layout that needs such a repeater must
+10. At that lane count ``orn_ready`` is low in the cycle after each allocating
+handshake, so rows are taken no faster than the lanes read them, one every 2
+cycles, and the bound also holds for rows notified back to back. The mapping
+has no stage of its own, so a repeater that placement needs on the broadcast
+or on the hit return adds an edge that no other stage can give back. At 32
+lanes that makes 10 cycles, still within the bound, and at 16 lanes it makes
+11 for such a row. A layout that needs such a repeater must
 therefore be checked against the bound at the value of ``LANES`` it is built
 for. The latency run of the testbench (``+test=latency``) measures the figure
 with other rows mid-harvest.
@@ -305,17 +318,28 @@ Throughput
      - 10 cycles or fewer
      - nine edges at 32 lanes
 
-With 64 entries and one probe per cycle the harvest rate holds for an LLC
-round trip of up to 64 cycles from ``prb_valid`` to the line's hand-off. A
-lane loses a read whenever an update writes its bank and catches up from its
+An entry stays busy for three cycles after its line's hand-off, because the
+done report follows one cycle later and the id is presented again two cycles
+after the report. With 64 entries and one probe per cycle the harvest rate
+therefore holds for an LLC round trip of up to 61 cycles from ``prb_valid`` to
+the line's hand-off. For a line that passes straight on, that leaves the LLC
+56 cycles from ``prb_valid`` to ``llc_rsp_valid``.
+
+A lane loses a read whenever an update writes its bank and catches up from its
 row queue, so the row rate is measured in free bank cycles. The workload run
 (``+test=workload``) prints the figures ``row_scan_cycles``, ``scan_lanes``
-and ``harvest_cycles_per_line``. The updates run (``+test=updates``) offers
-rows back to back under update traffic and fails unless the rows handled,
-times 32/``LANES``, reach the cycles of the run less the writes to the busiest
-bank less 24. At 16 lanes the busiest bank is the busiest pair of banks that
-share a lane. For a run of 1,997 cycles with 53 writes to the busiest bank
-that is 1,920 rows, or 0.96 a cycle.
+and ``harvest_cycles_per_line``. For light update traffic spread at random
+over each slice's banks, as in the updates run (``+test=updates``), the rows
+handled, times 32/``LANES``, reach the cycles of the run less the writes to
+the busiest bank less 24. The updates run offers rows back to back under that
+traffic and fails unless they do. At 16 lanes lane l reads banks 2l and
+2l + 1, and the busiest bank is the pair with the most writes to its two banks
+together. For a run of 1,997 cycles with 53 writes to the busiest bank the
+bound is 1,920 rows, or 0.96 a cycle. Under heavier traffic the lanes of
+different banks stall in turn, and because a lane can fall at most eight rows
+behind the others, those stalls add up and the row rate falls below the
+bound. No finite lane queue holds the bound for every pattern of updates that
+the interface allows.
 
 Floorplan
 =========
@@ -1271,7 +1295,9 @@ it. A transfer in cycle n reaches the slot logic in cycle n + 1, after the
 ``orn_ready`` of cycle n + 1 has been loaded, so one slot is kept for it. That
 slot is the skid entry. While ``orn_ready`` is high with ``CTRL.ENABLE`` at 1,
 it stays high only if two slots are free after the allocation of the current
-cycle, and otherwise one free slot is enough.
+cycle, and otherwise one free slot is enough. At 16 lanes it does not stay
+high in that case at all, because the lanes take a row only every second
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1284,7 +1310,8 @@ cycle, and otherwise one free slot is enough.
    * - ``CTRL.ENABLE`` = 0
      - 1
    * - ``orn_ready`` = 1 and ``accept_mode`` = 1 in cycle n
-     - 1 if two or more slots are free after the allocation of cycle n
+     - 1 if two or more slots are free after the allocation of cycle n (32
+       lanes), 0 (16 lanes)
    * - otherwise
      - 1 if a slot is free after the allocation of cycle n
 
@@ -1307,8 +1334,9 @@ and the line is then blocked at the ``wq`` port register, as a line is in
 release 1.0 when the snoop comes in the cycle of its return. The rule
 of *wbh interfaces and registers*, section Snoops and squash, holds unchanged
 relative to the hand-off. A snoop up to cycle h - 2 squashes, and one in cycle
-h - 1 or later does not. With 64 entries the LLC's own share of the 64-cycle
-round trip of section Throughput falls by one cycle.
+h - 1 or later does not. The LLC's own share of the 61-cycle round trip of
+section Throughput, from ``prb_valid`` to ``llc_rsp_valid`` of a line that
+passes straight on, is therefore 55 cycles, one fewer than in release 1.0.
 
 Latency in cycles
 -----------------
@@ -1335,9 +1363,10 @@ path.
      - 7
      - 8
      -
-   * - first returned credit to the hand-off of a buffered line
-     - 9
-     - 9
+   * - ``wq_credit_return`` high, with no credit free, to the ``wq_valid``
+       of a buffered line
+     - 7
+     - 7
      -
    * - snoop register to squash flag
      - 1
@@ -1356,11 +1385,18 @@ path.
 The figures are those of the testbench on the RTL (``+test=latency``,
 ``+test=races``, ``+test=updates`` and ``+test=workload``) at 833.3 ps for
 release 1.0 and at 714.3 ps for the grade, in the sign-off command's bench
-check of each. The grade takes the tenth cycle that the bound allows, so it
-leaves no edge for a repeater on the broadcast or on the hit return, and at 16
-lanes a row whose hits lie only in second-read banks would take 11 cycles. The
-``ROWS`` counter and the rows-queued field of ``STATUS`` count
-a row one cycle later than in release 1.0.
+check of each, except the buffered line's figure, which follows from the
+pipeline. A credit returned in cycle k passes the credit port register and
+the gain register, and the count holds it from cycle k + 3. The waiting line
+is read in that cycle and reaches ``wq_valid`` four cycles later, in both
+builds.
+
+The grade takes the tenth cycle that the bound allows, so it leaves no edge
+for a repeater on the broadcast or on the hit return, and at 16 lanes a row
+whose hits lie only in second-read banks would take 11 cycles. The ``ROWS``
+and ``DROPS`` counters and the rows-queued field of ``STATUS`` hold an event
+one cycle later than in release 1.0, because the notification and the line
+return each pass a port register first.
 
 Estimates
 =========
