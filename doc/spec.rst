@@ -328,18 +328,18 @@ the line's hand-off. For a line that passes straight on, that leaves the LLC
 A lane loses a read whenever an update writes its bank and catches up from its
 row queue, so the row rate is measured in free bank cycles. The workload run
 (``+test=workload``) prints the figures ``row_scan_cycles``, ``scan_lanes``
-and ``harvest_cycles_per_line``. For light update traffic spread at random
-over each slice's banks, as in the updates run (``+test=updates``), the rows
-handled, times 32/``LANES``, reach the cycles of the run less the writes to
-the busiest bank less 24. The updates run offers rows back to back under that
-traffic and fails unless they do. At 16 lanes lane l reads banks 2l and
-2l + 1, and the busiest bank is the pair with the most writes to its two banks
-together. For a run of 1,997 cycles with 53 writes to the busiest bank the
-bound is 1,920 rows, or 0.96 a cycle. Under heavier traffic the lanes of
-different banks stall in turn, and because a lane can fall at most eight rows
-behind the others, those stalls add up and the row rate falls below the
-bound. No finite lane queue holds the bound for every pattern of updates that
-the interface allows.
+and ``harvest_cycles_per_line``. For updates of up to one in four cycles on
+each slice, spread at random over the slice's banks as in the updates run
+(``+test=updates``), the rows handled, times 32/``LANES``, reach the cycles of
+the run less the writes to the busiest bank less 24. The updates run offers
+rows back to back under that traffic and fails unless they do. At 16 lanes
+lane l reads banks 2l and 2l + 1, and the busiest bank is the pair with the
+most writes to its two banks together. For a run of 1,997 cycles with 53
+writes to the busiest bank the bound is 1,920 rows, or 0.96 a cycle. Under
+heavier traffic the lanes of different banks stall in turn, and because a lane
+can fall at most eight rows behind the others, those stalls add up and the row
+rate falls below the bound. No finite lane queue holds the bound for every
+pattern of updates that the interface allows.
 
 Floorplan
 =========
