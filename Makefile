@@ -162,6 +162,14 @@ ci-lane-function: PNR_THREADS = 2
 bench:
 	tests/run_bench.sh
 
+# the whole bench at 16 lanes, on the base RTL and on the RTL of ECO A and ECO B
+.PHONY: bench-16 eco-b-bench-16
+bench-16:
+	BENCH_LANES=16 BENCH_DIR=build/bench16 tests/run_bench.sh
+
+eco-b-bench-16: $(ECO_B_DESIGN)
+	BENCH_LANES=16 DESIGN_JSON=$(ECO_B_DESIGN) BENCH_DIR=$(ECO_B_DIR)/bench16 tests/run_bench.sh
+
 .PHONY: test-bench
 test-bench:
 	BENCH_THREADS=$(OWN_JOBS) tests/check_bench_reset.sh
@@ -173,6 +181,13 @@ SCHED_MUTANT_DIR ?= build/schedmut
 .PHONY: sched-mutants test-sched-mutants sched-mutants-keep
 sched-mutants:
 	$(SCHED_MUTANT_ENV) tests/check_sched_mutants.sh $(SCHED_MUTANTS) $(SCHED_MUTANT_DIR)
+
+# the scheduler's pacing of notifications at 16 lanes
+SCHED_MUTANTS_16 = tests/mutants/wbh_scan_sched_16
+
+.PHONY: sched-mutants-16
+sched-mutants-16:
+	$(SCHED_MUTANT_ENV) BENCH_LANES=16 tests/check_sched_mutants.sh $(SCHED_MUTANTS_16) $(SCHED_MUTANT_DIR)16
 
 test-sched-mutants:
 	$(SCHED_MUTANT_ENV) tests/check_sched_mutants_bad.sh

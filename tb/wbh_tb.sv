@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module wbh_tb;
+module wbh_tb #(
+  parameter int LANES = 32
+);
 
   import wbh_model_pkg::*;
 
@@ -78,7 +80,9 @@ module wbh_tb;
   // one subordinate on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  wbh dut (
+  wbh #(
+    .LANES(LANES)
+  ) dut (
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .core_rst_n(core_rst_n),
@@ -1976,8 +1980,8 @@ module wbh_tb;
       fail($sformatf("ID reads %h", value));
     lanes = value[7:0];
     print_figure("scan_lanes", lanes);
-    if (lanes != 32 && lanes != 16)
-      fail($sformatf("ID gives %0d lanes", lanes));
+    if (lanes != LANES)
+      fail($sformatf("ID gives %0d lanes, the block is built with %0d", lanes, LANES));
     case_end();
 
     // rows with no dirty line, offered back to back
@@ -1993,8 +1997,8 @@ module wbh_tb;
     last = handshake_edges.size() - 1;
     interval = real'(handshake_edges[last] - handshake_edges[first]) / real'(last - first);
     print_figure("row_scan_cycles", interval);
-    if (lanes > 0 && interval * real'(lanes) / 32.0 > 1.0)
-      fail($sformatf("row scan interval %0.3f cycles at %0d lanes", interval, lanes));
+    if (interval * real'(LANES) / 32.0 > 1.0)
+      fail($sformatf("row scan interval %0.3f cycles at %0d lanes", interval, LANES));
     wait_quiet();
     case_end();
 
@@ -2050,10 +2054,14 @@ module wbh_tb;
   task automatic test_latency();
     row_t background [3];
     row_t target;
+    row_t burst [4];
+    logic [127:0] columns;
     int index;
     int waited;
     int latency;
+    int probed_rows;
     longint probes_before;
+    string label;
 
     case_begin("R3_notify_to_probe");
     response_min_latency = 1;
@@ -2109,6 +2117,58 @@ module wbh_tb;
     if (measured_notes < 5)
       fail("too few notifications measured for the latency figure");
     case_end();
+
+    // four rows back to back, each hitting in every bank
+    // At 16 lanes the lanes take a row only every second cycle, so a row accepted in each cycle would start
+    // every later row's first probe one cycle later than the one before.
+    case_begin("R3_back_to_back_rows");
+    wait_quiet();
+    response_min_latency = 1;
+    response_max_latency = 1;
+    for (int i = 0; i < 4; i++) begin
+      burst[i] = fresh_row();
+      columns = '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        columns[4 * bank + random_below(4)] = 1'b1;
+      make_dirty(burst[i], columns);
+    end
+    settle();
+    if (live_harvests != 0 || credits_at_block() != wq_capacity || enable_state != 1 || ready_mode != 0)
+      fail($sformatf("block not idle before the rows: %0d harvests live, %0d credits", live_harvests,
+                     credits_at_block()));
+
+    update_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      notify(burst[i]);
+    waited = 0;
+    probed_rows = 0;
+    while (waited < 80 && probed_rows < 4) begin
+      core_cycles(1);
+      waited++;
+      probed_rows = 0;
+      foreach (burst[i]) begin
+        index = find_note(burst[i]);
+        if (index >= 0 && notes[index].first_probe != 0)
+          probed_rows++;
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      label = $sformatf("row %c (%h)", 8'd65 + 8'(i), burst[i]);
+      index = find_note(burst[i]);
+      if (index < 0 || notes[index].first_probe == 0) begin
+        fail($sformatf("%s was not probed within 80 cycles", label));
+        continue;
+      end
+      latency = int'(notes[index].first_probe - notes[index].handshake);
+      $display("%s: handshake at edge %0d, first probe %0d cycles after it", label, notes[index].handshake, latency);
+      if (latency > 10)
+        fail($sformatf("%s first probe %0d cycles after its handshake", label, latency));
+    end
+    update_hold = 1'b0;
+    wait_quiet();
+    response_max_latency = 4;
+    case_end();
     final_checks();
   endtask
 
@@ -2136,6 +2196,10 @@ module wbh_tb;
     result = '{default: 0};
     row = fresh_row();
     address = {row, 7'(random_below(COLUMNS))};
+    // At 16 lanes a line in the second bank of its lane is probed a cycle later, so every race line is placed
+    // in a first bank to keep the calibrated probe latency.
+    if (LANES == 16)
+      address[2] = 1'b0;
     line = address;
     make_dirty(row, 128'(1) << address[6:0]);
     settle();
@@ -2768,8 +2832,8 @@ module wbh_tb;
 
   task automatic test_updates();
     logic [31:0] value;
-    int lanes;
     int busiest;
+    int lane_busy;
     int rows;
     longint span;
     longint needed;
@@ -2778,10 +2842,10 @@ module wbh_tb;
     int index;
     longint sample;
 
-    ahb_read(REG_ID, value);
-    lanes = value[7:0] == 16 ? 16 : 32;
-
     case_begin("R6_free_bank_cycles");
+    ahb_read(REG_ID, value);
+    if (value[7:0] != 8'(LANES))
+      fail($sformatf("ID gives %0d lanes, the block is built with %0d", value[7:0], LANES));
     for (int bank = 0; bank < BANKS; bank++)
       bank_busy[bank] = 0;
     record_handshakes = 1'b1;
@@ -2809,16 +2873,17 @@ module wbh_tb;
     join
     traffic_noise_update_percent = 0;
     busiest = 0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (lanes == 32 && bank_busy[bank] > busiest)
-        busiest = bank_busy[bank];
-      if (lanes == 16 && bank < 16 && bank_busy[bank] + bank_busy[bank + 16] > busiest)
-        busiest = bank_busy[bank] + bank_busy[bank + 16];
+    // lane l reads bank l, or banks 2l and 2l + 1 at 16 lanes
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_busy = LANES == 16 ? bank_busy[2 * lane] + bank_busy[2 * lane + 1] : bank_busy[lane];
+      if (lane_busy > busiest)
+        busiest = lane_busy;
     end
     rows = handshake_edges.size() - 1;
     span = handshake_edges[rows] - handshake_edges[0];
-    needed = longint'(rows) * (32 / lanes);
-    $display("update traffic: %0d rows in %0d cycles, busiest bank written %0d times", rows, span, busiest);
+    needed = longint'(rows) * (32 / LANES);
+    $display("update traffic: %0d rows in %0d cycles, busiest %s written %0d times", rows, span,
+             LANES == 16 ? "bank pair" : "bank", busiest);
     if (needed < span - busiest - 24)
       fail($sformatf("%0d rows in %0d cycles with %0d busy cycles on the busiest bank", rows, span, busiest));
     wait_quiet();
@@ -3135,6 +3200,9 @@ module wbh_tb;
     bit aborted;
     int ticket;
     longint probes_before;
+    row_t row;
+    int index;
+    int waited;
 
     choose_hot_rows(12);
     ready_mode = 1;
@@ -3150,6 +3218,20 @@ module wbh_tb;
       end
     join_none
     core_cycles(500);
+
+    // The hot rows can leave the block without a hit to probe for the length of the reset, so a fully dirty
+    // row is put in harvest first.
+    row = fresh_row();
+    make_dirty(row, '1);
+    core_cycles(40);
+    notify(row);
+    waited = 0;
+    index = -1;
+    while (waited < 300 && (index < 0 || notes[index].first_probe == 0)) begin
+      core_cycles(1);
+      waited++;
+      index = find_note(row);
+    end
     ticket = ahb_issue(1'b0, REG_STATUS, 32'h0);
     fab_cycles(2);
     probes_before = count_probes;
@@ -3301,8 +3383,8 @@ module wbh_tb;
 
     case_begin("register_map");
     ahb_read(REG_ID, value);
-    if (value[31:8] != 24'h574801 || (value[7:0] != 8'd32 && value[7:0] != 8'd16))
-      fail($sformatf("ID reads %h", value));
+    if (value != {24'h574801, 8'(LANES)})
+      fail($sformatf("ID reads %h at %0d lanes", value, LANES));
     ahb_expect(REG_CTRL, 32'h1, "CTRL after reset");
     ahb_expect(REG_STATUS, {11'h0, 1'b1, 7'd0, 5'd0, 8'(wq_capacity)}, "STATUS when idle");
     ahb_expect(REG_CLEAR, 32'h0, "CLEAR");

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # The bench must fail every mutant of the scan scheduler in tests/mutants. The
 # sign-off mutants check keeps this module, so its mutants are built here from
-# the RTL source.
+# the RTL source. With BENCH_LANES set, the reference and every mutant are
+# built at that number of lanes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 patch_dir=${1:-tests/mutants/wbh_scan_sched}
 work=${2:-build/schedmut}
 parallel=${SCHED_MUTANT_JOBS:-4}
 threads=${SCHED_MUTANT_THREADS:-2}
+lanes=${BENCH_LANES:-}
 start=$(date +%s)
 
 for command in patch verilator python3; do
@@ -48,12 +50,15 @@ bench() {
     local name=$1
     local rtl_dir=$2
     rm -rf "${work:?}/$name/bench"
-    env -u SIM_RUN MAKEFLAGS="OPT_FAST=-Og OPT_GLOBAL=-Og" BENCH_THREADS="$threads" \
+    env -u SIM_RUN MAKEFLAGS="OPT_FAST=-Og OPT_GLOBAL=-Og" BENCH_THREADS="$threads" BENCH_LANES="$lanes" \
         RTL_DIR="$rtl_dir" BENCH_DIR="$work/$name/bench" tests/run_bench.sh > "$work/$name/bench.txt" 2>&1
     echo $? > "$work/$name/status"
 }
 
 # reference and mutants side by side
+if [ -n "$lanes" ]; then
+    echo "benches built at $lanes lanes"
+fi
 mkdir -p "$work/reference"
 for name in reference "${names[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge $parallel ]; do

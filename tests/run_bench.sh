@@ -4,12 +4,15 @@
 # run command, from the top Makefile) each run is repeated there too. RTL_DIR
 # takes the RTL from another folder, for the bench's bad-input tests, and
 # DESIGN_JSON another design file, such as the patched copy of a revision.
+# BENCH_LANES sets the bench's top parameter LANES, which it passes to wbh.
+# Without it the design's default is built.
 set -u
 cd "$(dirname "$0")/.."
 
 out=${BENCH_DIR:-build/bench}
 threads=${BENCH_THREADS:-4}
 rtl_dir=${RTL_DIR:-rtl}
+lanes=${BENCH_LANES:-}
 cell_model=${CELL_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 mkdir -p "$out"
 
@@ -36,10 +39,16 @@ if [ ! -e "$cell_model" ]; then
     exit 1
 fi
 
-echo "building $top"
+parameters=()
+if [ -n "$lanes" ]; then
+    parameters=("-GLANES=$lanes")
+    echo "building $top at $lanes lanes"
+else
+    echo "building $top"
+fi
 rm -f "$out/obj/$top"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-    --top-module "$top" -Mdir "$out/obj" -o "$top" -v "$cell_model" -f "$out/files.f" \
+    --top-module "$top" "${parameters[@]}" -Mdir "$out/obj" -o "$top" -v "$cell_model" -f "$out/files.f" \
     > "$out/build.log" 2>&1
 if [ ! -x "$out/obj/$top" ]; then
     grep -A4 '%Error' "$out/build.log" | head -40
@@ -87,7 +96,8 @@ if [ -n "${SIM_RUN:-}" ]; then
         name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
         log="$out/$name.four_state.log"
         # shellcheck disable=SC2086
-        timeout 1800 $SIM_RUN -v "$cell_model" -f "$out/files.f" --top "$top" $plusargs +period_ns="$period" > "$log" 2>&1
+        timeout 1800 $SIM_RUN -v "$cell_model" -f "$out/files.f" --top "$top" "${parameters[@]}" $plusargs \
+            +period_ns="$period" > "$log" 2>&1
         status=$?
         if [ $status -eq 0 ] && judge "$log"; then
             result=PASS
