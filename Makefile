@@ -153,8 +153,8 @@ ci-lane-layout: synth .WAIT place .WAIT gds .WAIT layout-checks
 ci-lane-function: function .WAIT equivalence .WAIT equivalence-final .WAIT report .WAIT signoff-scripts .WAIT test-signoff-scripts \
     .WAIT views .WAIT test-check-views .WAIT test-sched-mutants
 
-ci-lane-own: test-bench .WAIT early .WAIT check-floorplan .WAIT test-check-floorplan .WAIT sched-mutants \
-    .WAIT sched-mutants-keep .WAIT test-report
+ci-lane-own: test-bench .WAIT bench-16 .WAIT eco-b-bench-16 .WAIT sched-mutants-16 .WAIT early .WAIT check-floorplan \
+    .WAIT test-check-floorplan .WAIT sched-mutants .WAIT sched-mutants-keep .WAIT test-report
 
 # both corners of the views may run at once
 ci-lane-function: PNR_THREADS = 2
@@ -165,10 +165,11 @@ bench:
 # the whole bench at 16 lanes, on the base RTL and on the RTL of ECO A and ECO B
 .PHONY: bench-16 eco-b-bench-16
 bench-16:
-	BENCH_LANES=16 BENCH_DIR=build/bench16 tests/run_bench.sh
+	BENCH_THREADS=$(OWN_JOBS) BENCH_LANES=16 BENCH_DIR=build/bench16 tests/run_bench.sh
 
 eco-b-bench-16: $(ECO_B_DESIGN)
-	BENCH_LANES=16 DESIGN_JSON=$(ECO_B_DESIGN) BENCH_DIR=$(ECO_B_DIR)/bench16 tests/run_bench.sh
+	BENCH_THREADS=$(OWN_JOBS) BENCH_LANES=16 DESIGN_JSON=$(ECO_B_DESIGN) BENCH_DIR=$(ECO_B_DIR)/bench16 \
+	    tests/run_bench.sh
 
 .PHONY: test-bench
 test-bench:

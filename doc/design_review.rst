@@ -9,7 +9,7 @@ clocks, power and the design's own hazards) and kept only faults that it
 could show. That review gave findings R1 to R12. A second review of the
 protocol gave cases S1 to S4, which the ``prb_done`` report and the squash
 re-check at the ``wq`` port register fix. R13 was found later, by the
-testbench's updates run on the RTL, and is listed in the same form. M1 is a
+testbench's updates run on the RTL, and is listed in the same form. C1 is a
 miss of the RTL against the requirements that is still open in release 1.0
 and the DDR5-5600 grade. Each row gives the failing case, its severity, the
 fix in the specification and the run that covers it. Bench runs are named by
@@ -175,7 +175,7 @@ their ``+test`` argument.
        length covers the core side's capture and its return to idle.
      - ``+test=fab_reset``, ``+test=both_resets``, in each cycle of a
        transfer
-   * - M1
+   * - C1
      - The requirements give the harvest buffer one 8 KB row (128 lines) in
        four 64 x 256 data macros, one 128 x 64 macro of check bits and one of
        address and state. A buffered line must stay checked against snoops,

@@ -159,7 +159,11 @@ Continuous integration
 ``make ci`` runs the sign-off command's lock, design, bench, mutants and
 coverage checks, synthesis and its equivalence with the RTL, the whole flow at
 full size through detailed routing and the GDS, and the early sign-off of the
-placed layout (constraints and taps). It also runs the floorplan and scan check
+placed layout (constraints and taps). It runs the whole bench once more at 16
+lanes (``LANES`` = 16), on the base RTL and on the RTL of ECO A and ECO B, with
+the scheduler mutant that removes the pacing of notifications at 16 lanes
+(``make bench-16``, ``eco-b-bench-16``, ``sched-mutants-16``). It also runs the
+floorplan and scan check
 with its negative case, the sign-off command's placement, macros, grid and
 slack checks on the routed layout, the equivalence of the routed netlist with
 the RTL, the own mutants of the scan scheduler with the slot write case, the
@@ -216,7 +220,9 @@ fourth lane builds the DDR5-5600 grade (``ci-lane-grade`` in g5600.mk).
      - function checks 525 s at ``-j 8``, scheduler bad input 170 s
    * - own
      - 3
-     - the bench's bad input, the early sign-off (``-j 3``), the floorplan
+     - the bench's bad input, the bench at 16 lanes on the base and on ECO A
+       and ECO B, the 16-lane scheduler mutant, the early sign-off (``-j 3``),
+       the floorplan
        check and its bad input, the scheduler mutants (three builds of one
        thread each)
      - early sign-off 387 s, scheduler mutants 599 s at four builds of two

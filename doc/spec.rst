@@ -187,7 +187,7 @@ macros are addressed with {0, slot[5:1]} and the check and state macros with
 ``fakeram7_128x64`` macros are never used. While the write queue withholds
 credits, at most 64 lines of an open row, less those still in flight, can
 wait in the buffer. The requirements give the buffer a whole 8 KB row of 128
-lines, so this is an open miss (*wbh design review*, M1).
+lines, so this is an open miss (*wbh design review*, C1).
 
 Pipelines
 =========
@@ -254,7 +254,8 @@ lanes that makes 10 cycles, still within the bound, and at 16 lanes it makes
 11 for such a row. A layout that needs such a repeater must
 therefore be checked against the bound at the value of ``LANES`` it is built
 for. The latency run of the testbench (``+test=latency``) measures the figure
-with other rows mid-harvest.
+with other rows mid-harvest, and checks the bound for each of four rows that
+hit in every bank and are notified back to back.
 
 Snoop path
 ----------

@@ -38,8 +38,10 @@ and the whole run signoff_g1 on it (runs/signoff_g1.rst).
 | port register skew | within 5% of the period (41.7 ps, grade 35.7 ps) | 7.5 ps at TT (core_clk) | sign-off clocks check (signoff_7) | 9.9 ps (core_clk) | sign-off clocks check (signoff_g1) |
 | row scan | one row every 32/LANES free bank cycles | 1 cycle a row | bench, +test=workload and +test=updates; goals check | 1 cycle a row | bench; goals check (signoff_g1) |
 | harvest | one line a cycle | 1 cycle a line | bench, +test=workload; goals check | 1 cycle a line | bench; goals check (signoff_g1) |
+| harvest buffer | one 8 KB row (128 lines) | **open**: 64 lines, one slot for each of the 64 tracker entries that keep a buffered line checked against snoops | RTL reading; specification, section Units; design review C1 | the same, 64 lines | the same |
 | notification to first probe | at most 10 cycles | 9 cycles | bench, +test=latency; goals check | 10 cycles (port register) | bench, +test=latency; goals check (signoff_g1) |
 | snoop to squash | one cycle from the port register | squash at the next edge, +109.3 ps at SS | bench, +test=races; `make eco-margins` (runs/eco_b.rst) | squash at the next edge, decode +98.8 ps in the flow | bench, +test=races; `make g5600-eco-margins` (g5600_3) |
+| scan lanes | 16 to 32 | 32 laid out; the whole bench passes at 16 lanes too, on the base RTL and with ECO A and ECO B | bench at 32 lanes (signoff_7); `make bench-16`, `make eco-b-bench-16` in `make ci` (runs/lanes_16.rst) | 32 laid out | bench (signoff_g1) |
 | size | about 82,000 cells at 32 lanes | 86,552 cells | runs/rtl_freeze.rst | 89,453 cells; 111,336 placed | synthesis; sign-off placement check (signoff_g1) |
 | SLVT share | at most 28% of cells | 4.9% | own Vt check (signoff_7) | 11.1% | own Vt check (g5600_3) |
 | outline | die area at most 71,081.4 um2 | 71,081.3 um2 | sign-off placement check and goals (signoff_7) | 71,081.3 um2, the same outline | sign-off placement check and goals (signoff_g1) |
@@ -63,12 +65,16 @@ at no less than 3.5 mW in the drop check (its Liberty power at 714.3 ps, 3.9 mW,
 
 ## Status
 
-Closed in release 1.0: the specification, the RTL (frozen, runs/rtl_freeze.rst), the bench, the protocol models,
-the constraints of both modes, the layout through GDS, the sign-off of s24 and both revisions with the release
-bars, the own checks and the hand-off views. signoff/pending is empty.
+Closed in release 1.0: the specification, the RTL (frozen at 32 lanes, runs/rtl_freeze.rst; the scan scheduler's
+pacing at 16 lanes leaves every 32-lane netlist byte for byte, runs/lanes_16.rst), the bench at 32 and 16 lanes,
+the protocol models, the constraints of both modes, the layout through GDS, the sign-off of s24 and both revisions
+with the release bars, the own checks and the hand-off views. signoff/pending holds no row of release 1.0.
 
 Open:
 
+- The harvest buffer holds 64 lines, one for each tracker entry, where the requirements give one row of 128 lines
+  (*wbh design review*, C1). A 128-entry tracker or a snoop compare on the buffer side would meet it, and either
+  is an RTL change and a new layout.
 - The three whole runs do not fit side by side in 48 GB, so `make release` runs them one after the other
   and takes 6 hours 53 minutes (signoff_7), not well inside one working session.
 - On the router's extraction ECO B's decode path reads +28.0 ps against the base's +33.8 ps, and +44.9 ps in
