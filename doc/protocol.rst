@@ -324,8 +324,10 @@ Decisions made for the models
   snoop ahead of the write-back.
 * A squashed entry is freed only after its line has returned and its done
   report has been presented. The done port reports one harvest per cycle.
-* Credits are counted as specified (+1 per return, -1 per ``wq_valid``), and
-  the gate compares them with the lines already past it.
+* A credit is counted at once when it returns and taken at the hand-off, with
+  none of the cycles of delay of the block's count (*wbh interface*, section
+  Write queue and credits). The gate compares the count with the lines already
+  past it.
 * A snoop takes effect at the tracker before the LLC's next step on that line
   in the message model. The cycle model bounds the window with the ordering
   rule above.
