@@ -80,9 +80,16 @@ module wbh_tb #(
   // one subordinate on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // The sign-off bench builds the design as configured, and a netlist of wbh
+  // has no parameters, so only the bench's own builds at another lane count
+  // pass LANES on.
+`ifdef WBH_TB_PASS_LANES
   wbh #(
     .LANES(LANES)
   ) dut (
+`else
+  wbh dut (
+`endif
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .core_rst_n(core_rst_n),

@@ -4,8 +4,8 @@
 # run command, from the top Makefile) each run is repeated there too. RTL_DIR
 # takes the RTL from another folder, for the bench's bad-input tests, and
 # DESIGN_JSON another design file, such as the patched copy of a revision.
-# BENCH_LANES sets the bench's top parameter LANES, which it passes to wbh.
-# Without it the design's default is built.
+# BENCH_LANES sets the bench's top parameter LANES and has the bench pass it to
+# wbh. Without it the design is built as configured.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,7 +41,7 @@ fi
 
 parameters=()
 if [ -n "$lanes" ]; then
-    parameters=("-GLANES=$lanes")
+    parameters=("-GLANES=$lanes" "+define+WBH_TB_PASS_LANES")
     echo "building $top at $lanes lanes"
 else
     echo "building $top"
