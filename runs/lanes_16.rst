@@ -18,13 +18,17 @@ At 16 lanes ``wbh_scan_sched`` keeps ``orn_ready`` low in the cycle after a hand
 entry. With port registers the handshake is taken a cycle late from the registered pins, so ready is low in the
 cycle after every cycle in which it was high in the accepting mode. At 32 lanes the new term is a constant 0.
 
-The bench has a parameter ``LANES`` that it passes to ``wbh`` and checks against the ID register, weighs banks 2l
-and 2l + 1 in the updates run at 16 lanes, and has a latency case ``R3_back_to_back_rows``: four rows A to D,
-each with one dirty line in every bank, offered back to back with ``orn_valid`` held high, the LLC answering two
-cycles after each probe, and each first probe checked against the bound. Two cases needed mending once the bench
-ran at 16 lanes, both in the bench: the races case calibrates on a line of a lane's first bank (a second-bank line
-is probed one cycle later), and the fabric reset case waits for a probe of a fully dirty row of its own before the
-reset, where it had relied on random traffic being in harvest.
+The bench has a parameter ``LANES`` that it checks against the ID register and, in its own builds at another lane
+count (``BENCH_LANES``), passes to ``wbh``. The sign-off bench builds the design as configured, so there the
+instance names no parameter. The bench weighs banks 2l and 2l + 1 in the updates run at 16 lanes, and has a latency
+case ``R3_back_to_back_rows``: four rows A to D, each with one dirty line in every bank, offered back to back with
+``orn_valid`` held high, the LLC answering two cycles after each probe, and each first probe checked against the
+bound. Two cases needed mending once the bench ran at 16 lanes, both in the bench: the races case calibrates on a
+line of a lane's first bank (a second-bank line is probed one cycle later), and the fabric reset case waits for a
+probe of a fully dirty row of its own before the reset, where it had relied on random traffic being in harvest. A
+first form passed ``LANES`` to ``wbh`` in every build, and the sign-off design check failed it (``bench/parameters:
+1 overrides of the design's parameters``), as did the mutants check, whose bench build on the written netlist found
+no parameter ``LANES``.
 
 Results
 -------
@@ -65,7 +69,8 @@ simulator gives the same at 16 lanes):
 The whole bench, twelve runs, at 16 lanes after the fix: 12 of 12 pass on the release 1.0 RTL (``make bench-16``,
 2.8 s) and 12 of 12 with ECO A and ECO B (``make eco-b-bench-16``, 3.0 s), with ``notify_to_probe_cycles`` 10
 and ``row_scan_cycles`` 2. At 32 lanes ``make bench`` and ``make eco-b-bench`` pass 12 of 12 as before, and the
-own scheduler mutants are all killed (11 of 11). The mutant ``ready_not_paced`` (tests/mutants/wbh_scan_sched_16),
+own scheduler mutants are all killed (11 of 11). The sign-off command's function checks pass on the new bench
+(``make function``: design 14 of 14, bench 16 of 16, coverage, mutants 100% and 100% in control logic). The mutant ``ready_not_paced`` (tests/mutants/wbh_scan_sched_16),
 which removes the pacing, is killed at 16 lanes by the new case (``make sched-mutants-16``: row C first probe 11
 cycles after its handshake).
 
