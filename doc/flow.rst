@@ -173,6 +173,12 @@ its negative case. It fails on anything that signoff/pending does not list.
 The router's own stop on any violation or open net stands in for the sign-off
 routing check, which took two hours on this layout.
 
+At commit df9249b, with the grade's lane and the bench at 16 lanes, ``make ci``
+passed in a fresh clone with an empty HOME in 36 minutes (2,162 s, exit 0),
+alone on the machine. Its release 1.0 synthesis netlist, final.def and final.v
+had the sha256 of the release build (0c80403d, d1cfc935 and 32738e78), and
+its layout checks read +44.3 ps and +9.2 ps.
+
 At commit 974a0df, with the grade's lane, ``make ci`` passed in a fresh clone
 with an empty HOME in 58 minutes (3,480 s, exit 0), beside the grade's whole
 sign-off run (signoff_g1), which held about 18 GB of the machine's memory. The

@@ -88,7 +88,7 @@ Open:
   sign-off with `--record` on layout g3 in 141 minutes and ended SIGNOFF FAIL: 27 checks passed, and the electrical
   check found 12 pins over the 0.32 ns slew limit at SS (worst 0.3307 ns), all on one net of the scan enable tree,
   an INVx1 driving 11 inverters (runs/signoff_g1.rst, signoff/pending). The release run with `--release` has not
-  been made. `make ci` takes 58 minutes with the grade's lane (doc/flow.rst), not near 30.
+  been made. `make ci` takes 36 minutes with the grade's lane at df9249b (doc/flow.rst), not near 30.
 
 ## Using it
 
